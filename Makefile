@@ -40,7 +40,7 @@ profiler_BLOCKS = $(LANE_VIEWS)/lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE
 
 # the variant that each level signs off: the lane after its closing ECO
 lane_variant = eco
-profiler_variant = base
+profiler_variant = eco
 
 # The top's band still overflows after the tree, so its own global-route script keeps
 # the overflow for the detailed router, without the flow's repair, and detailed
@@ -57,7 +57,7 @@ $(1)_floorplan_inputs = flow/procs.tcl flow/make_tracks.tcl flow/keep_out.tcl $$
 	flow/$(1)/pdn.tcl flow/$(1)/setup.tcl)
 $(1)_globalplace_inputs = flow/$(1)/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl
 $(1)_place_inputs = flow/$(1)/place.mk flow/place_repair.tcl
-$(1)_cts_inputs = flow/$(1)/clock.tcl flow/post_cts.tcl
+$(1)_cts_inputs = flow/$(1)/clock.tcl flow/post_cts.tcl $$(wildcard flow/$(1)/post_cts.tcl flow/$(1)/clock_trim.tcl)
 $(1)_route_inputs = flow/$(1)/setup.tcl flow/pre_detail_route.tcl $$(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/global_route.tcl)
 $(1)_final_inputs = flow/$(1)/config.mk
 endef
@@ -140,7 +140,7 @@ build/$(1)/views_placed/$(1).lef: $$($(1)_results)/3_place.odb
 $(1)-views-placed: build/$(1)/views_placed/$(1).lef
 $(1)-netlist: $$($(1)_results)/1_synth.v
 # a closing round on the final database, timed with sign-off's extraction of it, as the eco variant
-$$($(1)_eco)/6_final.gds: $$($(1)_results)/6_final.gds flow/$(1)/eco.tcl
+$$($(1)_eco)/6_final.gds: $$($(1)_results)/6_final.gds flow/$(1)/eco.tcl flow/eco.tcl
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=base --only parasitics --out build/signoff/$(1)_base
 	$(call orfs,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco

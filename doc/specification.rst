@@ -406,7 +406,8 @@ The link-slice registers beside each lane hang from that lane's branch, so paths
 The insertion budget at the slow corner before derating is 1.4 ns to a lane pin and 2.0 ns inside a lane.
 Derated by 1.11 on cells this is about 3.8 ns, within the 5.1 ns target, and the skew across both levels must stay within 0.7 ns.
 
-Every clock trunk segment (a net from a clock port, buffer or gate whose loads include another clock buffer or gate) lies on Metal5 or TopMetal1 at twice the layer's minimum width, apart from the via stacks at its pins.
+Every clock trunk segment (a net from a clock port, buffer or gate whose loads are all clock buffers, clock gates or a lane's clock pin) lies on Metal5 or TopMetal1 at twice the layer's minimum width, apart from the via stacks at its pins.
+A net that also clocks a register or a memory is a leaf net and is routed with the signals.
 
 End-of-life margins
 -------------------

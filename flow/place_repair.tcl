@@ -6,7 +6,13 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+# A level can keep its clock gates whole (SKIP_GATE_CLONING = 1): a cloned gate's
+# enable net is repaired by nothing before the tree.
+set cloning {}
+if {[env_var_equals SKIP_GATE_CLONING 1]} {
+    lappend cloning -skip_gate_cloning
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$cloning -verbose
 detailed_placement
 check_placement -verbose
 

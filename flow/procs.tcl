@@ -111,7 +111,9 @@ proc is_clock_cell {inst} {
     return [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]
 }
 
-# nets driven by a clock port, clock buffer or clock gate whose loads include another clock buffer or gate
+# The trunks: nets driven by a clock port, clock buffer or clock gate whose loads are
+# all clock buffers, clock gates or a hardened partition's pins. A net that also clocks
+# a register or a memory is a leaf net of the tree, routed with the signals.
 proc clock_trunk_nets {} {
     set block [ord::get_db_block]
     set pending {}
@@ -130,18 +132,26 @@ proc clock_trunk_nets {} {
         }
         dict set seen [$net getName] 1
         set feeds_tree 0
+        set leaf 0
         foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_clock_cell $inst]} {
+            if {[is_clock_cell $inst]} {
                 set feeds_tree 1
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
                         lappend pending [$output getNet]
                     }
                 }
+            } elseif {[[$inst getMaster] isBlock] && ![string match RM_* [[$inst getMaster] getName]]} {
+                set feeds_tree 1
+            } else {
+                set leaf 1
             }
         }
-        if {$feeds_tree} {
+        if {$feeds_tree && !$leaf} {
             lappend trunks $net
         }
     }

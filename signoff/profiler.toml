@@ -3,10 +3,14 @@ design = "design.json"
 # the clock unit outside the block derives ctrl_clk from core_clk by two, rising together
 related_clocks = [["core_clk", "ctrl_clk"]]
 
+# the routed top after its closing round; -D variant=base judges the flow's own result
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/profiler/results/ihp-sg13g2/profiler/base/1_synth.v"
-odb = "build/profiler/results/ihp-sg13g2/profiler/base/6_final.odb"
-gds = "build/profiler/results/ihp-sg13g2/profiler/base/6_final.gds"
+odb = "build/profiler/results/ihp-sg13g2/profiler/$variant/6_final.odb"
+gds = "build/profiler/results/ihp-sg13g2/profiler/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -25,3 +25,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 export SCAN_CHAINS = {scan_in[8] scan_out[8] core_clk} {scan_in[9] scan_out[9] core_clk} \
 	{scan_in[10] scan_out[10] sensor_clk} {scan_in[11] scan_out[11] ctrl_clk}
+
+# Setup repair keeps the clock gates whole: a cloned gate's enable net was left with
+# 4.7 ns of slew, which no repair before the tree mends, and the clones' clock nets
+# gave the tree its worst transitions.
+export SKIP_GATE_CLONING = 1

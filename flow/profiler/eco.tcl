@@ -1,12 +1,4 @@
-# make profiler-eco: a timing round on the final database, timed with sign-off's parasitics
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-source $::env(FLOW_DIR)/procs.tcl
-
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/../constraints/profiler.sdc
-set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/setup.tcl
-
-eco_round $::env(FLOW_DIR)/../build/signoff/profiler/parasitics
-write_db $::env(RESULTS_DIR)/6_eco.odb
+# make profiler-eco: the closing round on the routed top (flow/eco.tcl), whose tile banks'
+# outputs get a buffer at the pin where they reach far
+set ::eco_memories {RM_IHPSG13_1P_512x64_c2_bm_bist}
+source $::env(FLOW_DIR)/eco.tcl

@@ -1,0 +1,178 @@
+# make LEVEL-eco: a closing round on a routed level, timed with sign-off's parasitics,
+# written as the eco variant. flow/LEVEL/eco.tcl sets ::eco_memories, the memories whose
+# outputs get a buffer at the pin, and sources this.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+source $::env(FLOW_DIR)/procs.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/../constraints/$::env(DESIGN_NAME).sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/setup.tcl
+# sign-off's own extraction of the routed level, one file a corner
+set parasitics $::env(FLOW_DIR)/../build/signoff/$::env(DESIGN_NAME)_base/parasitics
+foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    if {![file exists $parasitics/$file.spef]} {
+        error "eco: no sign-off parasitics $parasitics/$file.spef"
+    }
+    read_spef -corner $corner $parasitics/$file.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+
+# The global-route repair strings buffers on paths it gives up on. They are taken out
+# before the router's incremental mode starts, which crashes on their removal.
+set chained [rebuffer_chains]
+puts "chained repair buffers: [llength $chained]"
+set merged {}
+foreach name $chained {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend merged [[$iterm getNet] getName]
+        }
+    }
+}
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+}
+
+global_route -start_incremental
+set block [ord::get_db_block]
+
+# A net that survives a removed buffer changed before the incremental mode began, so
+# one of its pins is connected again for the router to see it.
+foreach name [lsort -unique $merged] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Memory outputs that drive a distant load exceed the memory's 64 fF pin limit, which
+# repair_design leaves alone on a macro's pin, so each gets a buffer at the pin.
+set bank_buffers 0
+foreach bank [concat {*}[lmap master $::eco_memories {instances_of $master}]] {
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set reach 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [$load getAvgXY] found load_x load_y
+                set reach [expr {max($reach, abs($load_x - $pin_x) + abs($load_y - $pin_y))}]
+            }
+        }
+        if {[microns $reach] > 150} {
+            incr bank_buffers
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] bank_output_buffer$bank_buffers]
+            set bank_box [$bank getBBox]
+            set toward_logic [expr {2 * $pin_y > [$bank_box yMin] + [$bank_box yMax] ? 1 : -1}]
+            $buffer setLocation $pin_x [expr {$pin_y + $toward_logic * [dbu 10]}]
+            $buffer setPlacementStatus PLACED
+            set pin_net [odb::dbNet_create $block bank_output_net$bank_buffers]
+            $iterm disconnect
+            $iterm connect $pin_net
+            [$buffer findITerm A] connect $pin_net
+            [$buffer findITerm X] connect $net
+        }
+    }
+}
+
+puts "memory outputs buffered at the pin: $bank_buffers"
+
+# Liberty allows a fanout of 8, which the tree builder exceeds on a few gated roots.
+# The excess loads move to a twin of the buffer fed from the same net.
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set loads {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads $load
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block "[[$output getNet] getName]_twin"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach load [lrange $loads 8 end] {
+        $load disconnect
+        $load connect $twin_net
+    }
+    puts "clock buffer [$inst getName]: [expr {[llength $loads] - 8}] loads moved to its twin"
+}
+global_connect
+
+repair_design -slew_margin 10
+# a wide margin, because the rerouted nets read up to 0.1 ns slower at sign-off than before
+repair_timing -setup -skip_buffering -setup_margin 0.25 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# wires of every net whose cells changed or moved are routed again
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach name $merged {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+source $::env(FLOW_DIR)/pre_detail_route.tcl
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# rerouted long nets can break the antenna rule again; sign-off reads ratios a little
+# above the router's, so diodes go in with a margin
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    incr rounds
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
