@@ -9,7 +9,7 @@ LEVELS = lane profiler
 STAGES = netlist synth floorplan globalplace place cts route final gds views
 VIEW_CORNERS = slow typ fast
 
-.PHONY: all tech ci-flow signoff clean $(STAGES) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) eco placeroute views-placed))
+.PHONY: all tech ci-flow signoff clean $(STAGES) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) eco eco2 placeroute views-placed))
 all: final
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -39,13 +39,13 @@ LANE_VIEWS ?= build/lane/views
 profiler_BLOCKS = $(LANE_VIEWS)/lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lane_$(corner).lib)
 
 # the variant that each level signs off: the lane after its closing ECO
-lane_variant = eco
+lane_variant = eco2
 profiler_variant = eco
 
 # The top's band still overflows after the tree, so its own global-route script keeps
 # the overflow for the detailed router, without the flow's repair, and detailed
-# routing is bounded.
-profiler_route_settings = DETAILED_ROUTE_END_ITERATION=6 SKIP_ANTENNA_REPAIR_POST_DRT=1
+# routing is bounded; antennas are repaired in the closing ECO.
+profiler_route_settings = DETAILED_ROUTE_END_ITERATION=15 SKIP_ANTENNA_REPAIR_POST_DRT=1
 # the top's timing is read from sign-off, which extracts it afresh, so the flow's final report is left out
 profiler_final_settings = SKIP_REPORT_METRICS=1
 
@@ -139,14 +139,22 @@ build/$(1)/views_placed/$(1).lef: $$($(1)_results)/3_place.odb
 
 $(1)-views-placed: build/$(1)/views_placed/$(1).lef
 $(1)-netlist: $$($(1)_results)/1_synth.v
-# a closing round on the final database, timed with sign-off's extraction of it, as the eco variant
+# closing rounds on the final database, each timed with sign-off's extraction of the
+# variant before it: eco from base, then eco2 from eco
 $$($(1)_eco)/6_final.gds: $$($(1)_results)/6_final.gds flow/$(1)/eco.tcl flow/eco.tcl
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=base --only parasitics --out build/signoff/$(1)_base
-	$(call orfs,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call orfs,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=base
 	$(call orfs,$(1),eco) do-6_report do-gds
 
+$$($(1)_eco)2/6_final.gds: $$($(1)_eco)/6_final.gds
+	mkdir -p $$(@D)
+	signoff run signoff/$(1).toml -D variant=eco --only parasitics --out build/signoff/$(1)_eco
+	$(call orfs,$(1),eco2) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco
+	$(call orfs,$(1),eco2) do-6_report do-gds
+
 $(1)-eco: $$($(1)_eco)/6_final.gds
+$(1)-eco2: $$($(1)_eco)2/6_final.gds
 $(1)-synth: $$($(1)_results)/1_synth.odb
 $(1)-floorplan: $$($(1)_results)/2_floorplan.odb
 $(1)-globalplace: $$($(1)_results)/3_3_place_gp.odb

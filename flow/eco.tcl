@@ -1,8 +1,10 @@
-# make LEVEL-eco: a closing round on a routed level, timed with sign-off's parasitics,
-# written as the eco variant. flow/LEVEL/eco.tcl sets ::eco_memories, the memories whose
-# outputs get a buffer at the pin, and sources this.
+# make LEVEL-eco: a closing round on a routed level, timed with sign-off's parasitics of
+# the variant it starts from (ECO_FROM: base for the first round, eco for the second),
+# written as the flow variant of the round. flow/LEVEL/eco.tcl sets ::eco_memories, the
+# memories whose outputs get a buffer at the pin, and sources this.
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "base"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+load_design ../$from/6_final.odb ../$from/6_final.sdc
 source $::env(FLOW_DIR)/procs.tcl
 
 set ::clock_tree_built 1
@@ -10,7 +12,7 @@ read_sdc $::env(FLOW_DIR)/../constraints/$::env(DESIGN_NAME).sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/setup.tcl
 # sign-off's own extraction of the routed level, one file a corner
-set parasitics $::env(FLOW_DIR)/../build/signoff/$::env(DESIGN_NAME)_base/parasitics
+set parasitics $::env(FLOW_DIR)/../build/signoff/$::env(DESIGN_NAME)_$from/parasitics
 foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
     if {![file exists $parasitics/$file.spef]} {
         error "eco: no sign-off parasitics $parasitics/$file.spef"
@@ -45,6 +47,19 @@ if {[llength $chained]} {
 
 global_route -start_incremental
 set block [ord::get_db_block]
+
+# The trunk rule (twice the width on Metal5 and TopMetal1) left 16 of the lane's trunk
+# nets open after detailed routing, which the router itself did not report, with
+# spacing and width errors beside them on Metal5 and TopMetal1. Every net under a
+# non-default rule is routed again here at the layer's own width.
+set ruled {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        lappend ruled [$net getName]
+    }
+}
+puts "nets routed again without their non-default rule: [llength $ruled]"
 
 # A net that survives a removed buffer changed before the incremental mode began, so
 # one of its pins is connected again for the router to see it.
@@ -127,7 +142,8 @@ global_connect
 repair_design -slew_margin 10
 # a wide margin, because the rerouted nets read up to 0.1 ns slower at sign-off than before
 repair_timing -setup -skip_buffering -setup_margin 0.25 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# A margin of 0.03 ns left a memory address pin 0.05 ns short of hold at sign-off.
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 
@@ -146,7 +162,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-foreach name $merged {
+foreach name [concat $merged $ruled] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         dict set touched $name $net

@@ -1,9 +1,9 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
-# the routed lane after its closing round; -D variant=base judges the flow's own result
+# the routed lane after its two closing rounds; -D variant=base or eco judges an earlier one
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/lane/results/ihp-sg13g2/lane/base/1_synth.v"

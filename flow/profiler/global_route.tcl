@@ -3,8 +3,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_DIR)/profiler/pre_global_route.tcl
 
-# Clock trunks held to Metal5 and TopMetal1 overflowed TopMetal1 by about 2,200 in the
-# band, so in this pass they take the signal layers too, and the trunk check says so.
+# Clock trunks held to Metal5 and TopMetal1 overflowed TopMetal1 by 1,695 in the band
+# (about 2,200 in the previous pass), so they take the signal layers too, and the trunk
+# check says so.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 pin_access

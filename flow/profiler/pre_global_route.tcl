@@ -1,14 +1,10 @@
-# A clock rule that widens nothing (the tree's own double spacing, or a trunk rule that
-# create_ndr built without its widths) only makes the router loop in the band, taking
-# it off congested nets one at a time, so it is dropped.
-set metal5 [[ord::get_db_tech] findLayer Metal5]
+# Clock rules are dropped at the top in this pass. With the trunk rule on the tree's
+# 1,664 trunk nets (most of them short links between the tree's own buffers), the global
+# router spent over 25 minutes taking the rule off congested nets one at a time without
+# converging; held to Metal5 and TopMetal1 without it, the trunks overflowed TopMetal1 by
+# 1,695. Without the rules and with the trunks on the signal layers, the overflow was 595.
 foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} {
-        continue
-    }
-    set layer_rule [$rule getLayerRule $metal5]
-    if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$metal5 getWidth]} {
+    if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
     }
 }
