@@ -147,7 +147,7 @@ $$($(1)_eco)/6_final.gds: $$($(1)_results)/6_final.gds flow/$(1)/eco.tcl flow/ec
 	$(call orfs,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=base
 	$(call orfs,$(1),eco) do-6_report do-gds
 
-$$($(1)_eco)2/6_final.gds: $$($(1)_eco)/6_final.gds
+$$($(1)_eco)2/6_final.gds: $$($(1)_eco)/6_final.gds flow/$(1)/eco.tcl flow/eco.tcl
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=eco --only parasitics --out build/signoff/$(1)_eco
 	$(call orfs,$(1),eco2) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco

@@ -142,6 +142,46 @@ global_connect
 repair_design -slew_margin 10
 # a wide margin, because the rerouted nets read up to 0.1 ns slower at sign-off than before
 repair_timing -setup -skip_buffering -setup_margin 0.25 -repair_tns 100
+
+# Useful skew for what sizing leaves: a register that still misses setup takes a buffer
+# on its own clock pin, where the paths that it launches have the time to give. The
+# lane's solver reads pair to denominator_zero through a 49-bit borrow chain (the zero
+# test shares the negation's), 0.11 ns short at sign-off after the first round.
+set skewed 0
+# the paths' objects are read out first: any later query or edit invalidates them
+set misses {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach miss $misses {
+    lassign $miss endpoint_name slack
+    set endpoint [get_pins $endpoint_name]
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+    if {[llength $clock_pin] != 1 || ![llength $outputs]} {
+        continue
+    }
+    set spare [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    if {$spare < 0.5} {
+        continue
+    }
+    # about 0.08 ns a buffer at the slow corner, up to three, each leaving 0.3 ns spare
+    set short [expr {-$slack}]
+    set count [expr {min(3, int(ceil(($short + 0.03) / 0.08)), int(($spare - 0.2) / 0.1))}]
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        incr skewed
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+            -location [list [microns $x] [microns $y]] -buffer_name useful_skew_$skewed -net_name useful_skew_net_$skewed
+    }
+    puts [format "useful skew: %d buffers on %s, %.3f ns short, %.3f ns to spare after it" \
+        $count [get_full_name $clock_pin] $short $spare]
+}
+if {$skewed} {
+    repair_timing -setup -skip_buffering -setup_margin 0.25 -repair_tns 100
+}
 # A margin of 0.03 ns left a memory address pin 0.05 ns short of hold at sign-off.
 repair_timing -hold -hold_margin 0.1
 detailed_placement

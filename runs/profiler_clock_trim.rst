@@ -93,7 +93,12 @@ the trunks held to Metal5 and TopMetal1 or on every layer alike. Without the rul
 +----------------------------------+---------+---------+--------+-----------+-------+
 | Metal2 to TopMetal1              | 193     | 6       | 396    | 0         | 595   |
 +----------------------------------+---------+---------+--------+-----------+-------+
+| the same, Metal3 kept back 0.05  | 30      | 0       | 62     | 0         | 92    |
++----------------------------------+---------+---------+--------+-----------+-------+
 
-The remaining overflow lies in the band at x = 2,750 to 3,250 um (the window cutter,
-2,110 cells at 61% of the rows there) and at 4,250 um, at y = 950 to 1,150 um. The
-flow now drops the clock rules at the top and lets its trunks take the signal layers.
+With Metal3 kept back by 0.15, the overflow lay in the band at x = 2,750 to 3,250 um
+(the window cutter, 2,110 cells at 61% of the rows there) and at 4,250 um, at
+y = 950 to 1,150 um, and detailed routing stood at 34,830, 8,825 and 8,208 violations
+after its first three rounds, when it was stopped. The flow now drops the clock rules
+at the top, lets its trunks take the signal layers, and keeps back 5% of Metal3 at
+global route.

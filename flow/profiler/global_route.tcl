@@ -8,6 +8,11 @@ source $::env(FLOW_DIR)/profiler/pre_global_route.tcl
 # check says so.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
+# Metal3 gives up 5% of its tracks here, not the 15% of placement: at 0.15 the band
+# overflowed by 579 (Metal5 398, Metal3 178) and detailed routing stood at 8,208
+# violations after three rounds; at 0.05 global route overflowed by 92.
+set_global_routing_layer_adjustment Metal3 0.05
+
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
