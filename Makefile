@@ -48,6 +48,9 @@ profiler_variant = eco
 profiler_route_settings = DETAILED_ROUTE_END_ITERATION=15 SKIP_ANTENNA_REPAIR_POST_DRT=1
 # the top's timing is read from sign-off, which extracts it afresh, so the flow's final report is left out
 profiler_final_settings = SKIP_REPORT_METRICS=1
+# a detailed-routing round of the top takes about 8 minutes once its violations stop
+# falling, so its closing ECO routes three rounds and repairs antennas once
+profiler_eco_settings = ECO_ROUTE_ITERATIONS=3 ECO_ANTENNA_ROUNDS=1
 
 # inputs of each stage, by level
 define level_inputs
@@ -144,13 +147,13 @@ $(1)-netlist: $$($(1)_results)/1_synth.v
 $$($(1)_eco)/6_final.gds: $$($(1)_results)/6_final.gds flow/$(1)/eco.tcl flow/eco.tcl
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=base --only parasitics --out build/signoff/$(1)_base
-	$(call orfs,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=base
+	$(call orfs,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=base $($(1)_eco_settings)
 	$(call orfs,$(1),eco) do-6_report do-gds
 
 $$($(1)_eco)2/6_final.gds: $$($(1)_eco)/6_final.gds flow/$(1)/eco.tcl flow/eco.tcl
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=eco --only parasitics --out build/signoff/$(1)_eco
-	$(call orfs,$(1),eco2) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco
+	$(call orfs,$(1),eco2) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco $($(1)_eco_settings)
 	$(call orfs,$(1),eco2) do-6_report do-gds
 
 $(1)-eco: $$($(1)_eco)/6_final.gds
@@ -191,7 +194,7 @@ signoff: build/lane/views/lane.lef build/lane/views/lane.gds $(profiler_final).g
 	signoff run signoff/lane.toml || status=1; \
 	signoff run signoff/profiler.toml || status=1; \
 	LANE_VARIANT=$(lane_variant) scripts/scan_shift.sh lane 6_final || status=1; \
-	LANE_VARIANT=$(lane_variant) scripts/scan_shift.sh profiler 6_final || status=1; \
+	LANE_VARIANT=$(lane_variant) PROFILER_VARIANT=$(profiler_variant) scripts/scan_shift.sh profiler 6_final || status=1; \
 	LEVEL=lane DB=$(lane_final).odb $(own_check) scripts/clock_tree.tcl || status=1; \
 	LEVEL=profiler DB=$(profiler_final).odb LANE_DB=$(lane_final).odb $(own_check) scripts/clock_tree.tcl || status=1; \
 	LEVEL=lane DB=$(lane_final).odb $(own_check) scripts/hold_buffers.tcl || status=1; \
@@ -200,7 +203,7 @@ signoff: build/lane/views/lane.lef build/lane/views/lane.gds $(profiler_final).g
 	DB=$(profiler_final).odb $(own_check) scripts/trunk_layers.tcl || status=1; \
 	LEVEL=lane DB=$(lane_final).odb $(own_check) scripts/ir_split.tcl || status=1; \
 	LEVEL=profiler DB=$(profiler_final).odb $(own_check) scripts/ir_split.tcl || status=1; \
-	LANE_NETLIST=$(lane_final).v sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	LANE_NETLIST=$(lane_final).v TOP_NETLIST=$(profiler_final).v sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	LEVEL=lane openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	scripts/x_after_reset.sh || status=1; \
 	exit $$status

@@ -216,14 +216,22 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 source $::env(FLOW_DIR)/pre_detail_route.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# A level can bound the router's rounds (ECO_ROUTE_ITERATIONS) and the antenna rounds
+# (ECO_ANTENNA_ROUNDS): at the top a round takes about 8 minutes once its violations
+# stop falling, as 46 of them did in its detailed routing.
+set route_bound {}
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+    lappend route_bound -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+}
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_bound
 
 # rerouted long nets can break the antenna rule again; sign-off reads ratios a little
 # above the router's, so diodes go in with a margin
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {$rounds < $antenna_rounds && [check_antennas]} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_bound
     incr rounds
 }
 filler_placement $::env(FILL_CELLS)

@@ -7,9 +7,11 @@ The top level `profiler` holds four 512x64 tile banks, and each lane holds four 
 ![The routed lane after its closing ECO: two window banks along each long edge and the logic between them](runs/lane_routed.png)
 
 The design is **not signed off**.
-It is at its first full pass: RTL, reference model and testbench are complete, and the lane is routed, closed by ECO and signed off: its full sign-off run at commit 30f3f37 says SIGNOFF PASS.
-The top is placed, clock-tree built and routed on the lane's views, with global-route overflow left to the detailed router, and has a GDS and a first full sign-off run, which fails on routing, timing, clocks, antennas and LVS shorts in its congested band.
-RTL freeze has not been declared.
+It is at the end of its first full pass, with RTL freeze declared at commit 6a914fb (the RTL last changed at c3df311).
+The lane is routed, closed in two scripted ECO rounds and signed off: its full sign-off run of the eco2 variant says SIGNOFF PASS.
+The top is placed, clock-tree built with a clock trim after the tree builder, routed on the lane's views, closed by one ECO round, and has a GDS and a full sign-off run whose misses stand in signoff/pending.
+
+@TOP_STATUS@
 
 ## Targets and measured results
 
@@ -46,21 +48,21 @@ RTL freeze has not been declared.
 Closed:
 - specification, interface and design review, with the second review's cases settled in them;
 - reference model and its cases, and the self-checking testbench with eleven runs;
-- RTL of every unit at full size, one module per file;
-- constraints for both modes at both levels, the end-of-life settings script and the flow library from synthesis to GDS, with a closing ECO for the lane;
-- lane synthesized, scan-inserted, placed, clock-tree built, routed and closed by a scripted ECO in four rounds, with its views written one corner a session; its full sign-off run says SIGNOFF PASS;
-- top synthesized, placed within 5% of the period, clock-tree built and routed on the routed lane's views, with a GDS and a first full sign-off run;
+- RTL of every unit at full size, one module per file; **RTL freeze** is declared at commit 6a914fb, with the lane and strip outlines that follow from it in the floorplan section of the specification and below;
+- constraints for both modes at both levels, the end-of-life settings script and the flow library from synthesis to GDS, with a closing ECO in two rounds (flow/eco.tcl) and the top's clock trim (flow/profiler/clock_trim.tcl);
+- lane synthesized, scan-inserted, placed, clock-tree built, routed and closed by two ECO rounds, with its views written one corner a session; its full sign-off run says SIGNOFF PASS;
+- top synthesized, placed, clock-tree built and trimmed, routed with 96 of global-route overflow left to the detailed router, closed by an ECO round, with a GDS and a full sign-off run;
 - the project's own checks: scan shift, clock insertion and skew with clock transition, hold-buffer area, IR drop per level, trunk layers (with a bad input that it catches), flat timing, and the four-state reset check.
 
-Open:
-- the top's routing: after the clock tree the band overflowed again (about 1,000) and the global router did not converge, so the top is routed by its own global-route script with the overflow (1,083) left to six rounds of detailed routing, and the routed top still has shorts, antenna nets and slew misses from that band (see signoff/pending);
-- the clock tree across the hierarchy: top registers and lane pins are clocked 1.2 ns apart, which made 1,998 hold buffers at the top and adds to its overflow;
-- the trunk rule: the rule that flow/tech_change.tcl writes uses a form that create_ndr rejects (ODB-1009), so the trunks carry the minimum width, and clock nets that drive registers as well as clock buffers are routed on the signal layers;
-- the lane's VDD drop by the own check (2.07% against 1.5%), where the sign-off ir check passes;
-- the lane's normalization chain (magnitude_or to norm_nb0, about 40 nand2 gates in a row), which the ECO closes only by sizing with a 0.056 ns margin left;
-- flat timing across the hierarchy, which fails in both modes at both corners (setup -8.29 ns and hold -0.69 ns at the slow corner);
-- the top's closing ECO: flow/profiler/eco.tcl still writes the older 6_eco.odb, which the eco rule of the Makefile does not take, so `make profiler-eco` does not run yet;
-- RTL freeze.
+Outlines at RTL freeze (the lane's floorplan of commit 3c3cbac, computed from the scan netlist of the frozen RTL):
+
+| Level | Core (um) | Die (um) | Die area |
+|---|---|---|---|
+| lane | 1,636.32 x 960.12, 51.8% start utilization | 1,645.92 x 967.68 | 1.59 mm2 |
+| profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
+
+Open (each with its figure in signoff/pending):
+@OPEN_ITEMS@
 
 ## Choices
 
@@ -85,7 +87,12 @@ Five mutants survive the bench, each for a reason that no port shows in a legal 
 - The lane trusts the link's beat count and does not check a window's length.
 - The counters DROPPED_TILES and MISMATCHED_LEADS are tested only in their low bits.
 - The 268 south pins fit the 150 um spine only by alternating Metal2 and Metal4 at a 0.48 um pitch.
-- The top in this pass was placed and clock-tree built on the lane's base views, and its detailed routing and sign-off read the views of the lane's ECO. The abstracts are identical, but the timing views differ slightly, so a clean `make` gives a slightly different top.
+- The top in this pass was placed, clock-tree built and routed on the previous pass's lane views, and its ECO and sign-off read the views of the lane's eco2 variant. The abstracts are identical (the LEF equals the placed lane's), but the timing views differ slightly (the lane's clock tree path reads 2.09 ns at the slow corner against 2.06 ns), so a clean `make` gives a slightly different top.
+- Trunks are routed at the layer's own width. The trunk rule at twice the width left 16 of the lane's trunk nets open after detailed routing, which the router did not report, so the closing ECO routes every ruled net again without the rule; at the top the rule made the global router loop, so the top drops it before global route and lets its trunks take the signal layers.
+- The lane's solver reaches two registers through 49-bit borrow chains: pair to denominator_zero, where the zero test shares the negation's borrow chain, and the magnitude to the normalization (magnitude_or to norm_nb0). The ECO closes them by useful skew (one to two buffers on the capturing registers' clock pins) and sizing, not by a shorter chain.
+- ctrl_clk is balanced to core_clk by six cells at its root, delay cells among them, whose delay scales across corners unlike the tree's buffers; the balance is set at the slow corner.
+- The clock trim takes a lane's internal insertion from its Liberty view (2.09 ns at the slow corner), while scripts/clock_tree.tcl measures 2.18 to 2.50 ns in the lane's database with the lane's own driving cell on its clock pin, so the check reads more skew across the hierarchy than the trim aimed at.
+- The diodes beside the lanes' pins at the top answer a rule that sign-off does not judge; the stricter antenna deck of the closing notes was not run on the top's GDS.
 - The flow's setup repair strings buffers on paths it gives up on. They are taken out after the clock tree and in the lane's ECO, but not after global route, where taking them out crashed the router or cost 1.2 ns.
 - The scan shift simulation drives every clock from one source and has no cell delays apart from 100 ps on flop outputs, so it shows connectivity and order, not shift timing. A flop on the wrong clock is caught only by its clock trace.
 - The IR check estimates power without vectors (87 mW for a lane), while the sign-off command's ir check uses the bench's activity; the two disagree on the lane's VDD (2.07% here, a pass there).
@@ -102,15 +109,15 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 |---|---|
 | `scripts/ci_check.sh` | the test command that CI runs: bench, coverage and mutants, the four-state reset check, the lane through global placement with its floorplan checks, and the early sign-off of both levels |
 | `make lane-place`, `make profiler-place` | one level through detailed placement |
-| `make lane-eco` | the lane's closing ECO on its routed database, as the flow variant `eco` |
-| `make views` | the lane's hand-off views (LEF, GDS, Liberty at slow, typical and fast) from its `eco` variant |
+| `make lane-eco2`, `make profiler-eco` | the closing ECO rounds on a level's routed database: `eco` from the flow's result, `eco2` from `eco`, each timed with sign-off's extraction of the variant before it |
+| `make views` | the lane's hand-off views (LEF, GDS, Liberty at slow, typical and fast) from its `eco2` variant, one corner a session |
 | `make signoff` | every level to GDS, then `signoff run` on both levels and the project's own checks; outside CI |
-| `signoff run signoff/profiler.toml` | the full sign-off of the top; `signoff/lane.toml` for a lane (`-D variant=base` judges the lane before its ECO) |
+| `signoff run signoff/profiler.toml` | the full sign-off of the top's `eco` variant; `signoff/lane.toml` for a lane's `eco2` variant (`-D variant=base` or `eco` judges an earlier one) |
 | `scripts/scan_shift.sh [--bad] LEVEL [STAGE]` | flushes a pattern through every scan chain of a level's netlist; `--bad` breaks one chain and expects the failure |
 | `scripts/clock_tree.tcl`, `hold_buffers.tcl`, `trunk_layers.tcl`, `ir_split.tcl` | the project's clock, hold-buffer, trunk and IR checks, run by `openroad` with LEVEL and DB in the environment |
 | `scripts/flat_timing.tcl` | flat timing of the top with the lanes' netlists and parasitics, in both modes at the slow and fast corners, run by `sta` |
 
-`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 6 min 5 s at commit 00ace9f, with NUM_CORES=8 while the top's drc shared the machine.
+`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 9 min 7 s at commit 6a914fb (`.ci/run`, NUM_CORES=2, while the top's detailed routing and the lane's ECO shared the machine).
 Build results go to `build/`, which is never committed.
 The own checks are not in CI, since they need routed databases. Their bad inputs (tests/cases/trunk_span_on_metal3.tcl, tests/cases/scan_shift_lost_enable.tcl) were each seen to fail the check once.
 
