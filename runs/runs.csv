@@ -20,4 +20,4 @@ ci_check_2,2026-12-24,00ace9f,lane and profiler,CI from a fresh clone,,,,,,,.ci/
 lane_rebuild,2026-12-24,3c3cbac,lane,detailed route (base),,,,0,0,,from synthesis after the trunk rule was fixed; 557 trunk nets given the rule; global route no overflow; detailed route 0 violations; sign-off found 16 trunk nets open and spacing and width errors on Metal5 and TopMetal1 (routing 4 of 9; lvs 9 of 10)
 lane_eco_r1,2026-12-24,6a914fb,lane,closing ECO round 1 (eco variant),-0.60,-2.06,-0.09,0,0,,slack as read at the start of the round with sign-off parasitics of base; 98 chained buffers out; 557 ruled nets routed again at the layer width; 25 bank outputs buffered; useful skew on two solver registers; 629 hold buffers at a 0.1 ns margin; 3273 nets rerouted
 lane_eco_r2,2026-12-24,6a914fb,lane,closing ECO round 2 (eco2 variant),-0.03,-0.08,0.09,0,0,,slack as read at the start of the round with sign-off parasitics of eco; useful skew on magnitude_or[48] and [47]; 17 hold buffers; 113 nets rerouted; the earlier round left setup -0.11 ns at sign-off
-lane_signoff_4,2026-12-24,17efa1a,lane,full sign-off of the eco2 variant,0.008,,0.099,,0,529398,SIGNOFF PASS with 29 checks passed; drc 3 of 3 in 2870 s; lvs 10 of 10; routing 6 of 6; power 23.8 mW; figures recorded first by a run without drc at the same commit
+lane_signoff_4,2026-12-24,6a914fb,lane,full sign-off of the eco2 variant,0.008,,0.099,,0,529398,SIGNOFF PASS with 29 checks passed; drc 3 of 3 in 2870 s; lvs 10 of 10; routing 6 of 6; power 23.8 mW; figures recorded first by a run without drc at the same commit
