@@ -38,9 +38,11 @@ profiler_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 LANE_VIEWS ?= build/lane/views
 profiler_BLOCKS = $(LANE_VIEWS)/lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lane_$(corner).lib)
 
-# the variant that each level signs off: the lane after its closing ECO
+# the variant that each level signs off: the lane after its two closing ECO rounds, the
+# top as routed (its first ECO round spent over 70 minutes in incremental global route
+# after 2,013 hold buffers, and was stopped)
 lane_variant = eco2
-profiler_variant = eco
+profiler_variant = base
 
 # The top's band still overflows after the tree, so its own global-route script keeps
 # the overflow for the detailed router, without the flow's repair, and detailed

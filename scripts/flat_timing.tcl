@@ -101,7 +101,7 @@ foreach bank $banks {
 read_verilog $top_netlist
 read_verilog $lane_netlist
 link_design profiler
-set lanes [lsort [lmap cell [get_cells u_lane*] {get_full_name $cell}]]
+set lanes [lsort [lmap cell [get_cells -filter "ref_name==lane" *] {get_full_name $cell}]]
 if {[llength $lanes] != 4} {
     stop "expected four lanes, found [llength $lanes]"
 }

@@ -3,9 +3,10 @@ design = "design.json"
 # the clock unit outside the block derives ctrl_clk from core_clk by two, rising together
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# the routed top after its closing round; -D variant=base judges the flow's own result
+# the routed top as the flow leaves it: its closing ECO round (-D variant=eco) has not
+# finished yet
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/profiler/results/ihp-sg13g2/profiler/base/1_synth.v"

@@ -28,16 +28,16 @@ The top is placed, clock-tree built with a clock trim after the tree builder, ro
 | Placed setup, lane, slow corner | at least -0.42 ns at the trial | -0.01 ns (TNS -0.03 ns) | lane placement, commit 245f5d0 |
 | Placed setup, top, slow corner | at least -0.42 ns at the trial | -0.25 ns (TNS -1.84 ns), func and flow modes | top placement on the placed lane's abstract, commit 721147f |
 | Global-route overflow, top | 0 | 14 at placement; about 900 to 1,300 after the clock tree, not met | runs/profiler_global_route.rst; the top's clock-tree run of commit 33bd27b |
-| Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the ECO variant, commit c172095 |
-| Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.056 ns, hold 0.027 ns (slack 39 of 39 items); electrical 19 of 19 | lane sign-off run, commit c172095 |
-| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (drc, lvs, slack, electrical, crossings, equiv, rtl and record among them) | lane sign-off run of the ECO variant, commit 30f3f37 |
+| Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the eco2 variant, commit 6a914fb |
+| Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.008 ns, hold 0.099 ns (slack 39 of 39 items); electrical 19 of 19 | lane sign-off run of the eco2 variant, commit 6a914fb |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (drc, lvs, slack, electrical, crossings, equiv, rtl and record among them) | lane sign-off run of the eco2 variant, commit 6a914fb |
 | Top setup and hold at sign-off, both modes | 0 ns | setup -7.21 ns, hold -0.69 ns (slow); flat with the lanes -8.29 ns and -0.69 ns; not met | top sign-off run and scripts/flat_timing.tcl, commit 907e0b9 |
-| Core insertion delay, lane alone | under 5.1 ns | 2.45 ns, 2.70 ns derated; skew 0.33 ns | scripts/clock_tree.tcl on the lane ECO, commit c172095 |
+| Core insertion delay, lane alone | under 5.1 ns | 2.50 ns, 2.76 ns derated; skew 0.32 ns | scripts/clock_tree.tcl on the lane's eco2 variant, commit 6a914fb |
 | Core insertion delay across the hierarchy | under 5.1 ns | 5.44 ns, 5.99 ns derated, on the routed top; not met | scripts/clock_tree.tcl on the routed top, commit 907e0b9 |
 | Skew across the hierarchy | within 0.7 ns | 1.58 ns, 1.74 ns derated; not met | as above |
 | Clock-net transition | 0.4 ns | lane 0.348 ns; routed top 29 clock pins over, worst 0.910 ns | scripts/clock_tree.tcl, commits c172095 and 907e0b9 |
 | Hold buffers | under 10% of cell area | lane 0.99%; top 3.83% | scripts/hold_buffers.tcl, commits c172095 and 907e0b9 |
-| Static IR drop, lane | 1.5% | VDD 2.07%, VSS 0.99% by the own check (vectorless 87 mW); the sign-off ir check passes; not met | scripts/ir_split.tcl on the lane ECO, commit c172095 |
+| Static IR drop, lane | 1.5% | VDD 2.07%, VSS 1.09% by the own check (vectorless 87 mW); the sign-off ir check passes; not met | scripts/ir_split.tcl on the lane's eco2 variant, commit 6a914fb |
 | Static IR drop, top | 1.5% | VDD 1.07%, VSS 0.57% by the own check; the sign-off ir check passes | scripts/ir_split.tcl and the top sign-off run, commit 907e0b9 |
 | Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 4,502 pieces off the rule on 754 of 757 trunk nets; top 14,486 on 2,155 of 2,167; not met | scripts/trunk_layers.tcl, commits c172095 and 907e0b9 |
 | Scan shift through every chain | every chain | lane 2 of 2 chains; top 12 of 12 chains, 18,351 flops | scripts/scan_shift.sh, commits c172095 and 907e0b9 |
