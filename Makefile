@@ -51,8 +51,9 @@ profiler_route_settings = DETAILED_ROUTE_END_ITERATION=15 SKIP_ANTENNA_REPAIR_PO
 # the top's timing is read from sign-off, which extracts it afresh, so the flow's final report is left out
 profiler_final_settings = SKIP_REPORT_METRICS=1
 # a detailed-routing round of the top takes about 8 minutes once its violations stop
-# falling, so its closing ECO routes three rounds and repairs antennas once
-profiler_eco_settings = ECO_ROUTE_ITERATIONS=3 ECO_ANTENNA_ROUNDS=1
+# falling, so its closing ECO routes three rounds, repairs antennas once, and repairs
+# hold to a margin of 0.02 ns
+profiler_eco_settings = ECO_ROUTE_ITERATIONS=3 ECO_ANTENNA_ROUNDS=1 ECO_HOLD_MARGIN=0.02
 
 # inputs of each stage, by level
 define level_inputs

@@ -182,8 +182,11 @@ foreach miss $misses {
 if {$skewed} {
     repair_timing -setup -skip_buffering -setup_margin 0.25 -repair_tns 100
 }
-# A margin of 0.03 ns left a memory address pin 0.05 ns short of hold at sign-off.
-repair_timing -hold -hold_margin 0.1
+# A margin of 0.03 ns left a memory address pin 0.05 ns short of hold at sign-off. At
+# the top 0.1 ns took 2,013 buffers, after which the incremental global route had not
+# ended in 70 minutes, so a level can set its own (ECO_HOLD_MARGIN).
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.1}]
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

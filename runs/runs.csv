@@ -21,3 +21,7 @@ lane_rebuild,2026-12-24,3c3cbac,lane,detailed route (base),,,,0,0,,from synthesi
 lane_eco_r1,2026-12-24,6a914fb,lane,closing ECO round 1 (eco variant),-0.60,-2.06,-0.09,0,0,,slack as read at the start of the round with sign-off parasitics of base; 98 chained buffers out; 557 ruled nets routed again at the layer width; 25 bank outputs buffered; useful skew on two solver registers; 629 hold buffers at a 0.1 ns margin; 3273 nets rerouted
 lane_eco_r2,2026-12-24,6a914fb,lane,closing ECO round 2 (eco2 variant),-0.03,-0.08,0.09,0,0,,slack as read at the start of the round with sign-off parasitics of eco; useful skew on magnitude_or[48] and [47]; 17 hold buffers; 113 nets rerouted; the earlier round left setup -0.11 ns at sign-off
 lane_signoff_4,2026-12-24,6a914fb,lane,full sign-off of the eco2 variant,0.008,,0.099,,0,529398,SIGNOFF PASS with 29 checks passed; drc 3 of 3 in 2870 s; lvs 10 of 10; routing 6 of 6; power 23.8 mW; figures recorded first by a run without drc at the same commit
+profiler_cts_trim,2026-12-24,3c3cbac,profiler,clock tree with the clock trim and repair,-1.19,-28.16,-0.25,,,,placement parasitics; func mode; 916 hold buffers; worst at the tile FIFO's cloned clock gates from s_tile_tvalid and at tile bank 3's capture registers (-0.55); runs/profiler_clock_trim.rst
+profiler_route_2,2026-12-24,6a914fb,profiler,global and detailed route (base),-1.10,-28.96,-0.33,96,0,,no clock rules; trunks on the signal layers; Metal3 kept back 0.05 at global route; detailed route 39204 then 10906 then 10531 then 1274 and 0 violations by the eighth round; slack at global route; runs/profiler_clock_trim.rst
+profiler_eco_r1,2026-12-24,17efa1a,profiler,closing ECO round 1 (stopped),-2.08,-714.42,-0.50,,,,slack as read at the start with sign-off parasitics of base; 47 bank outputs buffered; 20 clock buffers split; useful skew on 41 registers; 2013 hold buffers at a 0.1 ns margin; incremental global route of 15049 nets had not ended after 70 minutes and was stopped
+profiler_signoff_2,2026-12-24,17efa1a,profiler,full sign-off of the routed top (base),-2.083,-702.8,-0.501,,,,routing and lvs clean (failed only on stale pending rows); antenna 205 nets; electrical 1563 slew pins; port skew 0.79 and 0.96 ns; 54 clock pins over 150 ps; levels passes; drc still running when recorded; flat timing func slow -2.083 and -0.501

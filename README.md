@@ -9,9 +9,14 @@ The top level `profiler` holds four 512x64 tile banks, and each lane holds four 
 The design is **not signed off**.
 It is at the end of its first full pass, with RTL freeze declared at commit 6a914fb (the RTL last changed at c3df311).
 The lane is routed, closed in two scripted ECO rounds and signed off: its full sign-off run of the eco2 variant says SIGNOFF PASS.
-The top is placed, clock-tree built with a clock trim after the tree builder, routed on the lane's views, closed by one ECO round, and has a GDS and a full sign-off run whose misses stand in signoff/pending.
+The top is placed, clock-tree built with a clock trim after the tree builder and routed on the lane's views, with no routing error left; it has a GDS and a sign-off run whose misses stand in signoff/pending, and its closing ECO round has not yet finished a run.
 
-@TOP_STATUS@
+![The routed top, drawn by placement density at this scale: the four lanes along the south edge, the north band with the tile banks, and the spine between lane1 and lane2](runs/profiler_routed.png)
+
+In this pass the top's tree is trimmed after the tree builder (runs/profiler_clock_trim.rst): leaf wires over 450 um are buffered, each lane's clock pin gets a buffer beside it, early leaf nets are padded toward the lanes' registers, the registers that capture a tile bank are padded toward the bank, and ctrl_clk is delayed at its root to meet core_clk at the registers it exchanges data with.
+The flow then inserted 916 hold buffers, against 1,998 in the previous pass, and global route of the band overflowed by 96, which detailed routing took to 0 violations; the routed top's sign-off routing check is clean.
+Its closing ECO round did not finish in this session: with a 0.1 ns hold margin it inserted 2,013 hold buffers and spent over 70 minutes in incremental global route, and a second attempt at 0.02 ns (436 buffers, 8,046 nets) was stopped at the landing.
+The top is therefore signed off as routed (the base variant), and its misses are those of a top without a closing round: setup -2.08 ns on the window cutter's crossbar, hold -0.50 ns, slew on the cloned clock gates' scan enables, 205 antenna nets and port skew.
 
 ## Targets and measured results
 
@@ -26,22 +31,22 @@ The top is placed, clock-tree built with a clock trim after the tree builder, ro
 | Top cells, synthesis (lanes apart) | 24,000 planned | 21,443 | profiler synthesis, commit 30f6ef2 |
 | Lane start utilization | 52% | 51.8% | lane floorplan, commit a3470b1 |
 | Placed setup, lane, slow corner | at least -0.42 ns at the trial | -0.01 ns (TNS -0.03 ns) | lane placement, commit 245f5d0 |
-| Placed setup, top, slow corner | at least -0.42 ns at the trial | -0.25 ns (TNS -1.84 ns), func and flow modes | top placement on the placed lane's abstract, commit 721147f |
-| Global-route overflow, top | 0 | 14 at placement; about 900 to 1,300 after the clock tree, not met | runs/profiler_global_route.rst; the top's clock-tree run of commit 33bd27b |
+| Placed setup, top, slow corner | at least -0.42 ns at the trial | -0.25 ns (TNS -1.84 ns) at the trial; -0.26 ns (TNS -1.47 ns) in this pass | top placements of commits 721147f and 3c3cbac |
+| Global-route overflow, top | 0 | 96 after the clock tree (Metal5 71, Metal3 24), left to the detailed router, which ended with 0 violations; not met at global route | runs/profiler_clock_trim.rst; the top's route of commit 6a914fb |
 | Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the eco2 variant, commit 6a914fb |
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.008 ns, hold 0.099 ns (slack 39 of 39 items); electrical 19 of 19 | lane sign-off run of the eco2 variant, commit 6a914fb |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (drc, lvs, slack, electrical, crossings, equiv, rtl and record among them) | lane sign-off run of the eco2 variant, commit 6a914fb |
-| Top setup and hold at sign-off, both modes | 0 ns | setup -7.21 ns, hold -0.69 ns (slow); flat with the lanes -8.29 ns and -0.69 ns; not met | top sign-off run and scripts/flat_timing.tcl, commit 907e0b9 |
+| Top setup and hold at sign-off, both modes | 0 ns | setup -2.08 ns (func, slow), hold -0.50 ns (slow) and -0.18 ns (fast); flat with the lanes the same, and -0.02 ns of hold out of lane1; not met | the top's sign-off run of the base variant (timing reports) and scripts/flat_timing.tcl, commits 17efa1a and ef36542 |
 | Core insertion delay, lane alone | under 5.1 ns | 2.50 ns, 2.76 ns derated; skew 0.32 ns | scripts/clock_tree.tcl on the lane's eco2 variant, commit 6a914fb |
-| Core insertion delay across the hierarchy | under 5.1 ns | 5.44 ns, 5.99 ns derated, on the routed top; not met | scripts/clock_tree.tcl on the routed top, commit 907e0b9 |
-| Skew across the hierarchy | within 0.7 ns | 1.58 ns, 1.74 ns derated; not met | as above |
-| Clock-net transition | 0.4 ns | lane 0.348 ns; routed top 29 clock pins over, worst 0.910 ns | scripts/clock_tree.tcl, commits c172095 and 907e0b9 |
-| Hold buffers | under 10% of cell area | lane 0.99%; top 3.83% | scripts/hold_buffers.tcl, commits c172095 and 907e0b9 |
+| Core insertion delay across the hierarchy | under 5.1 ns | 5.23 ns, 5.77 ns derated, on the routed top (lane pins 2.30 to 2.46 ns); not met | scripts/clock_tree.tcl on the routed top, commit d2ed1e0 |
+| Skew across the hierarchy | within 0.7 ns | 1.02 ns, 1.12 ns derated (was 1.58 and 1.74 ns); not met | as above |
+| Clock-net transition | 0.4 ns | lane 0.369 ns; routed top 2 clock pins over, worst 0.679 ns at wire21088/A (was 29 pins) | scripts/clock_tree.tcl, commits 6a914fb and d2ed1e0 |
+| Hold buffers | under 10% of cell area | lane 2.75% (891 buffers); top 1.82% (916 buffers) | scripts/hold_buffers.tcl, commits 6a914fb and d2ed1e0 |
 | Static IR drop, lane | 1.5% | VDD 2.07%, VSS 1.09% by the own check (vectorless 87 mW); the sign-off ir check passes; not met | scripts/ir_split.tcl on the lane's eco2 variant, commit 6a914fb |
-| Static IR drop, top | 1.5% | VDD 1.07%, VSS 0.57% by the own check; the sign-off ir check passes | scripts/ir_split.tcl and the top sign-off run, commit 907e0b9 |
-| Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 4,502 pieces off the rule on 754 of 757 trunk nets; top 14,486 on 2,155 of 2,167; not met | scripts/trunk_layers.tcl, commits c172095 and 907e0b9 |
-| Scan shift through every chain | every chain | lane 2 of 2 chains; top 12 of 12 chains, 18,351 flops | scripts/scan_shift.sh, commits c172095 and 907e0b9 |
-| Top sign-off run | SIGNOFF PASS | 20 checks passed; structure (passed since with its [[allow]] entries at e7daf83), electrical, antenna, slack, clocks, routing and lvs (40 shorts) failed; levels passes since the lane signed off (e7daf83); drc was still running when this was written | top sign-off run, commit 907e0b9 |
+| Static IR drop, top | 1.5% | VDD 1.00%, VSS 0.43% by the own check (vectorless 422 mW); the sign-off ir check passes | scripts/ir_split.tcl and the top sign-off run, commits d2ed1e0 and 17efa1a |
+| Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,575 pieces off the rule on 556 of 558 trunk nets; top 10,346 on 1,645 of 1,664; not met (trunks at the layer width, and at the top on the signal layers) | scripts/trunk_layers.tcl, commits 6a914fb and d2ed1e0 |
+| Scan shift through every chain | every chain | lane 2 of 2 chains, 2,981 flops; top 12 of 12 chains, 18,351 flops | scripts/scan_shift.sh, commits 6a914fb and d2ed1e0 |
+| Top sign-off run | SIGNOFF PASS | not signed off: on the routed top (base) lock, design, size, structure, equiv, crossings, placement, bench, grid, coverage, parasitics, corners, constrained, exceptions, sdc, power, macros, ir, gatesim, rtl, mutants and levels pass; lvs (no short or open) and routing (no error) failed only on their stale pending rows, since removed; antenna (205 nets), electrical, slack and clocks are open in signoff/pending; drc was still running when this was written | the top's full sign-off run of the base variant, commit 17efa1a, and a run without drc at ef36542 |
 
 ## Status
 
@@ -51,7 +56,7 @@ Closed:
 - RTL of every unit at full size, one module per file; **RTL freeze** is declared at commit 6a914fb, with the lane and strip outlines that follow from it in the floorplan section of the specification and below;
 - constraints for both modes at both levels, the end-of-life settings script and the flow library from synthesis to GDS, with a closing ECO in two rounds (flow/eco.tcl) and the top's clock trim (flow/profiler/clock_trim.tcl);
 - lane synthesized, scan-inserted, placed, clock-tree built, routed and closed by two ECO rounds, with its views written one corner a session; its full sign-off run says SIGNOFF PASS;
-- top synthesized, placed, clock-tree built and trimmed, routed with 96 of global-route overflow left to the detailed router, closed by an ECO round, with a GDS and a full sign-off run;
+- top synthesized, placed, clock-tree built and trimmed, routed with 96 of global-route overflow left to the detailed router and no routing error at sign-off, with a GDS and a sign-off run;
 - the project's own checks: scan shift, clock insertion and skew with clock transition, hold-buffer area, IR drop per level, trunk layers (with a bad input that it catches), flat timing, and the four-state reset check.
 
 Outlines at RTL freeze (the lane's floorplan of commit 3c3cbac, computed from the scan netlist of the frozen RTL):
@@ -62,7 +67,14 @@ Outlines at RTL freeze (the lane's floorplan of commit 3c3cbac, computed from th
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (each with its figure in signoff/pending):
-@OPEN_ITEMS@
+- the top's closing ECO round (flow/eco.tcl through `make profiler-eco`), which is to repair the top's slew, fanout, hold, setup and antennas; it has not finished a run (see the top's status above);
+- the top's setup on the window cutter's crossbar (-2.08 ns from the bank arbiters' captured_owner to the engines' output FIFOs) and its hold (-0.50 ns), at sign-off and flat with the lanes;
+- a repair step in the top's own global-route script, which takes the flow's place: its slew misses (1,563 pins, on the cloned clock gates' scan enables) and tile bank outputs over 64 fF come from leaving it out;
+- the clock tree across the hierarchy: 5.23 ns of insertion (5.77 ns derated) against 5.1 ns and 1.02 ns of skew against 0.7 ns on the routed top, with the lane pins at 2.30 to 2.46 ns against the plan's 1.4 ns; the trim's placement estimate read the top's registers within 4.02 to 4.81 ns, and routing on the signal layers added about 0.5 ns;
+- the trunk rule: trunks are at the layer width at both levels and on the signal layers at the top (see Known weaknesses);
+- the tile FIFO's clock gates, which the tree builder clones and places about 2 mm from their enable logic, so the gating check from s_tile_tvalid misses by about 1.2 ns before repair;
+- the lane's VDD drop by the own check (2.07% against 1.5%), where the sign-off ir check passes;
+- the top's drc and lvs in its full sign-off run (see the top's sign-off row).
 
 ## Choices
 
