@@ -25,3 +25,5 @@ profiler_cts_trim,2026-12-24,3c3cbac,profiler,clock tree with the clock trim and
 profiler_route_2,2026-12-24,6a914fb,profiler,global and detailed route (base),-1.10,-28.96,-0.33,96,0,,no clock rules; trunks on the signal layers; Metal3 kept back 0.05 at global route; detailed route 39204 then 10906 then 10531 then 1274 and 0 violations by the eighth round; slack at global route; runs/profiler_clock_trim.rst
 profiler_eco_r1,2026-12-24,17efa1a,profiler,closing ECO round 1 (stopped),-2.08,-714.42,-0.50,,,,slack as read at the start with sign-off parasitics of base; 47 bank outputs buffered; 20 clock buffers split; useful skew on 41 registers; 2013 hold buffers at a 0.1 ns margin; incremental global route of 15049 nets had not ended after 70 minutes and was stopped
 profiler_signoff_2,2026-12-24,17efa1a,profiler,full sign-off of the routed top (base),-2.083,-702.8,-0.501,,,,routing and lvs clean (failed only on stale pending rows); antenna 205 nets; electrical 1563 slew pins; port skew 0.79 and 0.96 ns; 54 clock pins over 150 ps; levels passes; drc still running when recorded; flat timing func slow -2.083 and -0.501
+profiler_eco_r1b,2026-12-24,e4ce3c4,profiler,closing ECO round 1 at a 0.02 ns hold margin (stopped),-2.08,-714.42,-0.50,,,,436 hold buffers; 8046 nets to route again; incremental global route had not ended after 35 minutes and was stopped
+ci_check_3,2026-12-24,e4ce3c4,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 7 min 52 s; 5 passed and 0 failed; an earlier run at 6a914fb with NUM_CORES=2 took 9 min 7 s

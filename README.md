@@ -15,7 +15,7 @@ The top is placed, clock-tree built with a clock trim after the tree builder and
 
 In this pass the top's tree is trimmed after the tree builder (runs/profiler_clock_trim.rst): leaf wires over 450 um are buffered, each lane's clock pin gets a buffer beside it, early leaf nets are padded toward the lanes' registers, the registers that capture a tile bank are padded toward the bank, and ctrl_clk is delayed at its root to meet core_clk at the registers it exchanges data with.
 The flow then inserted 916 hold buffers, against 1,998 in the previous pass, and global route of the band overflowed by 96, which detailed routing took to 0 violations; the routed top's sign-off routing check is clean.
-Its closing ECO round did not finish in this session: with a 0.1 ns hold margin it inserted 2,013 hold buffers and spent over 70 minutes in incremental global route, and a second attempt at 0.02 ns (436 buffers, 8,046 nets) was stopped at the landing.
+Its closing ECO round did not finish in this session: with a 0.1 ns hold margin it inserted 2,013 hold buffers and spent over 70 minutes in incremental global route, and a second attempt at 0.02 ns (436 buffers, 8,046 nets to route again) was stopped after 35 minutes of incremental global route.
 The top is therefore signed off as routed (the base variant), and its misses are those of a top without a closing round: setup -2.08 ns on the window cutter's crossbar, hold -0.50 ns, slew on the cloned clock gates' scan enables, 205 antenna nets and port skew.
 
 ## Targets and measured results
@@ -111,7 +111,7 @@ Five mutants survive the bench, each for a reason that no port shows in a legal 
 - The clock check measures a lane's insertion with the lane's own driving cell on its clock port, not the top's clock buffer.
 - At the top, core_rst_n into the lanes' reset pins is listed as a crossing of scheme other, which sign-off takes on its reason: each lane's own run checks its synchronizer.
 - scripts/check_floorplan.tcl traces chains only on the placed lane; after the tree, hold buffers on scan paths stop its trace, so make signoff runs it on the placed database and the scan shift simulation covers the final netlists.
-- The top's sign-off reads the lane's Liberty views, so its slack leaves out paths inside the lanes; scripts/flat_timing.tcl times them flat, but 20 drivers at the lane boundary have parasitics to only some of their loads there.
+- The top's sign-off reads the lane's Liberty views, so its slack leaves out paths inside the lanes; scripts/flat_timing.tcl times them flat, but 108 drivers at the lane boundary have parasitics to only some of their loads there (20 in the previous pass; the diodes beside the lanes' pins add loads there).
 
 ## Using it
 
@@ -129,7 +129,7 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `scripts/clock_tree.tcl`, `hold_buffers.tcl`, `trunk_layers.tcl`, `ir_split.tcl` | the project's clock, hold-buffer, trunk and IR checks, run by `openroad` with LEVEL and DB in the environment |
 | `scripts/flat_timing.tcl` | flat timing of the top with the lanes' netlists and parasitics, in both modes at the slow and fast corners, run by `sta` |
 
-`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 9 min 7 s at commit 6a914fb (`.ci/run`, NUM_CORES=2, while the top's detailed routing and the lane's ECO shared the machine).
+`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 7 min 52 s at commit e4ce3c4 (`.ci/run`, NUM_CORES=4, while the top's drc shared the machine).
 Build results go to `build/`, which is never committed.
 The own checks are not in CI, since they need routed databases. Their bad inputs (tests/cases/trunk_span_on_metal3.tcl, tests/cases/scan_shift_lost_enable.tcl) were each seen to fail the check once.
 
