@@ -66,11 +66,11 @@ Outlines at RTL freeze (the lane's floorplan of commit 3c3cbac, computed from th
 | lane | 1,636.32 x 960.12, 51.8% start utilization | 1,645.92 x 967.68 | 1.59 mm2 |
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
-Open (each with its figure in signoff/pending):
+Open (the sign-off and own-check misses each with its figure in signoff/pending):
 - the top's closing ECO round (flow/eco.tcl through `make profiler-eco`), which is to repair the top's slew, fanout, hold, setup and antennas; it has not finished a run (see the top's status above);
 - the top's setup on the window cutter's crossbar (-2.08 ns from the bank arbiters' captured_owner to the engines' output FIFOs) and its hold (-0.50 ns), at sign-off and flat with the lanes;
 - a repair step in the top's own global-route script, which takes the flow's place: its slew misses (1,563 pins, on the cloned clock gates' scan enables) and tile bank outputs over 64 fF come from leaving it out;
-- the clock tree across the hierarchy: 5.23 ns of insertion (5.77 ns derated) against 5.1 ns and 1.02 ns of skew against 0.7 ns on the routed top, with the lane pins at 2.30 to 2.46 ns against the plan's 1.4 ns; the trim's placement estimate read the top's registers within 4.02 to 4.81 ns, and routing on the signal layers added about 0.5 ns;
+- the clock tree across the hierarchy: 5.23 ns of insertion (5.77 ns derated) against 5.1 ns and 1.02 ns of skew against 0.7 ns on the routed top, with the lane pins at 2.30 to 2.46 ns against the plan's 1.4 ns; the trim's placement estimate read the top's registers within 4.02 to 4.81 ns, and the routed tree reads about 0.5 ns later, which the estimate (Metal5 for clock wires, where the routed trunks took the signal layers) did not foresee;
 - the trunk rule: trunks are at the layer width at both levels and on the signal layers at the top (see Known weaknesses);
 - the tile FIFO's clock gates, which the tree builder clones and places about 2 mm from their enable logic, so the gating check from s_tile_tvalid misses by about 1.2 ns before repair;
 - the lane's VDD drop by the own check (2.07% against 1.5%), where the sign-off ir check passes;
