@@ -102,3 +102,36 @@ y = 950 to 1,150 um, and detailed routing stood at 34,830, 8,825 and 8,208 viola
 after its first three rounds, when it was stopped. The flow now drops the clock rules
 at the top, lets its trunks take the signal layers, and keeps back 5% of Metal3 at
 global route.
+
+Routed
+------
+
+Global route with Metal3 at 0.05 (commit 6a914fb) overflowed by 96 (Metal5 71,
+Metal3 24, Metal4 1). Detailed routing went from 39,204 violations to 10,906, 10,531,
+1,274, 429, 269, 154, 78, 50, 46 and 0, and stopped there. Scripts run on the routed
+top (base variant) with the lane's eco2 variant:
+
++---------------------------------------------+-------------------------------------------+
+| check                                       | result                                    |
++=============================================+===========================================+
+| scripts/clock_tree.tcl                      | insertion 5.23 ns (5.77 ns derated), skew |
+|                                             | 1.02 ns (1.12 ns derated); lane pins 2.30 |
+|                                             | to 2.46 ns; 2 clock pins over 0.4 ns      |
++---------------------------------------------+-------------------------------------------+
+| scripts/hold_buffers.tcl                    | 916 buffers, 1.82% of cell area           |
++---------------------------------------------+-------------------------------------------+
+| sign-off routing and lvs                    | no error, no short or open                |
++---------------------------------------------+-------------------------------------------+
+| sign-off clocks                             | port skew 0.79 ns (core_clk) and 0.96 ns  |
+|                                             | (sensor_clk) at the slow corner; 54 clock |
+|                                             | pins over 150 ps at typical (was 204)     |
++---------------------------------------------+-------------------------------------------+
+| sign-off slack                              | setup -2.08 ns (func, slow; 948 ends),    |
+|                                             | hold -0.50 ns (82 ends at the slow corner)|
++---------------------------------------------+-------------------------------------------+
+
+The routed tree reads about 0.5 ns later than the trim's placement estimate, which
+took clock wires on Metal5 while the routed trunks lie on the signal layers. The worst
+setup paths now run from the bank arbiters' captured_owner registers through the
+engines' return multiplexers to their output FIFOs, across the crossbar; the tile FIFO's
+gating checks, the worst after the tree, are no longer the worst at sign-off.
