@@ -104,7 +104,7 @@ Five mutants survive the bench, each for a reason that no port shows in a legal 
 - The lane's solver reaches two registers through 49-bit borrow chains: pair to denominator_zero, where the zero test shares the negation's borrow chain, and the magnitude to the normalization (magnitude_or to norm_nb0). The ECO closes them by useful skew (one to two buffers on the capturing registers' clock pins) and sizing, not by a shorter chain.
 - ctrl_clk is balanced to core_clk by six cells at its root, delay cells among them, whose delay scales across corners unlike the tree's buffers; the balance is set at the slow corner.
 - The clock trim takes a lane's internal insertion from its Liberty view (2.09 ns at the slow corner), while scripts/clock_tree.tcl measures 2.18 to 2.50 ns in the lane's database with the lane's own driving cell on its clock pin, so the check reads more skew across the hierarchy than the trim aimed at.
-- The diodes beside the lanes' pins at the top answer a rule that sign-off does not judge; the stricter antenna deck of the closing notes was not run on the top's GDS.
+- The diodes beside the lanes' pins at the top answer a rule that sign-off does not judge. A copy of the kit's antenna deck that credits no diode (so it shows every net that relies on one) was run once on the routed top's GDS (base variant): it marked 242 to 489 items a layer under the cumulative rule Ant.b, from Metal3 to TopMetal2. Which of them the diodes protect was not analysed, and the copy is not part of the project.
 - The flow's setup repair strings buffers on paths it gives up on. They are taken out after the clock tree and in the lane's ECO, but not after global route, where taking them out crashed the router or cost 1.2 ns.
 - The scan shift simulation drives every clock from one source and has no cell delays apart from 100 ps on flop outputs, so it shows connectivity and order, not shift timing. A flop on the wrong clock is caught only by its clock trace.
 - The IR check estimates power without vectors (87 mW for a lane), while the sign-off command's ir check uses the bench's activity; the two disagree on the lane's VDD (2.07% here, a pass there).
