@@ -45,8 +45,8 @@ lane_variant = eco2
 profiler_variant = base
 
 # The top's band still overflows after the tree, so its own global-route script keeps
-# the overflow for the detailed router, without the flow's repair, and detailed
-# routing is bounded; antennas are repaired in the closing ECO.
+# the overflow for the detailed router, repairs on the first routes, routes again and
+# repairs antennas there; detailed routing is bounded.
 profiler_route_settings = DETAILED_ROUTE_END_ITERATION=15 SKIP_ANTENNA_REPAIR_POST_DRT=1
 # the top's timing is read from sign-off, which extracts it afresh, so the flow's final report is left out
 profiler_final_settings = SKIP_REPORT_METRICS=1
@@ -63,7 +63,7 @@ $(1)_floorplan_inputs = flow/procs.tcl flow/make_tracks.tcl flow/keep_out.tcl $$
 	flow/$(1)/pdn.tcl flow/$(1)/setup.tcl)
 $(1)_globalplace_inputs = flow/$(1)/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl
 $(1)_place_inputs = flow/$(1)/place.mk flow/place_repair.tcl
-$(1)_cts_inputs = flow/$(1)/clock.tcl flow/post_cts.tcl $$(wildcard flow/$(1)/post_cts.tcl flow/$(1)/clock_trim.tcl)
+$(1)_cts_inputs = flow/$(1)/clock.tcl flow/post_cts.tcl $$(wildcard flow/$(1)/post_cts.tcl flow/$(1)/clock_trim.tcl flow/$(1)/lane_trunk.tcl)
 $(1)_route_inputs = flow/$(1)/setup.tcl flow/pre_detail_route.tcl $$(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/global_route.tcl)
 $(1)_final_inputs = flow/$(1)/config.mk
 endef

@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_DIR)/profiler/pre_global_route.tcl
+source $::env(FLOW_DIR)/procs.tcl
 
 # Clock trunks held to Metal5 and TopMetal1 overflowed TopMetal1 by 1,695 in the band
 # (about 2,200 in the previous pass), so they take the signal layers too, and the trunk
@@ -13,15 +14,98 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 # violations after three rounds; at 0.05 global route overflowed by 92.
 set_global_routing_layer_adjustment Metal3 0.05
 
-pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+proc route_band {report} {
+    global_route -congestion_iterations 10 -allow_congestion -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/$report
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
 
-set_propagated_clock [all_clocks]
+pin_access
+route_band congestion_first.rpt
+
+# The routed top without repair here read -2.08 ns of setup, -0.50 ns of hold and
+# 1,563 pins over the slew limit at sign-off, against -1.10 ns and -0.33 ns at this
+# step: the first global route's parasitics drive a repair, the band is routed again
+# from scratch, and its antennas are repaired on the new routes.
+
+# 1. A clock gate (sg13g2_slgcp_1, the kit's only scan-enabled gate) that drives a long
+# wire to its own tree: the dispatcher's gate reached its tree's first buffer over
+# about 400 um, with 0.75 ns of slew and 0.7 ns of delay, which clocked its registers
+# 0.5 ns late against the lead FIFO that feeds their scan inputs (hold -0.50 ns).
+# A buffer beside the gate drives that wire.
+set gate_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gclk [$inst findITerm GCLK]
+    set net [$gclk getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set load_box [[$load getInst] getBBox]
+        set x0 [expr {min($x0, [$load_box xMin])}]; set x1 [expr {max($x1, [$load_box xMax])}]
+        set y0 [expr {min($y0, [$load_box yMin])}]; set y1 [expr {max($y1, [$load_box yMax])}]
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    # half-perimeter of the gate's output net, in um
+    if {[microns [expr {($x1 - $x0) + ($y1 - $y0)}]] < 120 || ![llength $loads]} {
+        continue
+    }
+    incr gate_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMin]]] \
+        -buffer_name clock_gate_drive_$gate_buffers -net_name clock_gate_drive_net_$gate_buffers
+}
+puts "clock gate drivers: $gate_buffers"
+estimate_parasitics -global_routing
+
+# 2. slew, load and fanout with a fifth in hand, since the detailed routes run longer
+# than the global ones
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# 3. setup with a margin of 0.3 ns, since the routed top read about 1 ns worse than its
+# global route; gates are not cloned (a clone's enable hangs on an unrepaired net)
+set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 0.3}]
+set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 0.08}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
+set chained [rebuffer_chains]
+puts "chained repair buffers: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_buffering -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+
+# 4. the band routed again from scratch with the repaired netlist
+grt::clear_route_guides
+route_band congestion.rpt
+
+# 5. antennas on the final global routes, with diodes; the band keeps its overflow, which
+# the repair's own reroute otherwise stops on (GRT-0232)
+repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

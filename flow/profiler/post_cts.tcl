@@ -1,5 +1,6 @@
 # the top after its tree: the clock trim, then what every level does after the tree
 source $::env(FLOW_DIR)/profiler/clock_trim.tcl
+source $::env(FLOW_DIR)/profiler/lane_trunk.tcl
 
 # The tree builder clones clock gates with many registers, and a clone's enable input
 # then hangs on a long net that nothing has repaired since placement (4.7 ns of slew,
