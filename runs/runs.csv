@@ -27,3 +27,8 @@ profiler_eco_r1,2026-12-24,17efa1a,profiler,closing ECO round 1 (stopped),-2.08,
 profiler_signoff_2,2026-12-24,17efa1a,profiler,full sign-off of the routed top (base),-2.083,-702.8,-0.501,,,,routing and lvs clean (failed only on stale pending rows); antenna 205 nets; electrical 1563 slew pins; port skew 0.79 and 0.96 ns; 54 clock pins over 150 ps; levels passes; drc still running when recorded; flat timing func slow -2.083 and -0.501
 profiler_eco_r1b,2026-12-24,e4ce3c4,profiler,closing ECO round 1 at a 0.02 ns hold margin (stopped),-2.08,-714.42,-0.50,,,,436 hold buffers; 8046 nets to route again; incremental global route had not ended after 35 minutes and was stopped
 ci_check_3,2026-12-24,e4ce3c4,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 7 min 52 s; 5 passed and 0 failed; an earlier run at 6a914fb with NUM_CORES=2 took 9 min 7 s
+profiler_signoff_3,2026-12-24,2f7bfb8,profiler,complete sign-off of the routed top (base),-2.083,-702.8,-0.501,,0,824520,every check ran; drc passed with the kit's main and extra decks in 17614 s; routing lvs levels pass; open antenna slack clocks electrical; record failed for want of a profiler row in runs/signoff.csv
+profiler_route_r2,2026-12-24,d26563c,profiler,global route with repair and detailed route from the base tree; sign-off without drc,-2.042,-465.9,-0.107,161,0,,global route -1.15/-0.10 ns TNS -15.1 and 0 antenna violations; sign-off 801 setup ends; 7 hold ends; 633 slew pins (was 1563); 14 cap pins (23); 54 antenna nets (205); worst setup still the window cutter crossbar with weak drivers on long wires
+profiler_eco_r2,2026-12-24,d26563c,profiler,closing ECO round on r2 (failed),-2.04,-473.5,-0.11,,,,after the useful-skew buffers hold repair ran on wire-load models (EST-0027) and stopped at RSZ-0060 with 6409 hold buffers
+profiler_place_d70,2026-12-24,d26563c,profiler,placement at density 0.70 and tree (stopped),-0.27,-1.02,,44,,,tile FIFO spread 5-95% x 1665-4960 um (base 948-6121); tree step failed in detailed placement after the lane trunk (DPL-0036 on 5 cells)
+profiler_trunk_r4,2026-12-24,d26563c,profiler,tree with the lane trunk and repairing global route (stopped in detailed route),-0.86,-15.27,-0.09,,89,,lane pins 0.87-0.99 ns at the placement estimate (2.00-2.18); top sinks 2.76-3.51 ns; stopped at the landing with 89 violations in round 8

@@ -1,7 +1,7 @@
 include = "signoff/profiler.limits.toml"
 design = "design.json"
-# the top's drc decks (main and extra rules over 9.3 mm2) take hours: every tool's time-out is
-# multiplied by four
+# the top's drc decks (main and extra rules over 9.3 mm2) took 4.9 hours: every tool's
+# time-out is multiplied by four
 patience = 4
 # the clock unit outside the block derives ctrl_clk from core_clk by two, rising together
 related_clocks = [["core_clk", "ctrl_clk"]]
