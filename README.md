@@ -46,7 +46,7 @@ The top is therefore signed off as routed (the base variant), and its misses are
 | Static IR drop, top | 1.5% | VDD 1.00%, VSS 0.43% by the own check (vectorless 422 mW); the sign-off ir check passes | scripts/ir_split.tcl and the top sign-off run, commits d2ed1e0 and 17efa1a |
 | Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,575 pieces off the rule on 556 of 558 trunk nets; top 10,346 on 1,645 of 1,664; not met (trunks at the layer width, and at the top on the signal layers) | scripts/trunk_layers.tcl, commits 6a914fb and d2ed1e0 |
 | Scan shift through every chain | every chain | lane 2 of 2 chains, 2,981 flops; top 12 of 12 chains, 18,351 flops | scripts/scan_shift.sh, commits 6a914fb and d2ed1e0 |
-| Top sign-off run | SIGNOFF PASS | not signed off: on the routed top (base) lock, design, size, structure, equiv, crossings, placement, bench, grid, coverage, parasitics, corners, constrained, exceptions, sdc, power, macros, ir, gatesim, rtl, mutants and levels pass; lvs (no short or open) and routing (no error) failed only on their stale pending rows, since removed; antenna (205 nets), electrical, slack and clocks are open in signoff/pending; drc was still running when this was written | the top's full sign-off run of the base variant, commit 17efa1a, and a run without drc at ef36542 |
+| Top sign-off run | SIGNOFF PASS | not signed off: the complete run of the routed top (base) ran every check; drc (main and extra decks, 4.9 h), lvs, routing, levels and 22 more pass; antenna (205 nets), electrical, slack and clocks are open in signoff/pending; record failed, since runs/signoff.csv has no profiler row yet | the top's complete sign-off run of the base variant, commit 2f7bfb8 |
 
 ## Status
 
@@ -74,7 +74,8 @@ Open (the sign-off and own-check misses each with its figure in signoff/pending)
 - the trunk rule: trunks are at the layer width at both levels and on the signal layers at the top (see Known weaknesses);
 - the tile FIFO's clock gates, which the tree builder clones and places about 2 mm from their enable logic, so the gating check from s_tile_tvalid misses by about 1.2 ns before repair;
 - the lane's VDD drop by the own check (2.07% against 1.5%), where the sign-off ir check passes;
-- the top's drc and lvs in its full sign-off run (see the top's sign-off row).
+- the top's record row in runs/signoff.csv (its complete run ended at the landing, without --record).
+- the top's closing work: a repairing global route (flow/profiler/global_route.tcl) and a lane clock trunk (flow/profiler/lane_trunk.tcl) are committed but no routed top built with both has been signed off; a route of the base tree with the repair alone read setup -2.04 ns, hold -0.11 ns, 633 slew pins and 54 antenna nets at sign-off without drc (runs/runs.csv, profiler_route_r2). A plain `make` now rebuilds the top with both.
 
 ## Choices
 
