@@ -47,7 +47,9 @@ profiler_variant = base
 # The top's band still overflows after the tree, so its own global-route script keeps
 # the overflow for the detailed router, repairs on the first routes, routes again and
 # repairs antennas there; detailed routing is bounded.
-profiler_route_settings = DETAILED_ROUTE_END_ITERATION=15 SKIP_ANTENNA_REPAIR_POST_DRT=1
+# After detailed routing the antenna rule is repaired twice more, with a new route
+# each time: without that the routed top read 44 nets over it at sign-off.
+profiler_route_settings = DETAILED_ROUTE_END_ITERATION=15 SKIP_ANTENNA_REPAIR_POST_DRT=0 MAX_REPAIR_ANTENNAS_ITER_DRT=2
 # the top's timing is read from sign-off, which extracts it afresh, so the flow's final report is left out
 profiler_final_settings = SKIP_REPORT_METRICS=1
 # a detailed-routing round of the top takes about 8 minutes once its violations stop
@@ -60,7 +62,7 @@ define level_inputs
 $(1)_synth_inputs = $$($(1)_RTL) flow/$(1)/config.mk flow/common.mk $(TECH_FILES)
 $(1)_constraints_inputs = constraints/$(1).sdc
 $(1)_floorplan_inputs = flow/procs.tcl flow/make_tracks.tcl flow/keep_out.tcl $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl \
-	flow/$(1)/pdn.tcl flow/$(1)/setup.tcl)
+	flow/$(1)/pdn.tcl flow/$(1)/setup.tcl flow/$(1)/rc.tcl)
 $(1)_globalplace_inputs = flow/$(1)/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl
 $(1)_place_inputs = flow/$(1)/place.mk flow/place_repair.tcl
 $(1)_cts_inputs = flow/$(1)/clock.tcl flow/post_cts.tcl $$(wildcard flow/$(1)/post_cts.tcl flow/$(1)/clock_trim.tcl flow/$(1)/lane_trunk.tcl)

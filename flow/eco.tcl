@@ -42,7 +42,7 @@ foreach name $chained {
     }
 }
 if {[llength $chained]} {
-    remove_buffers {*}$chained
+    remove_named_buffers $chained
 }
 
 global_route -start_incremental
@@ -73,70 +73,10 @@ foreach name [lsort -unique $merged] {
     $iterm connect $net
 }
 
-# Memory outputs that drive a distant load exceed the memory's 64 fF pin limit, which
-# repair_design leaves alone on a macro's pin, so each gets a buffer at the pin.
-set bank_buffers 0
-foreach bank [concat {*}[lmap master $::eco_memories {instances_of $master}]] {
-    foreach iterm [$bank getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set reach 0
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal]} {
-                lassign [$load getAvgXY] found load_x load_y
-                set reach [expr {max($reach, abs($load_x - $pin_x) + abs($load_y - $pin_y))}]
-            }
-        }
-        if {[microns $reach] > 150} {
-            incr bank_buffers
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] bank_output_buffer$bank_buffers]
-            set bank_box [$bank getBBox]
-            set toward_logic [expr {2 * $pin_y > [$bank_box yMin] + [$bank_box yMax] ? 1 : -1}]
-            $buffer setLocation $pin_x [expr {$pin_y + $toward_logic * [dbu 10]}]
-            $buffer setPlacementStatus PLACED
-            set pin_net [odb::dbNet_create $block bank_output_net$bank_buffers]
-            $iterm disconnect
-            $iterm connect $pin_net
-            [$buffer findITerm A] connect $pin_net
-            [$buffer findITerm X] connect $net
-        }
-    }
-}
-
-puts "memory outputs buffered at the pin: $bank_buffers"
-
-# Liberty allows a fanout of 8, which the tree builder exceeds on a few gated roots.
-# The excess loads move to a twin of the buffer fed from the same net.
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set output [$inst findITerm X]
-    set loads {}
-    foreach load [[$output getNet] getITerms] {
-        if {[$load isInputSignal]} {
-            lappend loads $load
-        }
-    }
-    if {[llength $loads] <= 8} {
-        continue
-    }
-    set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
-    $twin setLocation {*}[$inst getLocation]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    set twin_net [odb::dbNet_create $block "[[$output getNet] getName]_twin"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm X] connect $twin_net
-    foreach load [lrange $loads 8 end] {
-        $load disconnect
-        $load connect $twin_net
-    }
-    puts "clock buffer [$inst getName]: [expr {[llength $loads] - 8}] loads moved to its twin"
-}
+# Memory outputs that drive a distant load exceed the memory's 64 fF pin limit, and
+# the tree builder's gated roots exceed Liberty's fanout of 8 (procs.tcl).
+buffer_memory_outputs $::eco_memories
+split_clock_fanout
 global_connect
 
 repair_design -slew_margin 10

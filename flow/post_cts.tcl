@@ -21,7 +21,7 @@ repair_timing_helper
 set chained [rebuffer_chains]
 puts "chained repair buffers: [llength $chained]"
 if {[llength $chained]} {
-    remove_buffers {*}$chained
+    remove_named_buffers $chained
     estimate_parasitics -placement
     repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

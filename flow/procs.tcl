@@ -225,3 +225,165 @@ proc rebuffer_chains {} {
     }
     return [dict keys $chained]
 }
+
+# Buffers by name come out by odb. remove_buffers looks its arguments up in the
+# hierarchy, where a name with escaped brackets is not found; with none found it strips
+# every buffer of the design (13,042 in one closing round of the top). Each buffer's
+# loads move to its input net, and the buffer and its output net are destroyed. A name
+# that is not found, or a buffer that drives a port, stops the script.
+proc remove_named_buffers {names} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach name $names {
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL"} {
+            error "remove_named_buffers: no instance $name"
+        }
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+            error "remove_named_buffers: $name is not a buffer between two internal nets"
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts "buffers removed by name: $removed"
+    return $removed
+}
+
+# Memory outputs that drive a distant load exceed the memory's 64 fF pin limit, which
+# repair_design leaves alone on a macro's pin, so each output whose farthest load lies
+# over 150 um away gets a buffer at the pin, on the side that faces the logic. Names
+# take the prefix, so that a later round can add its own.
+proc buffer_memory_outputs {masters {prefix bank_output}} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bank [concat {*}[lmap master $masters {instances_of $master}]] {
+        foreach iterm [$bank getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set reach 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [$load getAvgXY] found load_x load_y
+                    set reach [expr {max($reach, abs($load_x - $pin_x) + abs($load_y - $pin_y))}]
+                }
+            }
+            if {[microns $reach] <= 150} {
+                continue
+            }
+            incr count
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${prefix}_buffer$count]
+            if {$buffer eq "NULL"} {
+                error "buffer_memory_outputs: ${prefix}_buffer$count exists already"
+            }
+            set bank_box [$bank getBBox]
+            set toward_logic [expr {2 * $pin_y > [$bank_box yMin] + [$bank_box yMax] ? 1 : -1}]
+            $buffer setLocation $pin_x [expr {$pin_y + $toward_logic * [dbu 10]}]
+            $buffer setPlacementStatus PLACED
+            set pin_net [odb::dbNet_create $block ${prefix}_net$count]
+            $iterm disconnect
+            $iterm connect $pin_net
+            [$buffer findITerm A] connect $pin_net
+            [$buffer findITerm X] connect $net
+        }
+    }
+    puts "memory outputs buffered at the pin: $count"
+    return $count
+}
+
+# Liberty allows a fanout of 8, which the tree builder exceeds on a few gated roots
+# (clkbuf_0_*, 16 loads). The loads past the eighth move to a twin of the buffer, fed
+# from the same net and placed on it.
+proc split_clock_fanout {{limit 8}} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+        if {$twin eq "NULL"} {
+            error "split_clock_fanout: [$inst getName]_twin exists already"
+        }
+        $twin setLocation {*}[$inst getLocation]
+        $twin setPlacementStatus PLACED
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        set twin_net [odb::dbNet_create $block "[[$output getNet] getName]_twin"]
+        $twin_net setSigType CLOCK
+        [$twin findITerm X] connect $twin_net
+        foreach load [lrange $loads $limit end] {
+            $load disconnect
+            $load connect $twin_net
+        }
+        incr count
+        puts "clock buffer [$inst getName]: [expr {[llength $loads] - $limit}] loads moved to its twin"
+    }
+    puts "clock buffers split for fanout: $count"
+    return $count
+}
+
+# Output ports that a cell other than a buffer drives get a buffer of their own, placed
+# on the driver for the legaliser to move: the scan stitcher joins the last register of
+# a chain to its scan_out port directly, and sign-off wants a buffer between every port
+# and the logic.
+proc buffer_output_ports {pattern} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        incr count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] output_port_buffer$count]
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set inner [odb::dbNet_create $block output_port_net$count]
+        # the driver and every other load stay together on the inner net; the port
+        # alone hangs on the buffer's output
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    puts "output ports given a buffer: $count"
+    return $count
+}

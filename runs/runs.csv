@@ -32,3 +32,4 @@ profiler_route_r2,2026-12-24,d26563c,profiler,global route with repair and detai
 profiler_eco_r2,2026-12-24,d26563c,profiler,closing ECO round on r2 (failed),-2.04,-473.5,-0.11,,,,after the useful-skew buffers hold repair ran on wire-load models (EST-0027) and stopped at RSZ-0060 with 6409 hold buffers
 profiler_place_d70,2026-12-24,d26563c,profiler,placement at density 0.70 and tree (stopped),-0.27,-1.02,,44,,,tile FIFO spread 5-95% x 1665-4960 um (base 948-6121); tree step failed in detailed placement after the lane trunk (DPL-0036 on 5 cells)
 profiler_trunk_r4,2026-12-24,d26563c,profiler,tree with the lane trunk and repairing global route (stopped in detailed route),-0.86,-15.27,-0.09,,89,,lane pins 0.87-0.99 ns at the placement estimate (2.00-2.18); top sinks 2.76-3.51 ns; stopped at the landing with 89 violations in round 8
+profiler_route_r4,2026-12-24,d26563c,profiler,detailed route and GDS of r4; sign-off without drc,-1.732,-336.1,-0.097,,0,838347,detailed route 58 min at 6 threads to 0 violations; global route had read -0.86; 621 setup ends (sensor_clk -1.43 on tile FIFO gate copies); 25 hold ends (tile FIFO scan shift); 610 slew pins; 10 cap pins; 20 fanout pins; 44 antenna nets; port skew 0.70/0.91 ns

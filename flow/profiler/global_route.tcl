@@ -83,7 +83,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_clon
 set chained [rebuffer_chains]
 puts "chained repair buffers: [llength $chained]"
 if {[llength $chained]} {
-    remove_buffers {*}$chained
+    remove_named_buffers $chained
     estimate_parasitics -global_routing
     repair_timing -setup -skip_buffering -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 }
@@ -97,8 +97,11 @@ grt::clear_route_guides
 route_band congestion.rpt
 
 # 5. antennas on the final global routes, with diodes; the band keeps its overflow, which
-# the repair's own reroute otherwise stops on (GRT-0232)
-repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
+# the repair's own reroute otherwise stops on (GRT-0232). With a margin of 10% the
+# routed top still read 44 nets over the limit at sign-off (ratios up to 336 against
+# 200, on the tile banks' address nets), so the margin is 30% and the detailed router
+# repairs what remains (Makefile).
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing

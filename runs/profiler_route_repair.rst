@@ -1,0 +1,105 @@
+Top: repair at global route, the lane trunk, and wire parasitics fitted to sign-off
+===================================================================================
+
+Each variant below is the top built from the base variant's global placement (flow of
+commit 2f7bfb8), with the steps named, routed, and read by
+``signoff run signoff/profiler.toml -D variant=V --only layout,timing,lvs,crossings``
+(sign-off without its drc decks, about 20 minutes). Figures are sign-off's unless a
+row says otherwise; setup is the functional mode at the slow corner, hold the worst of
+all modes and corners.
+
++---------+--------------------------------------------+---------+--------+--------+---------+------+-----+---------+
+| variant | steps                                      | setup   | ends   | hold   | slew    | cap  | ant.| port    |
+|         |                                            | (ns)    | missed | (ns)   | pins    | pins | nets| skew    |
+|         |                                            |         |        |        | (slow)  |      |     | (ns)    |
++=========+============================================+=========+========+========+=========+======+=====+=========+
+| base    | stock global route (2f7bfb8)               | -2.083  | 948    | -0.501 | 1,563   | 23   | 205 | 0.79 /  |
+|         |                                            |         |        |        |         |      |     | 0.96    |
++---------+--------------------------------------------+---------+--------+--------+---------+------+-----+---------+
+| r2      | base tree; repair at global route, second  | -2.042  | 801    | -0.107 | 633     | 14   | 54  | 0.69 /  |
+|         | global route, antenna repair (d26563c)     |         |        |        |         |      |     | 0.96    |
++---------+--------------------------------------------+---------+--------+--------+---------+------+-----+---------+
+| r4      | r2 with the lane trunk in the tree step    | -1.732  | 621    | -0.097 | 610     | 10   | 44  | 0.70 /  |
+|         | (d26563c)                                  |         |        |        |         |      |     | 0.91    |
++---------+--------------------------------------------+---------+--------+--------+---------+------+-----+---------+
+
+Port skew is core_clk / sensor_clk at the slow corner (limit 0.5 ns). Every variant
+has 20 clock buffers over the fanout limit (the tree builder's gated roots, fanout 16)
+and 50 to 57 clock pins over the 150 ps transition limit at the typical corner (the
+lead FIFO's entries). The base row is the complete sign-off run of the base variant;
+r2 and r4 are runs without drc.
+
+r4 is what the flow of commit d26563c builds: its detailed route took 58 minutes at 6
+threads and ended with no violation. Its global route read -0.86 ns of setup and
+-0.09 ns of hold, 0.87 ns better in setup than sign-off.
+
+What the paths show (r4)
+------------------------
+
+- Setup, core_clk: the window cutter's arbiter (``arbiter[0].captured_owner[0]``, a
+  sdfrbpq_1 on 160 fF, 1.09 ns) reaches ``engine[3].entry[3].stored[20]`` through
+  buf_1 and buf_2 fan-out buffers on 80 to 200 fF, an o21ai_1 with 1.02 ns of slew, and
+  nine buf_4 wire buffers (2.3 ns). Sizing left the weak cells: at global route the
+  path read about 1 ns faster.
+- Setup, sensor_clk (-1.43 ns): ``s_tile_tvalid`` to the enable of
+  ``clone_1_u_tile_fifo/entry[5].u_gate``, a copy of an entry's clock gate that the
+  tree builder made near registers 3.5 mm from the original, reached through ten
+  buf_16 wire buffers (2.0 ns). The tree builder makes these copies itself
+  (``clonenet_1_*`` in its log); the placed database has none.
+- Hold: scan shift inside the tile FIFO (``entry[8].word[16]`` to
+  ``entry[10].word[16]/SCD``), 25 ends at the fast corner, worst -0.097 ns.
+- Antennas: the tile banks' address nets on Metal3 at hold buffers beside the banks,
+  ratios 300 to 336 against 200; the global route's check had found none.
+
+Wire parasitics
+---------------
+
+The gap between global route and sign-off was traced to the kit's per-layer values
+that the flow estimates with. scripts/fit_layer_rc.py reads each signal net's length
+on each layer and its vias from the routed base variant's DEF, and its total
+capacitance and resistance from sign-off's extraction of the same layout, and fits
+per-layer values by least squares over 25,297 nets (the mean absolute capacitance
+error is 12.5% of the total). At the slow corner:
+
++-----------+-------------------+-------------------+------------------+-------------------+
+| layer     | kit C (fF/um)     | fitted C (fF/um)  | kit R (ohm/um)   | fitted R (ohm/um) |
++===========+===================+===================+==================+===================+
+| Metal2    | 0.169             | 0.149             | 2.54             | 0.435             |
++-----------+-------------------+-------------------+------------------+-------------------+
+| Metal3    | 0.183             | 0.236             | 1.54             | 0.440             |
++-----------+-------------------+-------------------+------------------+-------------------+
+| Metal4    | 0.166             | 0.216             | 0.63             | 0.439             |
++-----------+-------------------+-------------------+------------------+-------------------+
+| Metal5    | 0.086             | 0.242             | 0.68             | 0.439             |
++-----------+-------------------+-------------------+------------------+-------------------+
+| TopMetal1 | none given        | 0.133             | none given       | 0.012             |
++-----------+-------------------+-------------------+------------------+-------------------+
+| Via1-4    |                   |                   | 2 a via          | 20 a via          |
++-----------+-------------------+-------------------+------------------+-------------------+
+
+The extraction's slow corner is the typical one scaled by 1.12 in capacitance, its
+fast corner by 0.88; resistance is the same at every corner. The band's long nets run
+on Metal3 and Metal5 (1.53 and 1.21 of the 3.75 m of signal wire), where the kit's
+values give 23% and 64% too little capacitance, which is the flow's optimism on the
+crossbar. The fitted values are the top's LAYER_PARASITICS_FILE (flow/profiler/rc.tcl,
+generated). The lane keeps the kit's values: it is signed off, and has not been built
+with them.
+
+Flaws found in the flow's own steps
+-----------------------------------
+
+- ``remove_buffers`` with names: a name with escaped brackets is not found, and with
+  none found the command strips every buffer. In the closing round on r2 it removed
+  13,042 buffers for 15 chained ones, after which the repairs ran on an unbuffered
+  netlist (3,967 new buffers, then 6,409 hold buffers and RSZ-0060). At global route
+  in r2 and r4 it removed 2 of 17 and 2 of 20. Buffers are now removed by odb
+  (``remove_named_buffers`` in flow/procs.tcl), which stops on a name it cannot find.
+- The gated roots' fanout, the banks' output load and the scan_out ports' missing
+  buffers were mended only in the closing round, which has not completed at the top;
+  they are now mended after the tree (flow/profiler/post_cts.tcl).
+
+Not done
+--------
+
+The closing round (make profiler-eco) has not been run on r4. No variant here has had
+sign-off's drc decks run on it.
