@@ -33,3 +33,4 @@ profiler_eco_r2,2026-12-24,d26563c,profiler,closing ECO round on r2 (failed),-2.
 profiler_place_d70,2026-12-24,d26563c,profiler,placement at density 0.70 and tree (stopped),-0.27,-1.02,,44,,,tile FIFO spread 5-95% x 1665-4960 um (base 948-6121); tree step failed in detailed placement after the lane trunk (DPL-0036 on 5 cells)
 profiler_trunk_r4,2026-12-24,d26563c,profiler,tree with the lane trunk and repairing global route (stopped in detailed route),-0.86,-15.27,-0.09,,89,,lane pins 0.87-0.99 ns at the placement estimate (2.00-2.18); top sinks 2.76-3.51 ns; stopped at the landing with 89 violations in round 8
 profiler_route_r4,2026-12-24,d26563c,profiler,detailed route and GDS of r4; sign-off without drc,-1.732,-336.1,-0.097,,0,838347,detailed route 58 min at 6 threads to 0 violations; global route had read -0.86; 621 setup ends (sensor_clk -1.43 on tile FIFO gate copies); 25 hold ends (tile FIFO scan shift); 610 slew pins; 10 cap pins; 20 fanout pins; 44 antenna nets; port skew 0.70/0.91 ns
+profiler_cts_r6,2026-12-24,cc3e799,profiler,tree with every clock gate held in place (no gate copies) and global route (failed),-2.56,-300.7,-0.96,,,,r5's placement; the tree builder made no gate copies (60 in r5) but the gated subtrees spread core_clk sinks to 2.89-4.75 ns (r5 2.81-3.46); first global route -2.56/-0.96 against r5's -1.61/-0.28; repair stopped at RSZ-0074 after the chain removal (a merged net's route missed its new pin); not adopted

@@ -18,6 +18,21 @@ set lane_cell sg13g2_buf_16
 set ::trim_window 0.55
 set ::trim_rounds 6
 
+# A trim buffer drives every pin of a leaf net. On a leaf net wider than 150 um (half
+# perimeter of its pins) a buf_4 left the lead FIFO's registers with 232 ps of clock
+# transition at the typical corner (limit 150); such nets get a buf_8.
+proc trim_cell_for {pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [trim_location [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$spread > 150 ? "sg13g2_buf_8" : $::trim_cell}]
+}
+
 proc trim_db_net {pin} {
     return [sta::sta_to_db_net [get_nets -of_objects $pin]]
 }
@@ -151,7 +166,7 @@ proc trim_clock {clock extra_late} {
                 continue
             }
             incr ::trim_serial
-            insert_buffer -buffer_cell $::trim_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            insert_buffer -buffer_cell [trim_cell_for $pins] -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
                 -location [trim_location [$driver getInst]] \
                 -buffer_name clock_trim_$::trim_serial -net_name clock_trim_net_$::trim_serial
             incr padded
@@ -228,7 +243,7 @@ foreach memory [get_cells -filter "ref_name=~RM_*"] {
         dict for {name pins} $groups {
             set driver [trim_driver [[ord::get_db_block] findNet $name]]
             incr ::trim_serial
-            insert_buffer -buffer_cell $::trim_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            insert_buffer -buffer_cell [trim_cell_for $pins] -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
                 -location [trim_location [$driver getInst]] \
                 -buffer_name clock_trim_$::trim_serial -net_name clock_trim_net_$::trim_serial
             incr capture_padded

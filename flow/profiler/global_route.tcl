@@ -83,7 +83,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_clon
 set chained [rebuffer_chains]
 puts "chained repair buffers: [llength $chained]"
 if {[llength $chained]} {
+    # the nets that lose a buffer are routed again, or the parasitic estimate stops on
+    # a net whose route misses its new pin (RSZ-0074)
+    global_route -start_incremental
     remove_named_buffers $chained
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     repair_timing -setup -skip_buffering -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 }
