@@ -22,6 +22,12 @@ all modes and corners.
 | r4      | r2 with the lane trunk in the tree step    | -1.732  | 621    | -0.097 | 610     | 10   | 44  | 0.70 /  |
 |         | (d26563c)                                  |         |        |        |         |      |     | 0.91    |
 +---------+--------------------------------------------+---------+--------+--------+---------+------+-----+---------+
+| r5      | r4 with the fitted wire parasitics from    | -1.082  | 115    | -0.075 | 28      | 0    | 0   | 0.44 /  |
+|         | placement repair on; bank outputs, gated   |         |        |        |         |      |     | 0.86    |
+|         | roots and scan_out ports mended after the  |         |        |        |         |      |     |         |
+|         | tree; antenna repair after detailed route  |         |        |        |         |      |     |         |
+|         | (cc3e799)                                  |         |        |        |         |      |     |         |
++---------+--------------------------------------------+---------+--------+--------+---------+------+-----+---------+
 
 Port skew is core_clk / sensor_clk at the slow corner (limit 0.5 ns). Every variant
 has 20 clock buffers over the fanout limit (the tree builder's gated roots, fanout 16)
@@ -50,6 +56,37 @@ What the paths show (r4)
   ``entry[10].word[16]/SCD``), 25 ends at the fast corner, worst -0.097 ns.
 - Antennas: the tile banks' address nets on Metal3 at hold buffers beside the banks,
   ratios 300 to 336 against 200; the global route's check had found none.
+
+What the paths show (r5)
+------------------------
+
+With the fitted parasitics the global route read -1.19 ns of setup and -0.05 ns of
+hold after its repair, against -1.08 ns and -0.075 ns at sign-off: the flow is now
+within 0.11 ns of sign-off in setup, where it was 0.87 ns optimistic. Placement repair
+inserted 8,308 buffers (7,053 with the kit's values) and the cell area rose 3.4%
+(867,154 um2 against 838,347).
+
+- Setup, sensor_clk (-1.08 ns, the worst): the same gating checks on the tile FIFO's
+  gate copies (60 copies in the tree step).
+- Setup, core_clk (-0.68 ns): a tile bank's read into the window cutter's capture
+  registers (``u_tile_bank3/u_sram`` to ``arbiter[3].captured[38]``), the tile FIFO's
+  read pointer into the tile writer (-0.63 ns), and the crossbar (-0.53 ns).
+- Hold: the tile FIFO's scan shift between entries, 18 ends at the fast corner.
+- Clocks: core_clk port skew passes (0.43 ns); sensor_clk's is 0.86 ns on the tile
+  FIFO's entries; 28 clock pins over 150 ps at the typical corner (the lead FIFO's
+  leaf nets behind a buf_4 of the clock trim).
+- Electrical: no capacitance or fanout miss; 28 pins over the slew limit, the worst on
+  the window cutter's capture registers.
+- Antennas: none.
+
+The detailed route took 1 h 52 min at 8 threads: 55 minutes to no violation, then two
+antenna repair rounds (70 and 3 diodes), each followed by a full detailed route.
+
+A trial (r6) held every clock gate in place through the tree step, since the tree
+builder copies and moves only gates that are not fixed. It made no copies, but the
+gated subtrees then spread the core_clk sinks from 2.81-3.46 ns to 2.89-4.75 ns, and
+the first global route read -2.56/-0.96 ns against r5's -1.61/-0.28 ns. It was not
+adopted.
 
 Wire parasitics
 ---------------
@@ -98,8 +135,20 @@ Flaws found in the flow's own steps
   buffers were mended only in the closing round, which has not completed at the top;
   they are now mended after the tree (flow/profiler/post_cts.tcl).
 
+The closing round on r5
+-----------------------
+
+flow/eco.tcl was run on r5 (variant r5eco) with r5's sign-off parasitics. Its timing at
+the start read -1.11 ns of setup and -0.07 ns of hold, within 0.03 ns of sign-off, and
+nothing was left to mend among chained buffers, bank outputs and clock fanout. It
+added 27 useful-skew buffer groups and 53 hold buffers and marked 1,985 nets to route
+again; detailed routing's first round then ended at 72,916 violations, more than a
+route of the whole top from scratch (42,945), and the round is bounded to three, so it
+was stopped. Why the incremental route left so much to the detailed router was not
+found.
+
 Not done
 --------
 
-The closing round (make profiler-eco) has not been run on r4. No variant here has had
+The closing round has not been run on r4 or completed on r5. No variant here has had
 sign-off's drc decks run on it.

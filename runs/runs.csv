@@ -34,3 +34,6 @@ profiler_place_d70,2026-12-24,d26563c,profiler,placement at density 0.70 and tre
 profiler_trunk_r4,2026-12-24,d26563c,profiler,tree with the lane trunk and repairing global route (stopped in detailed route),-0.86,-15.27,-0.09,,89,,lane pins 0.87-0.99 ns at the placement estimate (2.00-2.18); top sinks 2.76-3.51 ns; stopped at the landing with 89 violations in round 8
 profiler_route_r4,2026-12-24,d26563c,profiler,detailed route and GDS of r4; sign-off without drc,-1.732,-336.1,-0.097,,0,838347,detailed route 58 min at 6 threads to 0 violations; global route had read -0.86; 621 setup ends (sensor_clk -1.43 on tile FIFO gate copies); 25 hold ends (tile FIFO scan shift); 610 slew pins; 10 cap pins; 20 fanout pins; 44 antenna nets; port skew 0.70/0.91 ns
 profiler_cts_r6,2026-12-24,cc3e799,profiler,tree with every clock gate held in place (no gate copies) and global route (failed),-2.56,-300.7,-0.96,,,,r5's placement; the tree builder made no gate copies (60 in r5) but the gated subtrees spread core_clk sinks to 2.89-4.75 ns (r5 2.81-3.46); first global route -2.56/-0.96 against r5's -1.61/-0.28; repair stopped at RSZ-0074 after the chain removal (a merged net's route missed its new pin); not adopted
+profiler_route_r5,2026-12-24,cc3e799,profiler,placement repair to GDS with the fitted wire parasitics; sign-off without drc,-1.082,-33.22,-0.075,,0,867154,global route after repair -1.19/-0.05 (sign-off -1.08/-0.075); 115 setup ends (sensor_clk gating checks on tile FIFO gate copies; core_clk -0.68 on a tile bank read); 18 hold ends (tile FIFO scan shift); 28 slew pins; 0 cap; 0 fanout; 0 antenna nets; port skew core 0.43 (pass) sensor 0.86; 28 clock pins over 150 ps at typical; detailed route 1 h 52 min at 8 threads with two antenna rounds
+ci_check_4,2026-12-24,35673a5,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 5 min 50 s; 5 passed and 0 failed; the top's sign-off drc and two flow runs shared the machine
+profiler_eco_r5,2026-12-24,35673a5,profiler,closing ECO round on r5 with its sign-off parasitics (stopped),-1.11,-31.96,-0.07,,72916,,timing read at the start within 0.03 ns of sign-off; no chained buffers or bank outputs or fanout left to mend; 27 useful-skew buffer groups and 53 hold buffers; 1985 nets to route again; detailed routing's first round ended at 72916 violations (a route from scratch began at 42945) and the round is bounded to three; stopped

@@ -16,7 +16,10 @@ The top is placed, clock-tree built with a clock trim after the tree builder and
 In this pass the top's tree is trimmed after the tree builder (runs/profiler_clock_trim.rst): leaf wires over 450 um are buffered, each lane's clock pin gets a buffer beside it, early leaf nets are padded toward the lanes' registers, the registers that capture a tile bank are padded toward the bank, and ctrl_clk is delayed at its root to meet core_clk at the registers it exchanges data with.
 The flow then inserted 916 hold buffers, against 1,998 in the previous pass, and global route of the band overflowed by 96, which detailed routing took to 0 violations; the routed top's sign-off routing check is clean.
 Its closing ECO round did not finish in this session: with a 0.1 ns hold margin it inserted 2,013 hold buffers and spent over 70 minutes in incremental global route, and a second attempt at 0.02 ns (436 buffers, 8,046 nets to route again) was stopped after 35 minutes of incremental global route.
-The top is therefore signed off as routed (the base variant), and its misses are those of a top without a closing round: setup -2.08 ns on the window cutter's crossbar, hold -0.50 ns, slew on the cloned clock gates' scan enables, 205 antenna nets and port skew.
+The top is therefore signed off as routed (the base variant, built by the flow of commit 2f7bfb8), and its misses are those of a top without a closing round: setup -2.08 ns on the window cutter's crossbar, hold -0.50 ns, slew on the cloned clock gates' scan enables, 205 antenna nets and port skew.
+
+Since then the top's flow estimates wires with per-layer values fitted to sign-off's own extraction (scripts/fit_layer_rc.py; the kit's values gave Metal5 a third of its extracted capacitance, so the flow read the band's long nets about 1 ns fast), repairs at global route, gives the lanes a clock trunk, mends the tile banks' outputs, the tree's gated roots and the scan_out ports after the tree, and repairs antennas after detailed routing (runs/profiler_route_repair.rst).
+Built with that flow at commit cc3e799 (variant r5) and read by sign-off without its drc decks, the top misses setup by 1.08 ns (115 ends, against 948 for base) and hold by 0.075 ns (18 ends), with no antenna, capacitance or fanout miss and core_clk's port skew within its limit; that variant has not yet had the complete run that base has.
 
 ## Targets and measured results
 
@@ -67,15 +70,14 @@ Outlines at RTL freeze (the lane's floorplan of commit 3c3cbac, computed from th
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top's closing ECO round (flow/eco.tcl through `make profiler-eco`), which is to repair the top's slew, fanout, hold, setup and antennas; it has not finished a run (see the top's status above);
-- the top's setup on the window cutter's crossbar (-2.08 ns from the bank arbiters' captured_owner to the engines' output FIFOs) and its hold (-0.50 ns), at sign-off and flat with the lanes;
-- a repair step in the top's own global-route script, which takes the flow's place: its slew misses (1,563 pins, on the cloned clock gates' scan enables) and tile bank outputs over 64 fF come from leaving it out;
+- the top's closing ECO round (flow/eco.tcl through `make profiler-eco`), which is to repair the top's remaining slew, hold and setup; it has not finished a run at the top;
+- the top's setup and hold: -2.08 ns and -0.50 ns for the signed base variant; -1.08 ns and -0.075 ns for the current flow's r5 variant, whose worst paths are the tile FIFO's clock-gate copies (sensor_clk), a tile bank's read into the window cutter (-0.68 ns) and the crossbar (-0.53 ns);
+- a complete sign-off run (drc decks included) of a top built by the current flow, and its record row;
 - the clock tree across the hierarchy: 5.23 ns of insertion (5.77 ns derated) against 5.1 ns and 1.02 ns of skew against 0.7 ns on the routed top, with the lane pins at 2.30 to 2.46 ns against the plan's 1.4 ns; the trim's placement estimate read the top's registers within 4.02 to 4.81 ns, and the routed tree reads about 0.5 ns later, which the estimate (Metal5 for clock wires, where the routed trunks took the signal layers) did not foresee;
 - the trunk rule: trunks are at the layer width at both levels and on the signal layers at the top (see Known weaknesses);
-- the tile FIFO's clock gates, which the tree builder clones and places about 2 mm from their enable logic, so the gating check from s_tile_tvalid misses by about 1.2 ns before repair;
+- the tile FIFO's clock gates, which the tree builder copies and places up to 3.5 mm from their enable logic, so the gating check from s_tile_tvalid misses by 1.08 ns at sign-off (r5); holding the gates in place stopped the copies but spread the core_clk sinks by 1.3 ns more (runs/profiler_route_repair.rst), and sensor_clk's port skew (0.86 ns against 0.5) comes from the same entries;
 - the lane's VDD drop by the own check (2.07% against 1.5%), where the sign-off ir check passes;
-- the top's record row in runs/signoff.csv (its complete run ended at the landing, without --record).
-- the top's closing work: a repairing global route (flow/profiler/global_route.tcl) and a lane clock trunk (flow/profiler/lane_trunk.tcl) are committed but no routed top built with both has been signed off; a route of the base tree with the repair alone read setup -2.04 ns, hold -0.11 ns, 633 slew pins and 54 antenna nets at sign-off without drc (runs/runs.csv, profiler_route_r2). A plain `make` now rebuilds the top with both.
+- the lane's flow still estimates wires with the kit's per-layer values; it is signed off, and has not been rebuilt with fitted ones.
 
 ## Choices
 
@@ -106,7 +108,8 @@ Five mutants survive the bench, each for a reason that no port shows in a legal 
 - ctrl_clk is balanced to core_clk by six cells at its root, delay cells among them, whose delay scales across corners unlike the tree's buffers; the balance is set at the slow corner.
 - The clock trim takes a lane's internal insertion from its Liberty view (2.09 ns at the slow corner), while scripts/clock_tree.tcl measures 2.18 to 2.50 ns in the lane's database with the lane's own driving cell on its clock pin, so the check reads more skew across the hierarchy than the trim aimed at.
 - The diodes beside the lanes' pins at the top answer a rule that sign-off does not judge. A copy of the kit's antenna deck that credits no diode (so it shows every net that relies on one) was run once on the routed top's GDS (base variant): it marked 242 to 489 items a layer under the cumulative rule Ant.b, from Metal3 to TopMetal2. Which of them the diodes protect was not analysed, and the copy is not part of the project.
-- The flow's setup repair strings buffers on paths it gives up on. They are taken out after the clock tree and in the lane's ECO, but not after global route, where taking them out crashed the router or cost 1.2 ns.
+- The flow's setup repair strings buffers on paths it gives up on. They are taken out after the clock tree, after the top's global-route repair (inside an incremental global route) and in the ECO rounds, by odb: OpenROAD's remove_buffers found no name with escaped brackets and then stripped every buffer, so until commit cc3e799 the top's global route took out only 2 of about 20 such buffers, and the closing round on one variant lost 13,042 buffers.
+- The wire values fitted to sign-off's extraction (flow/profiler/rc.tcl) come from the base variant's routes; they leave a mean absolute error of 12.5% of the total capacitance over the nets fitted, and they are not refitted for each run.
 - The scan shift simulation drives every clock from one source and has no cell delays apart from 100 ps on flop outputs, so it shows connectivity and order, not shift timing. A flop on the wrong clock is caught only by its clock trace.
 - The IR check estimates power without vectors (87 mW for a lane), while the sign-off command's ir check uses the bench's activity; the two disagree on the lane's VDD (2.07% here, a pass there).
 - The clock check measures a lane's insertion with the lane's own driving cell on its clock port, not the top's clock buffer.
@@ -125,7 +128,8 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `make lane-eco2`, `make profiler-eco` | the closing ECO rounds on a level's routed database: `eco` from the flow's result, `eco2` from `eco`, each timed with sign-off's extraction of the variant before it |
 | `make views` | the lane's hand-off views (LEF, GDS, Liberty at slow, typical and fast) from its `eco2` variant, one corner a session |
 | `make signoff` | every level to GDS, then `signoff run` on both levels and the project's own checks; outside CI |
-| `signoff run signoff/profiler.toml` | the full sign-off of the top's `eco` variant; `signoff/lane.toml` for a lane's `eco2` variant (`-D variant=base` or `eco` judges an earlier one) |
+| `signoff run signoff/profiler.toml` | the full sign-off of the top's `base` variant (`-D variant=eco` judges its closing round); `signoff/lane.toml` for a lane's `eco2` variant (`-D variant=base` or `eco` judges an earlier one) |
+| `scripts/fit_layer_rc.py` | fits per-layer wire resistance and capacitance to sign-off's extraction of a routed level and writes the flow's parasitics file (flow/profiler/rc.tcl is its output) |
 | `scripts/scan_shift.sh [--bad] LEVEL [STAGE]` | flushes a pattern through every scan chain of a level's netlist; `--bad` breaks one chain and expects the failure |
 | `scripts/clock_tree.tcl`, `hold_buffers.tcl`, `trunk_layers.tcl`, `ir_split.tcl` | the project's clock, hold-buffer, trunk and IR checks, run by `openroad` with LEVEL and DB in the environment |
 | `scripts/flat_timing.tcl` | flat timing of the top with the lanes' netlists and parasitics, in both modes at the slow and fast corners, run by `sta` |
