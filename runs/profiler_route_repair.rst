@@ -144,8 +144,9 @@ nothing was left to mend among chained buffers, bank outputs and clock fanout. I
 added 27 useful-skew buffer groups and 53 hold buffers and marked 1,985 nets to route
 again; detailed routing's first round then ended at 72,916 violations, more than a
 route of the whole top from scratch (42,945), and the round is bounded to three, so it
-was stopped. Why the incremental route left so much to the detailed router was not
-found.
+was stopped. The detailed router's track assignment took about 300,000 wire pieces,
+that is every net of the top and not only the 1,985; why it routed them all again
+from the incremental route's guides was not found.
 
 Not done
 --------

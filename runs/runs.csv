@@ -37,3 +37,4 @@ profiler_cts_r6,2026-12-24,cc3e799,profiler,tree with every clock gate held in p
 profiler_route_r5,2026-12-24,cc3e799,profiler,placement repair to GDS with the fitted wire parasitics; sign-off without drc,-1.082,-33.22,-0.075,,0,867154,global route after repair -1.19/-0.05 (sign-off -1.08/-0.075); 115 setup ends (sensor_clk gating checks on tile FIFO gate copies; core_clk -0.68 on a tile bank read); 18 hold ends (tile FIFO scan shift); 28 slew pins; 0 cap; 0 fanout; 0 antenna nets; port skew core 0.43 (pass) sensor 0.86; 28 clock pins over 150 ps at typical; detailed route 1 h 52 min at 8 threads with two antenna rounds
 ci_check_4,2026-12-24,35673a5,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 5 min 50 s; 5 passed and 0 failed; the top's sign-off drc and two flow runs shared the machine
 profiler_eco_r5,2026-12-24,35673a5,profiler,closing ECO round on r5 with its sign-off parasitics (stopped),-1.11,-31.96,-0.07,,72916,,timing read at the start within 0.03 ns of sign-off; no chained buffers or bank outputs or fanout left to mend; 27 useful-skew buffer groups and 53 hold buffers; 1985 nets to route again; detailed routing's first round ended at 72916 violations (a route from scratch began at 42945) and the round is bounded to three; stopped
+profiler_signoff_4,2026-12-24,6d902c8,profiler,complete sign-off of the routed top (base) with --record,-2.083,-702.8,-0.501,,0,824521,SIGNOFF OPEN: every check ran; 26 passed; drc with the main and extra decks passed in 16115 s; open antenna slack clocks electrical all in signoff/pending; 16 figures written to runs/signoff.csv

@@ -9,7 +9,7 @@ The top level `profiler` holds four 512x64 tile banks, and each lane holds four 
 The design is **not signed off**.
 It is at the end of its first full pass, with RTL freeze declared at commit 6a914fb (the RTL last changed at c3df311).
 The lane is routed, closed in two scripted ECO rounds and signed off: its full sign-off run of the eco2 variant says SIGNOFF PASS.
-The top is placed, clock-tree built with a clock trim after the tree builder and routed on the lane's views, with no routing error left; it has a GDS and a sign-off run whose misses stand in signoff/pending, and its closing ECO round has not yet finished a run.
+The top is placed, clock-tree built with a clock trim after the tree builder and routed on the lane's views, with no routing error left; it has a GDS and a complete sign-off run that says SIGNOFF OPEN (every miss stands in signoff/pending, and its figures are recorded in runs/signoff.csv), and its closing ECO round has not yet finished a run.
 
 ![The routed top, drawn by placement density at this scale: the four lanes along the south edge, the north band with the tile banks, and the spine between lane1 and lane2](runs/profiler_routed.png)
 
@@ -40,6 +40,7 @@ Built with that flow at commit cc3e799 (variant r5) and read by sign-off without
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.008 ns, hold 0.099 ns (slack 39 of 39 items); electrical 19 of 19 | lane sign-off run of the eco2 variant, commit 6a914fb |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (drc, lvs, slack, electrical, crossings, equiv, rtl and record among them) | lane sign-off run of the eco2 variant, commit 6a914fb |
 | Top setup and hold at sign-off, both modes | 0 ns | setup -2.08 ns (func, slow), hold -0.50 ns (slow) and -0.18 ns (fast); flat with the lanes the same, and -0.02 ns of hold out of lane1; not met | the top's sign-off run of the base variant (timing reports) and scripts/flat_timing.tcl, commits 17efa1a and ef36542 |
+| Top setup and hold, current flow | 0 ns | setup -1.08 ns (115 ends), hold -0.075 ns (18 ends, fast); no antenna, capacitance or fanout miss; 28 slew pins; not met | sign-off without drc of the r5 variant, flow of commit cc3e799 (runs/profiler_route_repair.rst) |
 | Core insertion delay, lane alone | under 5.1 ns | 2.50 ns, 2.76 ns derated; skew 0.32 ns | scripts/clock_tree.tcl on the lane's eco2 variant, commit 6a914fb |
 | Core insertion delay across the hierarchy | under 5.1 ns | 5.23 ns, 5.77 ns derated, on the routed top (lane pins 2.30 to 2.46 ns); not met | scripts/clock_tree.tcl on the routed top, commit d2ed1e0 |
 | Skew across the hierarchy | within 0.7 ns | 1.02 ns, 1.12 ns derated (was 1.58 and 1.74 ns); not met | as above |
@@ -49,7 +50,7 @@ Built with that flow at commit cc3e799 (variant r5) and read by sign-off without
 | Static IR drop, top | 1.5% | VDD 1.00%, VSS 0.43% by the own check (vectorless 422 mW); the sign-off ir check passes | scripts/ir_split.tcl and the top sign-off run, commits d2ed1e0 and 17efa1a |
 | Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,575 pieces off the rule on 556 of 558 trunk nets; top 10,346 on 1,645 of 1,664; not met (trunks at the layer width, and at the top on the signal layers) | scripts/trunk_layers.tcl, commits 6a914fb and d2ed1e0 |
 | Scan shift through every chain | every chain | lane 2 of 2 chains, 2,981 flops; top 12 of 12 chains, 18,351 flops | scripts/scan_shift.sh, commits 6a914fb and d2ed1e0 |
-| Top sign-off run | SIGNOFF PASS | not signed off: the complete run of the routed top (base) ran every check; drc (main and extra decks, 4.9 h), lvs, routing, levels and 22 more pass; antenna (205 nets), electrical, slack and clocks are open in signoff/pending; record failed, since runs/signoff.csv has no profiler row yet | the top's complete sign-off run of the base variant, commit 2f7bfb8 |
+| Top sign-off run | SIGNOFF PASS | not signed off: **SIGNOFF OPEN**, the complete run of the routed top (base) with --record: every check ran; drc (main and extra decks, 4.5 h), lvs, routing, levels and 22 more pass; antenna (205 nets), electrical, slack and clocks are open, each in signoff/pending; its main figures are the profiler rows of runs/signoff.csv | the top's complete sign-off run of the base variant (flow of commit 2f7bfb8), run at commit 6d902c8 |
 
 ## Status
 
