@@ -28,6 +28,11 @@ all modes and corners.
 |         | tree; antenna repair after detailed route  |         |        |        |         |      |     |         |
 |         | (cc3e799)                                  |         |        |        |         |      |     |         |
 +---------+--------------------------------------------+---------+--------+--------+---------+------+-----+---------+
+| r7      | r5's placement; the clock trim's buf_8 on  | -1.048  | 139    | -0.068 | 33      | 0    | 0   | 0.57 /  |
+|         | wide leaf nets; chained buffers removed    |         |        |        |         |      |     | 0.83    |
+|         | inside an incremental global route         |         |        |        |         |      |     |         |
+|         | (35673a5)                                  |         |        |        |         |      |     |         |
++---------+--------------------------------------------+---------+--------+--------+---------+------+-----+---------+
 
 Port skew is core_clk / sensor_clk at the slow corner (limit 0.5 ns). Every variant
 has 20 clock buffers over the fanout limit (the tree builder's gated roots, fanout 16)
@@ -81,6 +86,16 @@ inserted 8,308 buffers (7,053 with the kit's values) and the cell area rose 3.4%
 
 The detailed route took 1 h 52 min at 8 threads: 55 minutes to no violation, then two
 antenna repair rounds (70 and 3 diodes), each followed by a full detailed route.
+
+r7 is what the flow of commit 35673a5 builds. Its layout picture is runs/profiler_routed_r7.png
+(flow/layout_image.tcl, placement density at this scale). Its clock pins all meet the 150 ps
+transition limit at the typical corner (worst 134 ps, against 28 pins over in r5), and
+its hold misses are 15 ends at the fast corner (-0.068 ns, tile input to the tile
+FIFO's scan inputs). Setup moved little (-1.05 ns, 139 ends; the same gating checks),
+core_clk's port skew read 0.57 ns with one register over the limit (0.43 in r5), and
+the slew misses (33 pins) are the window cutter's. Its detailed route took 3 h 12 min
+at 6 threads: one antenna round (90 diodes) was followed by a full route whose last
+iterations took up to 35 minutes each on a few dozen violations.
 
 A trial (r6) held every clock gate in place through the tree step, since the tree
 builder copies and moves only gates that are not fixed. It made no copies, but the

@@ -38,3 +38,4 @@ profiler_route_r5,2026-12-24,cc3e799,profiler,placement repair to GDS with the f
 ci_check_4,2026-12-24,35673a5,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 5 min 50 s; 5 passed and 0 failed; the top's sign-off drc and two flow runs shared the machine
 profiler_eco_r5,2026-12-24,35673a5,profiler,closing ECO round on r5 with its sign-off parasitics (stopped),-1.11,-31.96,-0.07,,72916,,timing read at the start within 0.03 ns of sign-off; no chained buffers or bank outputs or fanout left to mend; 27 useful-skew buffer groups and 53 hold buffers; 1985 nets to route again; detailed routing's first round ended at 72916 violations (a route from scratch began at 42945) and the round is bounded to three; stopped
 profiler_signoff_4,2026-12-24,6d902c8,profiler,complete sign-off of the routed top (base) with --record,-2.083,-702.8,-0.501,,0,824521,SIGNOFF OPEN: every check ran; 26 passed; drc with the main and extra decks passed in 16115 s; open antenna slack clocks electrical all in signoff/pending; 16 figures written to runs/signoff.csv
+profiler_route_r7,2026-12-24,35673a5,profiler,tree to GDS from r5's placement with the flow of 35673a5; sign-off without drc,-1.048,-33.13,-0.068,,0,866860,global route after repair -1.10/-0.02; clock transition passes (worst 134 ps at typical; r5 had 28 pins over); 139 setup ends (sensor_clk gating checks on the tile FIFO gate copies); 15 hold ends at fast; 33 slew pins (window cutter); 0 cap 0 fanout 0 antenna; port skew core 0.57 (1 register) sensor 0.83; detailed route 3 h 12 min at 6 threads with one antenna round (90 diodes)

@@ -40,7 +40,7 @@ Built with that flow at commit cc3e799 (variant r5) and read by sign-off without
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.008 ns, hold 0.099 ns (slack 39 of 39 items); electrical 19 of 19 | lane sign-off run of the eco2 variant, commit 6a914fb |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (drc, lvs, slack, electrical, crossings, equiv, rtl and record among them) | lane sign-off run of the eco2 variant, commit 6a914fb |
 | Top setup and hold at sign-off, both modes | 0 ns | setup -2.08 ns (func, slow), hold -0.50 ns (slow) and -0.18 ns (fast); flat with the lanes the same, and -0.02 ns of hold out of lane1; not met | the top's sign-off run of the base variant (timing reports) and scripts/flat_timing.tcl, commits 17efa1a and ef36542 |
-| Top setup and hold, current flow | 0 ns | setup -1.08 ns (115 ends), hold -0.075 ns (18 ends, fast); no antenna, capacitance or fanout miss; 28 slew pins; not met | sign-off without drc of the r5 variant, flow of commit cc3e799 (runs/profiler_route_repair.rst) |
+| Top setup and hold, current flow | 0 ns | setup -1.05 ns (139 ends), hold -0.068 ns (15 ends, fast); no antenna, capacitance, fanout or clock-transition miss; 33 slew pins; not met | sign-off without drc of the r7 variant, flow of commit 35673a5 (runs/profiler_route_repair.rst; r5 at cc3e799 read -1.08 and -0.075 ns) |
 | Core insertion delay, lane alone | under 5.1 ns | 2.50 ns, 2.76 ns derated; skew 0.32 ns | scripts/clock_tree.tcl on the lane's eco2 variant, commit 6a914fb |
 | Core insertion delay across the hierarchy | under 5.1 ns | 5.23 ns, 5.77 ns derated, on the routed top (lane pins 2.30 to 2.46 ns); not met | scripts/clock_tree.tcl on the routed top, commit d2ed1e0 |
 | Skew across the hierarchy | within 0.7 ns | 1.02 ns, 1.12 ns derated (was 1.58 and 1.74 ns); not met | as above |
@@ -72,8 +72,9 @@ Outlines at RTL freeze (the lane's floorplan of commit 3c3cbac, computed from th
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
 - the top's closing ECO round (flow/eco.tcl through `make profiler-eco`), which is to repair the top's remaining slew, hold and setup; it has not finished a run at the top;
-- the top's setup and hold: -2.08 ns and -0.50 ns for the signed base variant; -1.08 ns and -0.075 ns for the current flow's r5 variant, whose worst paths are the tile FIFO's clock-gate copies (sensor_clk), a tile bank's read into the window cutter (-0.68 ns) and the crossbar (-0.53 ns);
-- a complete sign-off run (drc decks included) of a top built by the current flow, and its record row;
+- the top's setup and hold: -2.08 ns and -0.50 ns for the signed base variant; -1.05 ns and -0.068 ns for the current flow's r7 variant (commit 35673a5), whose worst paths are the tile FIFO's clock-gate copies (sensor_clk), a tile bank's read into the window cutter (-0.68 ns) and the crossbar (-0.53 ns);
+- a complete sign-off run (drc decks included) of a top built by the current flow, and its record row; the signed variant stays base until then, though a plain `make` now builds the current flow's top;
+- the closing round at the top: on r5 its detailed route began at 72,916 violations, routing every net again, and was stopped (runs/profiler_route_repair.rst);
 - the clock tree across the hierarchy: 5.23 ns of insertion (5.77 ns derated) against 5.1 ns and 1.02 ns of skew against 0.7 ns on the routed top, with the lane pins at 2.30 to 2.46 ns against the plan's 1.4 ns; the trim's placement estimate read the top's registers within 4.02 to 4.81 ns, and the routed tree reads about 0.5 ns later, which the estimate (Metal5 for clock wires, where the routed trunks took the signal layers) did not foresee;
 - the trunk rule: trunks are at the layer width at both levels and on the signal layers at the top (see Known weaknesses);
 - the tile FIFO's clock gates, which the tree builder copies and places up to 3.5 mm from their enable logic, so the gating check from s_tile_tvalid misses by 1.08 ns at sign-off (r5); holding the gates in place stopped the copies but spread the core_clk sinks by 1.3 ns more (runs/profiler_route_repair.rst), and sensor_clk's port skew (0.86 ns against 0.5) comes from the same entries;
