@@ -61,3 +61,5 @@ profiler_fifo_f,2026-12-25,2cbde6f,profiler,as D with each FIFO entry in two col
 profiler_fifo_f50,2026-12-25,17a8122,profiler,global route of F's repaired netlist with 50 congestion rounds (experiment),,,,0,,,no overflow after 29 rounds (10 rounds left 86)
 profiler_fifo_g,2026-12-25,17a8122,profiler,F's tree with the global route script at 50 rounds,-1.42,-15.26,-0.32,0,,,first route 0 overflow -1.04/-0.28; after repair 0 overflow -1.42/-0.32; 42 slew pins; 0 antenna; repair runs on the first route's parasitics; not routed in detail
 ci_check_7,2026-12-25,ee0ecc3,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 8 min 56 s; 5 passed and 0 failed
+profiler_fifo_h,2026-12-25,090c94f,profiler,G's tree; global route with the repaired nets routed incrementally and a second repair (GRT_REROUTE=0),-7.74,-2242.75,0.05,2,,,first route as G -1.04/-0.28; repair left -0.867 on 58 ends (bank 3's captured word); incremental route of 4787 nets then read -7.74; stopped
+profiler_fifo_i,2026-12-25,090c94f,profiler,G's flow plus a second repair on the second route with an incremental route of its nets,-6.82,-728.69,0.07,60,,,second route -1.42/-0.32 as G; second repair could not pass -1.339 at window_cutter arbiter[3].captured[19] D (tile bank 3 output 1.4 mm away); incremental route of 4635 nets read -6.82 on one buffer's 1.1 mm net at 2.29 pF; detailed placement moved a cell 982 um

@@ -97,15 +97,31 @@ if {[llength $chained]} {
     repair_timing -setup -skip_buffering -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# 4. the band routed again from scratch with the repaired netlist
 detailed_placement
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
-
-# 4. the band routed again from scratch with the repaired netlist
 grt::clear_route_guides
 route_band congestion.rpt
 
-# 5. antennas on the final global routes, with diodes; the band keeps its overflow, which
+# 5. a second repair on the second route's parasitics, whose nets run longer than the
+# first route's: with fifty congestion rounds the top read -1.04 ns of setup on its
+# first route before repair, and -1.42 ns after the repair and the second route, with
+# 42 pins over the slew limit. The band is then routed from scratch a third time: an
+# incremental route of the 4,600 to 4,800 nets that a repair changes read -7.74 and
+# -6.82 ns, on nets that it took round the band (one buffer's 1.1 mm net read 2.29 pF).
+if {[info exists ::env(GRT_FINAL_REPAIR)] && $::env(GRT_FINAL_REPAIR)} {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    detailed_placement
+    check_placement -verbose
+    grt::clear_route_guides
+    route_band congestion_final_repair.rpt
+}
+
+# 6. antennas on the final global routes, with diodes; the band keeps its overflow, which
 # the repair's own reroute otherwise stops on (GRT-0232). With a margin of 10% the
 # routed top still read 44 nets over the limit at sign-off (ratios up to 336 against
 # 200, on the tile banks' address nets), so the margin is 30% and the detailed router
@@ -118,6 +134,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
 
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
