@@ -52,10 +52,11 @@ profiler_variant = base
 profiler_route_settings = DETAILED_ROUTE_END_ITERATION=15 SKIP_ANTENNA_REPAIR_POST_DRT=0 MAX_REPAIR_ANTENNAS_ITER_DRT=2
 # the top's timing is read from sign-off, which extracts it afresh, so the flow's final report is left out
 profiler_final_settings = SKIP_REPORT_METRICS=1
-# a detailed-routing round of the top takes about 8 minutes once its violations stop
-# falling, so its closing ECO routes three rounds, repairs antennas once, and repairs
-# hold to a margin of 0.02 ns
-profiler_eco_settings = ECO_ROUTE_ITERATIONS=3 ECO_ANTENNA_ROUNDS=1 ECO_HOLD_MARGIN=0.02
+# The top's closing ECO repairs antennas once and hold to a margin of 0.02 ns. Its
+# detailed route gets the route stage's fifteen rounds: on this pass's routed top the
+# ECO rerouted 4,039 nets, which began at 40,335 violations and stood at 11,730 after
+# the third round, so the earlier bound of three rounds would leave them in the layout.
+profiler_eco_settings = ECO_ROUTE_ITERATIONS=15 ECO_ANTENNA_ROUNDS=1 ECO_HOLD_MARGIN=0.02
 
 # inputs of each stage, by level
 define level_inputs

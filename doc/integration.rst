@@ -7,10 +7,8 @@ Function, registers and transfer formats are in the specification and in the int
 
 The block is not signed off.
 The lane is signed off at the current RTL: its base variant, built from the RTL of commit 8f2c2d9 with the flow of commit e471654, says SIGNOFF PASS (run L), and its views are handed off (run HL).
-No top of the current RTL has been routed, and this pass's top floorplan has reached global route only (run F).
-The top that the hand-off would read is the first pass's, which says SIGNOFF OPEN (run PS).
-It predates the current RTL, because it has no s_tile_tuser[4] start-of-tile flag and carries the older solver and window cutter, and it was built around the first pass's lane (eco2).
-Figures of that top are kept below only where they are marked as the first pass's, and none of them holds for the current RTL.
+The top of the current RTL is routed (run G) and its views are handed off (run HG), but it is not signed off: its sign-off run without drc leaves setup (-1.531 ns), hold (-0.179 ns at the fast corner), slew, fanout, antenna and core_clk's port skew open, and drc has not been run on it.
+Figures of the first pass's top (run PS), which predates the current RTL (no s_tile_tuser[4] start-of-tile flag, the older solver and window cutter, and the first pass's lane eco2), are kept below only where they are marked as the first pass's, and none of them holds for the current RTL.
 
 Runs
 ----
@@ -45,6 +43,18 @@ Every figure below names one of these runs.
      - this
      - the top of the current RTL with this pass's floorplan (flow of commit e471654), taken from synthesis to global route only in the trials profiler_fifo_c, profiler_fifo_d and profiler_fifo_f; the pin and bank positions below were read for this manual from its placed database (3_place.odb) and the tile FIFO's from the floorplan log of profiler_fifo_f (commit 0f53dd6)
      - runs/runs.csv
+   * - G
+     - this
+     - profiler_g: the top of the current RTL (run F's floorplan and tree, the global route of trial profiler_fifo_g with fifty router rounds) taken through detailed routing to GDS as the base variant, and ``signoff run signoff/profiler.toml -D variant=g --only logic,layout,timing,lvs,levels,goals`` at commit 26b41b0 (drc left out)
+     - runs/profiler_routed_g.rst, runs/runs.csv
+   * - KG
+     - this
+     - the project's own checks on G's database: scripts/clock_tree.tcl (with the signed lane's database), scripts/hold_buffers.tcl, scripts/scan_shift.sh, scripts/trunk_layers.tcl and scripts/flat_timing.tcl
+     - runs/profiler_routed_g.rst
+   * - HG
+     - this
+     - ``make handoff-profiler NUM_CORES=4 HANDOFF_DIR=build/handoff_base`` at commit 26b41b0, with local changes in the working tree, on G's database
+     - build/handoff_base/profiler/MANIFEST (build output, not committed)
    * - H
      - first
      - ``make handoff HANDOFF_DIR=build/handoff_test`` at commit 97478f1, on lane eco2 and profiler base: the views, their MANIFESTs, the outlines and pins read from their LEF, and the trunk check
@@ -460,10 +470,12 @@ The first pass's top, which does not match the current RTL and holds eco2 lanes 
 
 The eco2 lanes' registers are an estimate: they rest on eco2's own database with its own sg13g2_buf_2 on its clock pin, where the top drives that pin with its clock buffer, and on the lane's abstract at the top.
 scripts/clock_tree.tcl, with its own extraction, read 5.23 ns (5.77 ns derated) across the hierarchy and 2.30 to 2.46 ns at the lane pins on the same top (README, commit d2ed1e0), against the 5.1 ns target.
-No insertion of the current top has been measured, because it has not been routed (run F).
+On the routed top of the current RTL, scripts/clock_tree.tcl read an insertion of 2.830 ns (3.087 ns derated) across the hierarchy, within the 5.1 ns target, a skew of 0.935 ns (1.011 ns derated) against 0.7 ns, and the four lanes' core_clk pins at 1.386, 1.471, 1.421 and 1.314 ns underated (lane0 to lane3) against the plan's 1.4 ns (run KG).
+That check drives each lane's clock pin with the lane's own sg13g2_buf_2, not the top's buffer.
 
 The sign-off runs give the mean arrival that the port budgets count from, midway between early and late with the derate.
 For the lane's core_clk it is 1.050, 0.682 and 0.469 ns at slow, typ and fast, and its 186 port registers lie within 0.057 ns of it at slow against a limit of 0.5 ns (L).
+For the routed top of the current RTL the core_clk port registers lie up to 0.604 ns from their mean at slow (272 of 570 over the 0.5 ns limit), 0.487 ns at typ and 0.393 ns at fast; sensor_clk's lie within 0.079 ns and ctrl_clk's within 0.111 ns at slow (G).
 For the first pass's top it is core_clk 4.737, 2.990 and 2.029 ns, ctrl_clk 4.573, 2.890 and 1.974 ns, and sensor_clk 3.117, 1.976 and 1.332 ns (PS).
 The registers on that top's core_clk and sensor_clk port paths spread beyond the limit at the slow corner, 0.79 ns and 0.96 ns (PS, profiler:clocks in signoff/pending), and ctrl_clk's spread is 0.043 ns.
 
@@ -655,10 +667,9 @@ It rebuilds no stage: the signed databases are read as they are, and a missing o
 The lane's views are those of run HL, written from L's database (6_final.odb, sha256 34baf542) at commit c4a5242, with local changes in the working tree as its MANIFEST notes.
 Their LEF is the first pass's, byte for byte, so the lane's outline, pins, obstructions and supply pins are unchanged.
 
-No views of a top of the current RTL exist.
-The profiler's base results folder holds this pass's partial build (floorplan to global route) next to the first pass's 6_final files, and the hand-off reads the 6_final files.
-``make handoff`` or ``make handoff-profiler`` would therefore hand off the first pass's top, which predates the current RTL (no s_tile_tuser[4], the older solver and window cutter) and was built around the first pass's lane (eco2).
-Those profiler views must not be taken for the current block or put together with the lane views of run HL.
+The profiler's views are those of run HG, written from G's database (6_final.odb, sha256 26e13403) with the trunk check failing as in run KG; their MANIFEST lists the twelve files.
+Their LEF has 346 pins and the outline 6,783.84 x 1,368.36 um, and obstructs Metal1 to TopMetal2 over x = 4.80 to 6,779.04 um as the first pass's did.
+They describe a block that is not signed off (setup, hold, slew, antennas and port skew open, drc not run), and they are built around the lane views of run HL.
 
 .. list-table::
    :header-rows: 1

@@ -6,11 +6,13 @@ The top level `profiler` holds four 512x64 tile banks, and each lane holds four 
 
 The design is **not signed off**.
 The lane is signed off at the current RTL: its full sign-off run says **SIGNOFF PASS** (29 checks, drc included), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654, recorded at commit c4a5242 (runs/lane_rebuild.rst).
-The top of the current RTL has reached global route only (runs/profiler_tile_fifo.rst), so no top level is signed off.
-The last routed top is the first pass's (RTL freeze, commit 6a914fb), whose complete sign-off run said SIGNOFF OPEN; the base variant's folder now holds this pass's rebuild up to global route beside that top's final files, so the first pass's figures below are records, not a database that `make signoff` rebuilds.
-Each figure below names its run and commit; the newest come from the lane signed at commit c4a5242 and the top's global route at commit 20c6ff8.
+The top of the current RTL is now routed: the base variant is the global route of run profiler_fifo_g (commit 20c6ff8's flow) taken through detailed routing to GDS (run profiler_g, runs/profiler_routed_g.rst).
+Its sign-off run without drc passes routing, lvs, rtl, equiv, ir, power and 12 more checks, leaves slack, electrical, clocks and antenna open (signoff/pending), and fails goals only because a run without the bench measures no bench figure.
+Its worst setup path is the read of tile bank 3 into its capture registers (-1.531 ns), its worst hold -0.179 ns at the fast corner.
+drc has not been run on it (about 4.5 hours at the top), so no sign-off run of the current top is complete.
+Each figure below names its run and commit; the newest come from the lane signed at commit c4a5242 and the top's routed base variant (run profiler_g) at commit 26b41b0.
 
-![The routed top of the first pass, drawn by placement density at this scale: the four lanes along the south edge, the north band with the tile banks, and the spine between lane1 and lane2](runs/profiler_routed.png)
+![This pass's routed top (base variant, run profiler_g), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_current.png)
 
 The closure pass changes the design at the causes of the first pass's misses, each change after freeze with the sign-off report as its reason:
 - the RTL: the lane solver's zero test has its own compare and its normalization chain is split (the lane had closed its solver paths only by useful skew, with 0.008 ns of setup slack); the solver's term reads its low bit from the step counter, since synthesis merged the two equal registers under the wrong name and the comparison of the RTL with the layout failed on 802 registers; each tile's first beat is marked by s_tile_tuser[4], so the first tile after a reset is kept; and the window cutter has register stages on every flight across the band (the top's worst paths, -0.68 and -0.53 ns);
@@ -23,8 +25,8 @@ Its own checks: insertion 1.081 ns (1.190 ns derated), skew 0.185 ns derated, wo
 
 ![The lane signed off at the current RTL, with the designed clock tree](runs/lane_routed_designed_tree.png)
 
-This pass's top, at global route with clock nets on Metal4 to TopMetal1, the tile FIFO's entries in columns and fifty router rounds (run profiler_fifo_g, commit 20c6ff8), routes both passes without overflow; the flow's estimate then reads setup -1.42 ns (TNS -15.3 ns) and hold -0.32 ns, against -0.82 and 0.01 ns with ten rounds and 86 of overflow (profiler_fifo_f), because the repair works on the first route's parasitics. No top of this pass has been routed in detail, since its timing is not yet near enough.
-An estimate from the guides of the previous trial (profiler_fifo_d) in a session of its own had read setup met where the flow read -1.71 ns, so the flow's estimate at global route and a routed figure may differ by more than a nanosecond.
+This pass's top (run profiler_g, runs/profiler_routed_g.rst) took the global route of run profiler_fifo_g, with no overflow at either pass, to the detailed router unchanged: 1 h 30 min at 7 threads, ending with 28 of the router's own violations in one 7 um spot of the tile FIFO's storage, which sign-off's routing check (0 violations, 0 shorts) and lvs (11 of 11) do not find. Against the first pass's routed top every class of miss is smaller: setup -1.531 ns against -2.083 ns, hold -0.179 ns against -0.501 ns, 40 slew pins against 1,563, 2 antenna nets against 205, core_clk port skew 0.604 ns against 0.79 ns, and sensor_clk's port skew, 0.96 ns there, now passes at 0.079 ns.
+The setup miss has one cause: tile bank 3's read takes 7.2 of the 8.47 ns period at the slow corner, and the global placer put its 64 capture registers 1.4 mm west of the bank, near the engines that read them, clocked 0.39 ns before the bank. Moving them under the bank's pins after global placement (run profiler_fifo_j) kept global route free of overflow but read -3.73 ns of setup and -2.58 ns of hold at the first route, with hold misses of 2.4 ns on the tile writer's scan inputs whose cause was not found; it was stopped and is not in the flow.
 
 ## Targets and measured results
 
@@ -44,18 +46,19 @@ An estimate from the guides of the previous trial (profiler_fifo_d) in a session
 | Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654), recorded at commit c4a5242 |
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns (slack 39 of 39 items); electrical 19 of 19 (first pass: 0.008 and 0.099 ns) | as above |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, at the current RTL (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654), recorded at commit c4a5242 |
-| Top setup and hold at sign-off, both modes | 0 ns | setup -2.08 ns (func, slow), hold -0.50 ns (slow) and -0.18 ns (fast); flat with the lanes, every load annotated: the same, with hold out of lane1 -0.009 ns (slow) and -0.075 ns (fast) and out of lane2 -0.014 ns (fast); not met | the top's sign-off run of the base variant (timing reports) and scripts/flat_timing.tcl, commits 17efa1a and 812ac47 |
-| Top setup and hold, current flow | 0 ns | setup -1.05 ns (139 ends), hold -0.068 ns (15 ends, fast); no antenna, capacitance, fanout or clock-transition miss; 33 slew pins; not met | sign-off without drc of the r7 variant, flow of commit 35673a5 (runs/profiler_route_repair.rst; r5 at cc3e799 read -1.08 and -0.075 ns) |
+| Top setup and hold at sign-off, both modes | 0 ns | this pass's routed top: setup -1.531 ns (func, slow; 224 of 20,853 ends, TNS -40.06 ns), from tile bank 3's output to its capture registers; hold -0.179 ns (fast, 249 ends) and -0.076 ns (typical, 26 ends), from result slice 2 to the result collector; hold at slow and shift setup pass; flat with the lanes, every load annotated: the same, and -0.342 ns of setup out of lane0 into result slice 0; not met (first pass's top: -2.083 and -0.501 ns) | sign-off without drc of the base variant (run profiler_g) and scripts/flat_timing.tcl on it, commit 26b41b0 |
+| Top electrical, antennas and port skew | none over | 40 pins over the slew limit (worst 1.917 ns against 0.9 ns, on the capture path), 35 input buffers at a fanout of 9 against 8, 0 capacitance misses; 2 antenna nets (ratio up to 202.19 against 200); core_clk port skew 0.604 ns at slow against 0.5 ns, sensor_clk 0.079 ns and ctrl_clk 0.111 ns pass; not met | as above |
 | Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns derated; skew 0.185 ns derated (eco2 of the first pass: 2.50 ns, skew 0.32 ns) | scripts/clock_tree.tcl on the signed lane (flow e471654) |
-| Core insertion delay across the hierarchy | under 5.1 ns | 5.23 ns, 5.77 ns derated, on the routed top (lane pins 2.30 to 2.46 ns); not met | scripts/clock_tree.tcl on the routed top, commit d2ed1e0 |
-| Skew across the hierarchy | within 0.7 ns | 1.02 ns, 1.12 ns derated (was 1.58 and 1.74 ns); not met | as above |
-| Clock-net transition | 0.4 ns | lane 0.174 ns (0.369 ns in the first pass); routed top of the first pass 2 clock pins over, worst 0.679 ns at wire21088/A; this pass's top not routed | scripts/clock_tree.tcl on the signed lane and on the first pass's top (commit d2ed1e0) |
-| Hold buffers | under 10% of cell area | lane 0.51% (2.75% in the first pass); first pass's top 1.82% (916 buffers) | scripts/hold_buffers.tcl on the signed lane and on the first pass's top (commit d2ed1e0) |
+| Core insertion delay across the hierarchy | under 5.1 ns | **2.830 ns, 3.087 ns derated**, met (lane pins 1.314 to 1.471 ns against the plan's 1.4 ns; first pass 5.23 and 5.77 ns) | scripts/clock_tree.tcl on the routed base variant (run profiler_g), commit 26b41b0 |
+| Skew across the hierarchy | within 0.7 ns | 0.935 ns, 1.011 ns derated (first pass 1.02 and 1.12 ns); not met | as above |
+| Clock-net transition | 0.4 ns | lane 0.174 ns; routed top 2 clock pins over, worst 0.765 ns at core_clock_q2_level3_1/A (first pass 0.679 ns); every register clock pin within 150 ps at typical (111.6 ps, sign-off's clocks check); not met | scripts/clock_tree.tcl on the signed lane and the routed top (run profiler_g) |
+| Hold buffers | under 10% of cell area | lane 0.51%; routed top 0.62% (first pass 1.82%) | scripts/hold_buffers.tcl on the signed lane and the routed top (run profiler_g) |
 | Static IR drop, lane | 1.5% | VDD 0.066%, VSS 0.063% with the workload's activity (the vectorless 2.07% of an earlier lane is an observation in runs/lane_ir_vectorless.rst) | the signed lane's sign-off run |
-| Static IR drop, top | 1.5% | VDD 0.22%, VSS 0.14% with the workload's activity | the top's complete sign-off run of the base variant, commit 6d902c8 |
-| Clock trunks on Metal5 or TopMetal1 at double width | every segment | signed lane 2,357 pieces off the rule on 224 of 227 trunk nets (short hops on Metal2 to Metal4 near pins); first pass's top 10,346 on 1,645 of 1,664; not met | scripts/trunk_layers.tcl on the signed lane and on the first pass's top (commit d2ed1e0) |
-| Scan shift through every chain | every chain | lane 2 of 2 chains, 2,976 flops; first pass's top 12 of 12 chains, 18,351 flops | scripts/scan_shift.sh on the signed lane and on the first pass's top (commit d2ed1e0) |
-| Top sign-off run | SIGNOFF PASS | not signed off: **SIGNOFF OPEN**, the complete run of the routed top (base) with --record: every check ran; drc (main and extra decks, 4.5 h), lvs, routing, levels and 22 more pass; antenna (205 nets), electrical, slack and clocks are open, each in signoff/pending; its main figures are the profiler rows of runs/signoff.csv | the top's complete sign-off run of the base variant (flow of commit 2f7bfb8), run at commit 6d902c8 |
+| Static IR drop, top | 1.5% | VDD 0.207%, VSS 0.115% with the workload's activity (150 mW) | sign-off without drc of the routed base variant (run profiler_g) |
+| Clock trunks on Metal5 or TopMetal1 at double width | every segment | signed lane 2,357 pieces off the rule on 224 of 227 trunk nets (short hops on Metal2 to Metal4 near pins); routed top 9,430 pieces on 678 of 678, whose clock nets are held to Metal4 to TopMetal1 at single width; not met | scripts/trunk_layers.tcl on the signed lane and on the routed top (run profiler_g) |
+| Scan shift through every chain | every chain | lane 2 of 2 chains, 2,976 flops; routed top 12 of 12 chains, 19,903 flops | scripts/scan_shift.sh on the signed lane and on the routed top (run profiler_g) |
+| Top sign-off run | SIGNOFF PASS | not signed off. This pass's routed top, without drc: 18 checks pass (routing, lvs, rtl, equiv, ir, power, crossings, structure and more), slack, electrical, clocks and antenna are open, and goals fails only because a run without the bench measures no bench figure; drc not run. The last complete run is the first pass's (**SIGNOFF OPEN** at the frozen RTL, drc 4.5 h, runs/signoff.csv) | sign-off without drc of the base variant (run profiler_g), commit 26b41b0; the first pass's complete run of the base variant (flow of commit 2f7bfb8), run at commit 6d902c8 |
+| Top detailed routing | clean | 28 of the router's own violations left in one 7 um spot of the tile FIFO's storage (21 shorts, 7 spacing), unchanged from its fifth round to its fifteenth; sign-off's routing (0 violations, 0 shorts) and lvs pass; the drc deck has not been run | run profiler_g (5_route_drc.rpt) |
 
 ## Status
 
@@ -68,7 +71,8 @@ Closed:
 - the lane at the current RTL, signed off (SIGNOFF PASS, recorded at commit c4a5242), with its hand-off views (`make handoff-lane`); the first pass's top has a complete sign-off run (SIGNOFF OPEN) at the frozen RTL;
 - the lane's comparison of the RTL with the layout (rtl), which had failed on 802 registers because synthesis merged the solver's equal term and step bits under the wrong name (commit 8f2c2d9);
 - the tile FIFO's placement: its storage is fixed in the gap between the inner tile banks and its sensor side follows it, and the sensor clock's pins lie within 0.083 ns of each other at placement (run profiler_fifo_f);
-- the cause of the top ECO's full reroute, the order of the wire removal and the incremental global route in flow/eco.tcl, fixed and tried up to the incremental global route on copies (runs/profiler_eco_incremental.rst);
+- the top of the current RTL routed to GDS (run profiler_g): global route without overflow, detailed routing in 1 h 30 min, no open net (flow/check_opens.tcl), and sign-off's routing, lvs, rtl, equiv, ir, power, crossings and structure checks passing; its clock insertion across the hierarchy (3.087 ns derated) and sensor_clk's port skew (0.079 ns) now pass, and 12 of 12 scan chains shift;
+- the cause of the top ECO's full reroute, the order of the wire removal and the incremental global route in flow/eco.tcl: on the routed top its incremental global route rerouted 2,709 nets with no overflow (run profiler_geco);
 - the project's own checks: scan shift, clock insertion and skew with clock transition, hold-buffer area, trunk layers (widths from the technology, with two bad inputs that it catches), open nets after routing, flat timing (failing on any load without parasitics, with a bad input), and the four-state reset check;
 - `make handoff`, which writes the hand-off views of the signed variants with a listing of their sources, and doc/integration.rst.
 
@@ -80,13 +84,13 @@ Outlines, fixed since RTL freeze:
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top at the current RTL: it has reached global route only (runs/profiler_tile_fifo.rst). Global route now has no overflow, but the flow's estimate after repair reads setup -1.42 ns and hold -0.32 ns, with 42 slew pins left, so it has not been taken to the detailed router; a repair on the second route's parasitics is the next step, and the nets that the extra rounds move round the gap's east corner, where the window cutter's crossbar and the lanes' results cross the band, are the longer ones;
-- the top's sign-off: the last complete run is the first pass's (setup -2.08 ns, hold -0.50 ns, antenna, electrical and clocks open, at the frozen RTL); a routed top of the current RTL must replace it, and until then `make signoff` and `make handoff` for the profiler read the first pass's final files in the base folder, which predate the current RTL;
-- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). This pass's top holds its clock nets to Metal4 to TopMetal1, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and drops the double-width rule at the top;
-- the clock tree across the hierarchy on a routed top (5.23 ns of insertion, 5.77 ns derated, and 1.02 ns of skew on the first pass's top; this pass's core_clk pins from 1.29 to 2.59 ns at placement), and the ctrl_clk balance at both corners;
-- the top's closing ECO with the fixed order, not yet run on a routed top;
-- antennas across the lane boundary, which sign-off does not see: the kit's deck made stricter has not been run on a top of this pass;
-- a clean `make signoff` within 7 hours, with its stage times recorded (the lane alone took about 20 minutes from synthesis to views at 6 threads, and its sign-off run 43 minutes of drc);
+- the top's setup: tile bank 3's read into its capture registers (-1.531 ns), whose registers the placer put 1.4 mm from the bank; one attempt at its cause, the registers moved under the bank after global placement (run profiler_fifo_j), read -3.73 ns and -2.58 ns at the first route and was stopped (runs/profiler_routed_g.rst);
+- the top's hold at the fast and typical corners (-0.179 and -0.076 ns), its slew, fanout and antenna misses, and core_clk's port skew at the slow corner (0.604 ns), which the closing ECO (flow/eco.tcl) is meant to mend;
+- the top's drc: not run on a top of the current RTL (about 4.5 hours), so its sign-off run is not complete; and the detailed router's 28 own violations in the tile FIFO's storage, which sign-off's routing check does not find;
+- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 678 of 678;
+- skew across the hierarchy (0.935 ns, 1.011 ns derated, against 0.7 ns) and two clock pins over 0.4 ns of transition on the routed top; insertion now passes (3.087 ns derated); the ctrl_clk balance at both corners is not measured on this top;
+- antennas across the lane boundary, which sign-off does not see: the kit's deck made stricter marked 50 items under Ant.b at five places on the routed top (242 to 489 a layer on the first pass's), but the report gives their ratios as 0, so whether any exceeds 220 is not known (runs/profiler_routed_g.rst);
+- a clean `make signoff` within 7 hours, with its stage times recorded (the lane alone took about 20 minutes from synthesis to views at 6 threads, and its sign-off run 43 minutes of drc; the top's detailed route alone 1 h 30 min at 7 threads, and its drc about 4.5 hours);
 - release 1.0, which waits for a signed top.
 
 ## Choices
