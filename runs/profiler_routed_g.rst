@@ -95,6 +95,13 @@ Global-route trials beside it
 |    | registers moved to the mean of their D drivers     | wire 8.42 m; stopped        |
 +----+----------------------------------------------------+-----------------------------+
 
+A first global route of run j's tree, read in a session of its own (the route script's
+first pass, then the worst paths), showed where its hold went: the tree reached registers
+far from the banks 3.0 to 5.2 ns after the clock edge at the fast corner (the dispatcher
+at 3.06 ns), where run g clocks its core_clk port registers at 1.14 ns on average, so scan-input hold missed by up to 2.58 ns
+and the reset's removal by 0.61 ns. Which branch of the tree the moved registers made that
+slow was not traced.
+
 The incremental global router takes the nets that a repair changes round the band, so
 the band is routed from scratch after each repair (flow/profiler/global_route.tcl,
 commit 26b41b0). Run k's heuristic also moved registers whose D is a tie cell or a

@@ -26,7 +26,7 @@ Its own checks: insertion 1.081 ns (1.190 ns derated), skew 0.185 ns derated, wo
 ![The lane signed off at the current RTL, with the designed clock tree](runs/lane_routed_designed_tree.png)
 
 This pass's top (run profiler_g, runs/profiler_routed_g.rst) took the global route of run profiler_fifo_g, with no overflow at either pass, to the detailed router unchanged: 1 h 30 min at 7 threads, ending with 28 of the router's own violations in one 7 um spot of the tile FIFO's storage, which sign-off's routing check (0 violations, 0 shorts) and lvs (11 of 11) do not find. Against the first pass's routed top every class of miss is smaller: setup -1.531 ns against -2.083 ns, hold -0.179 ns against -0.501 ns, 40 slew pins against 1,563, 2 antenna nets against 205, core_clk port skew 0.604 ns against 0.79 ns, and sensor_clk's port skew, 0.96 ns there, now passes at 0.079 ns.
-The setup miss has one cause: tile bank 3's read takes 7.2 of the 8.47 ns period at the slow corner, and the global placer put its 64 capture registers 1.4 mm west of the bank, near the engines that read them, clocked 0.39 ns before the bank. Moving them under the bank's pins after global placement (run profiler_fifo_j) kept global route free of overflow but read -3.73 ns of setup and -2.58 ns of hold at the first route, with hold misses of 2.4 ns on the tile writer's scan inputs whose cause was not found; it was stopped and is not in the flow.
+The setup miss has one cause: tile bank 3's read takes 7.2 of the 8.47 ns period at the slow corner, and the global placer put its 64 capture registers 1.4 mm west of the bank, near the engines that read them, clocked 0.39 ns before the bank. Moving them under the bank's pins after global placement (run profiler_fifo_j) kept global route free of overflow but read -3.73 ns of setup and -2.58 ns of hold at the first route: its tree reached registers far from the banks 3 to 5 ns after the edge at the fast corner, for a reason not yet traced, so scan-input hold missed by up to 2.58 ns; it was stopped and is not in the flow.
 
 ## Targets and measured results
 
