@@ -80,8 +80,15 @@ split_clock_fanout
 global_connect
 
 repair_design -slew_margin 10
+# A level whose setup misses lie where sizing and clock-pin buffers cannot reach them can
+# leave setup out (ECO_SETUP=0): every resized or added cell moves its neighbours, and
+# each moved net is routed again. On this pass's routed top the full round touched 4,039
+# nets for a setup miss of 1.53 ns on a memory's read that it could not close.
+set eco_setup [expr {![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP)}]
 # a wide margin, because the rerouted nets read up to 0.1 ns slower at sign-off than before
-repair_timing -setup -skip_buffering -setup_margin 0.25 -repair_tns 100
+if {$eco_setup} {
+    repair_timing -setup -skip_buffering -setup_margin 0.25 -repair_tns 100
+}
 
 # Useful skew for what sizing leaves: a register that still misses setup takes a buffer
 # on its own clock pin, where the paths that it launches have the time to give. The
@@ -90,7 +97,7 @@ repair_timing -setup -skip_buffering -setup_margin 0.25 -repair_tns 100
 set skewed 0
 # the paths' objects are read out first: any later query or edit invalidates them
 set misses {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+foreach path [expr {$eco_setup ? [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] : {}}] {
     lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 foreach miss $misses {
