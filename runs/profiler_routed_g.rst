@@ -150,3 +150,27 @@ Hand-off views of run g
 (GDS, LEF, Liberty at slow, typical and fast, netlists with and without supplies, SPEF at
 three corners, SDC for func and shift) from the base variant's 6_final.odb in about three
 minutes, with its MANIFEST; the trunk check in it fails as above.
+
+Closing ECO on run g
+--------------------
+
+flow/eco.tcl from g's database with sign-off's parasitics of g (variant geco, 8 threads):
+repair_design inserted 47 buffers on 89 nets and resized 40 cells; setup repair resized 191
+cells and left -1.53 ns; useful skew put up to three buffers on the clock pins of 28
+registers, 26 of them tile bank 3's capture registers (each with about 6 ns to spare
+after it); hold repair inserted 138 buffers against 216 endpoints. Detailed placement
+moved cells by up to 263 um, and 4,039 nets were to be routed again. The incremental
+global route rerouted 2,709 of them with no overflow, so the fixed order of flow/eco.tcl
+works on the routed top.
+
+Its detailed route did not converge. With three rounds (the Makefile's earlier bound) it
+stood at 11,730 violations after the third; given fifteen, the rounds read 40,335,
+12,854, 11,730, 6,898, 5,477, 4,902, 4,534, 4,430 and 4,059 (1,396 shorts on Metal2,
+811 on Metal3, 666 on Metal5, 535 on Metal4, and 648 spacing errors), each round taking
+about 15 minutes, and the run was stopped after the ninth. A round without the setup steps
+(ECO_SETUP=0, variant gh, 4 threads) touched 2,584 nets and began at 24,905 violations;
+its trend is in runs/runs.csv. The router's first route of the whole top went from 53,677
+to 28 in five rounds, so the ECO's rerouted nets, threaded between the kept wires of the
+others in the dense band, are what it cannot clear. Destroying every wire and routing the
+whole top again from the incremental global route's guides (about 1.5 hours) is the next
+attempt; it was not run.

@@ -85,7 +85,7 @@ Outlines, fixed since RTL freeze:
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
 - the top's setup: tile bank 3's read into its capture registers (-1.531 ns), whose registers the placer put 1.4 mm from the bank; one attempt at its cause, the registers moved under the bank after global placement (run profiler_fifo_j), read -3.73 ns and -2.58 ns at the first route and was stopped (runs/profiler_routed_g.rst);
-- the top's hold at the fast and typical corners (-0.179 and -0.076 ns), its slew, fanout and antenna misses, and core_clk's port skew at the slow corner (0.604 ns), which the closing ECO (flow/eco.tcl) is meant to mend;
+- the top's hold at the fast and typical corners (-0.179 and -0.076 ns), its slew, fanout and antenna misses, and core_clk's port skew at the slow corner (0.604 ns). The closing ECO (flow/eco.tcl) repaired them in the database (138 hold buffers, 47 slew and fanout buffers) and its incremental global route rerouted 2,709 nets without overflow, but its detailed route of the 4,039 touched nets did not converge: 40,335 violations at the first round, 4,059 after the ninth, about 15 minutes a round, stopped (run profiler_geco, runs/profiler_routed_g.rst). Routing the whole top again from the ECO's guides is the next attempt;
 - the top's drc: not run on a top of the current RTL (about 4.5 hours), so its sign-off run is not complete; and the detailed router's 28 own violations in the tile FIFO's storage, which sign-off's routing check does not find;
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 678 of 678;
 - skew across the hierarchy (0.935 ns, 1.011 ns derated, against 0.7 ns) and two clock pins over 0.4 ns of transition on the routed top; insertion now passes (3.087 ns derated); the ctrl_clk balance at both corners is not measured on this top;
