@@ -166,6 +166,19 @@ puts "eco: [dict size $touched] nets to route again"
 # wires of every net in the overflowing cells. So the wires that it leaves are destroyed
 # after it, and any overflow is left to the detailed router.
 global_route -end_incremental -allow_congestion -verbose
+# ECO_REROUTE_ALL=1 destroys every signal wire, so that the detailed router routes the
+# whole level again from the guides (the kept ones and the incremental route's): on this
+# pass's routed top the 4,039 touched nets alone, threaded between the kept wires, stood
+# at 4,059 violations after nine rounds, where the first route of the whole top had
+# cleared to 28 in five.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "eco: every signal wire destroyed, [dict size $touched] nets"
+}
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
