@@ -167,10 +167,20 @@ Its detailed route did not converge. With three rounds (the Makefile's earlier b
 stood at 11,730 violations after the third; given fifteen, the rounds read 40,335,
 12,854, 11,730, 6,898, 5,477, 4,902, 4,534, 4,430 and 4,059 (1,396 shorts on Metal2,
 811 on Metal3, 666 on Metal5, 535 on Metal4, and 648 spacing errors), each round taking
-about 15 minutes, and the run was stopped after the ninth. A round without the setup steps
-(ECO_SETUP=0, variant gh, 4 threads) touched 2,584 nets and began at 24,905 violations;
-its trend is in runs/runs.csv. The router's first route of the whole top went from 53,677
-to 28 in five rounds, so the ECO's rerouted nets, threaded between the kept wires of the
-others in the dense band, are what it cannot clear. Destroying every wire and routing the
-whole top again from the incremental global route's guides (about 1.5 hours) is the next
-attempt; it was not run.
+about 15 minutes, and the run was stopped after the ninth. The router's first route of the whole top went from 53,677 to 28 in five rounds, so the
+ECO's rerouted nets, threaded between the kept wires of the others in the dense band,
+looked like what it could not clear. Two more rounds were tried and stopped, for want of
+time, before they ended:
+
+- without the setup steps (ECO_SETUP=0, variant gh, 4 threads): 135 hold buffers and the
+  same 47 slew and fanout buffers touched 2,584 nets; the rounds read 24,905, 7,909,
+  6,952, 3,682, 3,069, 2,730, 2,583, 2,550 and 2,501, about 10 minutes each;
+- the full round with every signal wire destroyed (ECO_REROUTE_ALL=1, variant gall,
+  8 threads, eight rounds allowed), so that the whole top is routed again from the kept
+  and the incremental guides: 65,651, 24,555 and 25,774 in the first three rounds, about
+  10 to 15 minutes each, against 53,677 and falling fast for the first route of run g.
+
+So neither a smaller set of rerouted nets nor a whole new route from the same guides
+converged as the first route did; the ECO's netlist, with about 185 added buffers and
+the cells that legalisation moved for them in the band, is harder to route than g's, and
+which part of it the router fails on was not found.

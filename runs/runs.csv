@@ -68,3 +68,5 @@ profiler_fifo_k,2026-12-25,26b41b0,profiler,j and the window cutter's 192 flight
 profiler_g,2026-12-25,26b41b0,profiler,G's global route to detailed route finish and GDS; sign-off without drc,-1.531,-40.06,-0.179,0,28,,detailed route 1 h 30 min at 7 threads; 28 router violations in one spot of the FIFO storage; sign-off routing and lvs pass; setup from tile bank 3 to its capture registers 1.4 mm away; hold fast -0.179 (249 ends); 40 slew 35 fanout 2 antenna; core_clk port skew 0.604 slow; insertion 2.830 ns (3.087 derated) skew 0.935 (1.011); 2 clock pins over 0.4 ns (0.765); hold buffers 0.62%; trunk 9430 pieces on 678 of 678
 ci_check_8,2026-12-25,62a3606,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 9 min 32 s; 5 passed and 0 failed
 profiler_geco,2026-12-25,26b41b0,profiler,closing ECO on g's routed database (flow/eco.tcl; 15 route rounds),-1.53,,-0.18,0,4059,,47 repair buffers 191 resized 28 clock-pin skews 138 hold buffers; 4039 nets to reroute; incremental GRT 2709 nets 0 overflow; detailed route 40335 12854 11730 6898 5477 4902 4534 4430 4059 in 9 rounds of about 15 min; stopped; slack figures are the ECO's start
+profiler_gh,2026-12-25,0685277,profiler,closing ECO on g without its setup steps (ECO_SETUP=0; 4 threads),,,,0,2501,,47 repair buffers 135 hold buffers; 2584 nets to reroute; detailed route 24905 7909 6952 3682 3069 2730 2583 2550 2501 in 9 rounds of about 10 min; stopped
+profiler_gall,2026-12-25,e611f49,profiler,closing ECO on g with every signal wire destroyed (ECO_REROUTE_ALL=1; 8 rounds; 8 threads),,,,0,25774,,the whole top routed again from the guides: 65651 24555 25774 in 3 rounds of 10 to 15 min; stopped

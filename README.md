@@ -10,7 +10,7 @@ The top of the current RTL is now routed: the base variant is the global route o
 Its sign-off run without drc passes routing, lvs, rtl, equiv, ir, power and 12 more checks, leaves slack, electrical, clocks and antenna open (signoff/pending), and fails goals only because a run without the bench measures no bench figure.
 Its worst setup path is the read of tile bank 3 into its capture registers (-1.531 ns), its worst hold -0.179 ns at the fast corner.
 drc has not been run on it (about 4.5 hours at the top), so no sign-off run of the current top is complete.
-Each figure below names its run and commit; the newest come from the lane signed at commit c4a5242 and the top's routed base variant (run profiler_g) at commit 26b41b0.
+Each figure below names its run and commit; the newest come from the lane signed at commit c4a5242, the top's routed base variant (run profiler_g) at commit 26b41b0, and its ECO trials at commits 26b41b0 to e611f49.
 
 ![This pass's routed top (base variant, run profiler_g), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_current.png)
 
@@ -85,7 +85,7 @@ Outlines, fixed since RTL freeze:
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
 - the top's setup: tile bank 3's read into its capture registers (-1.531 ns), whose registers the placer put 1.4 mm from the bank; one attempt at its cause, the registers moved under the bank after global placement (run profiler_fifo_j), read -3.73 ns and -2.58 ns at the first route and was stopped (runs/profiler_routed_g.rst);
-- the top's hold at the fast and typical corners (-0.179 and -0.076 ns), its slew, fanout and antenna misses, and core_clk's port skew at the slow corner (0.604 ns). The closing ECO (flow/eco.tcl) repaired them in the database (138 hold buffers, 47 slew and fanout buffers) and its incremental global route rerouted 2,709 nets without overflow, but its detailed route of the 4,039 touched nets did not converge: 40,335 violations at the first round, 4,059 after the ninth, about 15 minutes a round, stopped (run profiler_geco, runs/profiler_routed_g.rst). Routing the whole top again from the ECO's guides is the next attempt;
+- the top's hold at the fast and typical corners (-0.179 and -0.076 ns), its slew, fanout and antenna misses, and core_clk's port skew at the slow corner (0.604 ns). The closing ECO (flow/eco.tcl) repaired them in the database (138 hold buffers, 47 slew and fanout buffers) and its incremental global route rerouted 2,709 nets without overflow, but its detailed route of the 4,039 touched nets did not converge: 40,335 violations at the first round, 4,059 after the ninth, about 15 minutes a round, stopped (run profiler_geco, runs/profiler_routed_g.rst). Two more rounds were stopped before they ended: without the setup steps (2,584 nets, 2,501 violations after nine rounds, run profiler_gh) and with every wire destroyed and the whole top routed again from the guides (65,651, 24,555 and 25,774 in three rounds, run profiler_gall), so the ECO's netlist does not route as the flow's first route did, for a reason not yet found;
 - the top's drc: not run on a top of the current RTL (about 4.5 hours), so its sign-off run is not complete; and the detailed router's 28 own violations in the tile FIFO's storage, which sign-off's routing check does not find;
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 678 of 678;
 - skew across the hierarchy (0.935 ns, 1.011 ns derated, against 0.7 ns) and two clock pins over 0.4 ns of transition on the routed top; insertion now passes (3.087 ns derated); the ctrl_clk balance at both corners is not measured on this top;
