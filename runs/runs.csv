@@ -70,3 +70,4 @@ ci_check_8,2026-12-25,62a3606,lane and profiler,CI from a fresh clone,,,,,,,.ci/
 profiler_geco,2026-12-25,26b41b0,profiler,closing ECO on g's routed database (flow/eco.tcl; 15 route rounds),-1.53,,-0.18,0,4059,,47 repair buffers 191 resized 28 clock-pin skews 138 hold buffers; 4039 nets to reroute; incremental GRT 2709 nets 0 overflow; detailed route 40335 12854 11730 6898 5477 4902 4534 4430 4059 in 9 rounds of about 15 min; stopped; slack figures are the ECO's start
 profiler_gh,2026-12-25,0685277,profiler,closing ECO on g without its setup steps (ECO_SETUP=0; 4 threads),,,,0,2501,,47 repair buffers 135 hold buffers; 2584 nets to reroute; detailed route 24905 7909 6952 3682 3069 2730 2583 2550 2501 in 9 rounds of about 10 min; stopped
 profiler_gall,2026-12-25,e611f49,profiler,closing ECO on g with every signal wire destroyed (ECO_REROUTE_ALL=1; 8 rounds; 8 threads),,,,0,25774,,the whole top routed again from the guides: 65651 24555 25774 in 3 rounds of 10 to 15 min; stopped
+ci_check_9,2026-12-25,cb77b57,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 6 min 33 s; 5 passed and 0 failed
