@@ -139,13 +139,18 @@ With a permit sent at the end of cycle 0, the steps are:
    * - 5
      - word lands at the engine
    * - 6
-     - beat written to the output FIFO
+     - beat registered at the engine's multiplexer
    * - 7
+     - beat written to the output FIFO
+   * - 8
      - earliest beat to the link slice; its FIFO entry is free again
 
-Against a cutter whose request and grant crossed the band without registers, the permit's landing adds one cycle before the bank read and the word's landing one after it, so a word reaches its FIFO two cycles later, six cycles after its permit.
+Against a cutter whose request and grant crossed the band without registers, the permit's landing adds one cycle before the bank read and the word's landing one after it, so a word reaches its FIFO two cycles later.
+The beat register between the engine's multiplexer and its output FIFO adds a third: on the top's routed database (variant eco2) the multiplexer stood mid-band and the FIFO at the lane's link, and the path through both missed setup by 1.17 ns at sign-off (190 endpoints), so each now has a cycle of its own and a word reaches its FIFO seven cycles after its permit.
+The beat's entry stays reserved while it waits in the beat register, so the FIFO never holds more than its reservations.
 An engine learns of a grant two cycles after it is made, so each change of row leaves at least three cycles without a permit from that engine.
-A reserved FIFO entry is free again seven cycles after its permit at the earliest (five before), so an engine alone reads at most four words in seven cycles, or about 0.57 words a cycle.
+A reserved FIFO entry is free again eight cycles after its permit at the earliest (five without the band registers), so an engine alone reads at most four words in eight cycles, or 0.5 words a cycle.
+The bench workload reads 168 cycles a lead with the beat register, as without it (sign-off's bench, run at the commit that adds the beat register).
 
 Lane units
 ~~~~~~~~~~
@@ -467,7 +472,8 @@ At the top, a north band holds the four tile banks in a row along the north edge
 The gap carries the north pins and, beneath them, the tile FIFO's 1,120 word registers, which are placed by script before global placement in 35 rows and 32 columns, two neighbouring columns an entry, so that four registers of an entry fit one clock-gate copy.
 Left to the placer, those registers spread along the band, and the clock-gate copies of each entry then lay millimetres from the enable logic at the pins.
 A logic row beneath them holds the tile input and writer at the center, the dispatcher and cutter beside them, and the link slices running east and west to each lane.
-The window cutter's arbiters and engines are placed by the global placer, which does not hold to the cutter's floorplan: it puts the capture registers 1.4 to 2.3 mm from their banks and an engine's multiplexer apart from its output FIFO, and the top's setup misses follow from that (open).
+The window cutter's engines are placed by the global placer, which does not hold to the cutter's floorplan; each engine's multiplexer and its output FIFO are a register stage apart (the beat register), so the placer may put them apart.
+Each tile bank's capture registers are placed by script under the bank's read data pins and fixed before global placement: left to the placer they stood 1.4 to 2.3 mm from their banks, behind a read that takes 7.2 ns of the 8.47 ns period at the slow corner.
 The lanes sit in a row below the band, lane0 and lane1 west of a spine of about 150 um and lane2 and lane3 east of it.
 Channels between neighbouring lanes and between the band and the lanes are 20 um wide.
 The spine holds lead_input, the result collector, csr and the test ports, with their pins at its south end.

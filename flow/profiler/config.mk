@@ -39,3 +39,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/profiler/post_cts.tcl
 # against 0.24 extracted at the slow corner, and 2 ohm a via against 20, so the long
 # nets of the band read about 1 ns faster in the flow than at sign-off.
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/profiler/rc.tcl
+
+# Each tile bank's capture registers are fixed under the bank's read data pins before
+# global placement (flow/profiler/cutter.tcl; CUTTER_ANCHOR=0 leaves them to the placer,
+# as on run n, where they stood 1.4 to 2.3 mm from their banks). With the engines' beat
+# registers (window cutter) an engine's multiplexer no longer shares a cycle with its
+# output FIFO, the other group of run n's setup misses.
+export CUTTER_ANCHOR ?= 1

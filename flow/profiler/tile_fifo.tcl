@@ -78,9 +78,11 @@ foreach word $fifo_words {
 puts [format "tile FIFO: %d registers fixed in x %.2f to %.2f um, y %.2f to %.2f um" \
     [llength $fifo_words] $x0 [expr {$x0 + $width}] $y_bottom [expr {[lindex [lindex $rows 0] 0] + $row_height}]]
 
-# The window cutter's capture registers can be fixed under their banks the same way
-# (CUTTER_ANCHOR=1, flow/profiler/cutter.tcl). It is off: on run r the move sent quarter
-# 2's clock net round the band at the first global route, as on runs j and m.
+# The window cutter's capture registers are fixed under their banks the same way
+# (CUTTER_ANCHOR, on unless set to 0 in config.mk; flow/profiler/cutter.tcl). On run r the
+# move lengthened quarter 2's clock net at the first global route (0.723 pF without the
+# critical-net preference, against about 0.5 pF on run n); the hold misses that follow
+# are repaired after the global route and in the closing ECO.
 if {[info exists ::env(CUTTER_ANCHOR)] && $::env(CUTTER_ANCHOR)} {
     source $::env(FLOW_DIR)/profiler/cutter.tcl
 }

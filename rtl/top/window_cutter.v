@@ -234,6 +234,25 @@ module window_cutter (
             wire [63:0] push_data = (header_left != 2'd0) ? {10'd0, (header_left[1] ? header0 : header1)} : beat;
             wire        push_last = return_push & (beats == 8'd255);
 
+            // The beat is registered at the multiplexer and written to the output FIFO a
+            // cycle later, so that the multiplexer and the FIFO, which stands at the lane's
+            // link, each have a cycle of their own. Its entry stays reserved until the beat
+            // leaves the FIFO, so the FIFO never holds more than its reservations.
+            reg         pushing;
+            reg  [64:0] pushed;
+            wire        push_clk;
+
+            clock_gate u_push_gate (
+                .clk(clk),
+                .enable(fifo_push),
+                .scan_en(scan_en),
+                .gated_clk(push_clk)
+            );
+
+            always @(posedge push_clk) begin
+                pushed <= {push_last, push_data};
+            end
+
             // job registers load at dispatch, and the walk starts a cycle later
             wire header_clk;
             wire previous_clk;
@@ -320,13 +339,13 @@ module window_cutter (
 
                 clock_gate u_gate (
                     .clk(clk),
-                    .enable(fifo_push & (write_pointer[1:0] == ENTRY)),
+                    .enable(pushing & (write_pointer[1:0] == ENTRY)),
                     .scan_en(scan_en),
                     .gated_clk(entry_clk)
                 );
 
                 always @(posedge entry_clk) begin
-                    stored <= {push_last, push_data};
+                    stored <= pushed;
                 end
 
                 assign storage[entry_index*65 +: 65] = stored;
@@ -358,6 +377,7 @@ module window_cutter (
                     beats <= 8'd0;
                     write_pointer <= 3'd0;
                     read_pointer <= 3'd0;
+                    pushing <= 1'b0;
                     permit <= 4'd0;
                     row_start <= 4'd0;
                     grant_landed <= 4'd0;
@@ -409,7 +429,8 @@ module window_cutter (
                         reserved <= reserved_kept;
                     end
                     outstanding <= outstanding_kept + {3'd0, send};
-                    write_pointer <= write_pointer + {2'd0, fifo_push};
+                    pushing <= fifo_push;
+                    write_pointer <= write_pointer + {2'd0, pushing};
                     read_pointer <= read_pointer + {2'd0, pop};
                     // launch of the permit flights, one bank a permit
                     permit <= {4{send}} & (4'd1 << row[1:0]);
