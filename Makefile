@@ -9,7 +9,7 @@ LEVELS = lane profiler
 STAGES = netlist synth floorplan globalplace place cts route final gds views
 VIEW_CORNERS = slow typ fast
 
-.PHONY: all tech ci-flow signoff handoff clean $(STAGES) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) eco eco2 placeroute views-placed))
+.PHONY: all tech ci-flow signoff drc-extra handoff clean $(STAGES) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) eco eco2 placeroute views-placed))
 all: final
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -197,27 +197,19 @@ ci-flow: lane-globalplace profiler-netlist
 		{ grep -E '^FAIL|^check_floorplan' build/lane/check_floorplan.log; exit 1; }
 	grep -E '^(start|scan|chain|check_floorplan)' build/lane/check_floorplan.log
 
-# Every level to GDS, then the sign-off command and the project's own checks. This
-# runs outside CI, and what it fails on is the next work.
-lane_final = $(lane_signed)/6_final
-profiler_final = $(profiler_signed)/6_final
-own_check = openroad -exit -no_splash -threads $(NUM_CORES)
-signoff: build/lane/views/lane.lef build/lane/views/lane.gds $(profiler_final).gds
-	status=0; \
-	signoff run signoff/lane.toml || status=1; \
-	signoff run signoff/profiler.toml || status=1; \
-	LANE_VARIANT=$(lane_variant) scripts/scan_shift.sh lane 6_final || status=1; \
-	LANE_VARIANT=$(lane_variant) PROFILER_VARIANT=$(profiler_variant) scripts/scan_shift.sh profiler 6_final || status=1; \
-	LEVEL=lane DB=$(lane_final).odb $(own_check) scripts/clock_tree.tcl || status=1; \
-	LEVEL=profiler DB=$(profiler_final).odb LANE_DB=$(lane_final).odb $(own_check) scripts/clock_tree.tcl || status=1; \
-	LEVEL=lane DB=$(lane_final).odb $(own_check) scripts/hold_buffers.tcl || status=1; \
-	LEVEL=profiler DB=$(profiler_final).odb $(own_check) scripts/hold_buffers.tcl || status=1; \
-	DB=$(lane_final).odb $(own_check) scripts/trunk_layers.tcl || status=1; \
-	DB=$(profiler_final).odb $(own_check) scripts/trunk_layers.tcl || status=1; \
-	LANE_NETLIST=$(lane_final).v TOP_NETLIST=$(profiler_final).v sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
-	LEVEL=lane openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
-	scripts/x_after_reset.sh || status=1; \
-	exit $$status
+# Every level to GDS, then the sign-off command, the project's own checks and the
+# hand-off views, with the lane's sign-off beside the top's build and threads pinned for
+# each stage (scripts/make_signoff.sh, which writes each stage's time to
+# build/signoff/stage_times.tsv). This runs outside CI, and what it fails on is the next
+# work.
+signoff:
+	LANE_VARIANT=$(lane_variant) PROFILER_VARIANT=$(profiler_variant) scripts/make_signoff.sh
+
+# The kit's extra DRC rules on the signed top, which its sign-off leaves out as a release
+# does (signoff/profiler.toml); two of their decks run flat on one thread for about 3 hours.
+drc-extra:
+	signoff run signoff/profiler_drc_extra.toml -D variant=$(profiler_variant) --only drc -j 8 \
+		--out build/signoff/profiler_drc_extra
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/tech

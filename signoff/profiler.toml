@@ -128,3 +128,11 @@ reason = "every register is 16 bits wide, so the upper write-data bytes and thei
 what = "unread_input"
 names = ["s_lead_tdata[54]", "s_lead_tdata[55]", "s_lead_tdata[56]", "s_lead_tdata[57]", "s_lead_tdata[58]", "s_lead_tdata[59]", "s_lead_tdata[60]", "s_lead_tdata[61]", "s_lead_tdata[62]", "s_lead_tdata[63]"]
 reason = "bits 63 to 54 of a lead descriptor are reserved"
+
+# The kit's extra DRC rules are left out at the top, as sign-off's release bar leaves them
+# out over 10,000 cells: two of their six decks run flat on one thread, 3 h 4 min each on
+# eco2 of run n (where all six passed, run profiler_neco2_drc), against 8 to 9 minutes for
+# each deck of the main rules. `make drc-extra` runs them on the signed top
+# (signoff/profiler_drc_extra.toml).
+[decks]
+extra_rules = false
