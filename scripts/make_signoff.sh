@@ -3,7 +3,8 @@
 # hand-off views, with the lane's sign-off beside the top's build.
 #
 # Threads are pinned for each stage by what runs beside it (15 cores):
-#   1. the lane to its views at 8 threads, beside the top's netlist (Yosys, 1 thread);
+#   1. the lane to its views at 6 threads (as its signed build), beside the top's netlist
+#      (Yosys, 1 thread);
 #   2. the top from its database to the closing ECO's variant at 8 threads, beside the
 #      lane's sign-off (signoff run -j 6) and the lane's own checks (6 threads);
 #   3. the top's sign-off (signoff run -j 8), beside the top's own checks (4 threads);
@@ -93,7 +94,7 @@ stage tech 1 make --no-print-directory tech || failed=1
 # 1. the lane to its views, beside the top's netlist
 sequence 1 profiler-netlist &
 netlist=$!
-sequence 8 lane-synth lane-floorplan lane-globalplace lane-place lane-cts lane-route lane-final \
+sequence 6 lane-synth lane-floorplan lane-globalplace lane-place lane-cts lane-route lane-final \
     lane-gds lane-views
 lane_built=$?
 wait $netlist || failed=1

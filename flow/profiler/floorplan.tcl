@@ -1,5 +1,12 @@
 source $::env(FLOW_DIR)/procs.tcl
 
+# The kit's Liberty allows a fanout of 8 (default_max_fanout), to which sign-off holds
+# every pin, but the flow's repairs take a fanout limit only from the constraints: run n's
+# placement repair left 35 of the tile FIFO's input buffers at 9 loads (8 registers and
+# the slew buffer that the repair itself added), and sign-off found them on eco2. The limit
+# goes into the constraints that the floorplan writes for every later stage.
+set_max_fanout 8 [current_design]
+
 remove_buffers
 replace_scan_flops
 separate_ties
