@@ -59,7 +59,11 @@ profiler_final_settings = SKIP_REPORT_METRICS=1
 # profiler_neco2). The design repair and setup steps are left out: on run g they read
 # setup -1.93 ns and 188 slew pins at sign-off (run profiler_geco2), sizing new buffers
 # for nets that have no parasitics in the session.
-profiler_eco_settings = ECO_ROUTE_ITERATIONS=15 ECO_ANTENNA_ROUNDS=2 ECO_HOLD_MARGIN=0.05 ECO_DESIGN=0 ECO_SETUP=0
+# Each round also delays ctrl_clk's root to meet core_clk in u_csr on sign-off's
+# extraction (ECO_CTRL_BALANCE): on eco2 ctrl_clk arrived 0.515 ns early at the slow
+# corner, and six sg13g2_buf_16 at its root bring that to -0.034 ns on the same extraction.
+profiler_eco_settings = ECO_ROUTE_ITERATIONS=15 ECO_ANTENNA_ROUNDS=2 ECO_HOLD_MARGIN=0.05 ECO_DESIGN=0 ECO_SETUP=0 \
+	ECO_CTRL_BALANCE=1
 
 # inputs of each stage, by level
 define level_inputs

@@ -156,6 +156,12 @@ if {$skewed} {
 if {[info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL)} {
     repair_electrical 0.85 8
 }
+# A level with ctrl_clk can measure its balance to core_clk on sign-off's extraction and
+# delay ctrl_clk's root to meet it (ECO_CTRL_BALANCE=1, procs.tcl balance_ctrl_clock),
+# before the hold repair, which then sees the new arrivals.
+if {[info exists ::env(ECO_CTRL_BALANCE)] && $::env(ECO_CTRL_BALANCE)} {
+    balance_ctrl_clock
+}
 # A margin of 0.03 ns left a memory address pin 0.05 ns short of hold at sign-off. At
 # the top 0.1 ns took 2,013 buffers, after which the incremental global route had not
 # ended in 70 minutes, so a level can set its own (ECO_HOLD_MARGIN).

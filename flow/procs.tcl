@@ -757,3 +757,85 @@ proc place_bank_captures {banks halo_um {row_height 3.78}} {
     puts "capture registers moved under banks $banks: $moved, with [dict size $gates] gate copies"
     return $moved
 }
+
+# ctrl_clk's registers exchange data with core_clk's in u_csr. The tree balances the two
+# clocks' mean arrivals there at placement (flow/profiler/clock.tcl), but on the routed
+# top core_clk's spine ran slower than its estimate: on eco2 ctrl_clk reached u_csr 0.515
+# ns before core_clk at the slow corner and 0.328 ns at the fast one. A closing round,
+# timed with sign-off's extraction, measures the gap and adds buffers of the tree's root
+# type (sg13g2_buf_16) one after another at ctrl_clk's port until the gap is within half
+# of one buffer's delay; cells of one type keep the balance across corners. Returns the
+# number added.
+proc clock_mean_arrival {clock pattern} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match $pattern [get_full_name $pin]]} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no $clock register matches $pattern"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc ctrl_clock_gap {} {
+    return [expr {[clock_mean_arrival core_clk u_csr/*] - [clock_mean_arrival ctrl_clk *]}]
+}
+
+proc balance_ctrl_clock {{prefix ctrl_clock_eco_pad} {limit 12}} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm ctrl_clk] getNet]
+    set gap [ctrl_clock_gap]
+    set added 0
+    set step 0.0
+    while {$added < $limit} {
+        if {$added > 0 && $gap <= $step / 2} {
+            break
+        }
+        if {$added == 0 && $gap <= 0} {
+            break
+        }
+        # the one cell that the port drives
+        set loads {}
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "ctrl_clk's port drives [llength $loads] cells, not one root"
+        }
+        set root_input [lindex $loads 0]
+        set box [$root_input getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set serial 0
+        while {[$block findInst ${prefix}_$serial] ne "NULL"} {
+            incr serial
+        }
+        set master [[ord::get_db] findMaster sg13g2_buf_16]
+        set pad [odb::dbInst_create $block $master ${prefix}_$serial]
+        $pad setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${prefix}_net_$serial]
+        $net setSigType CLOCK
+        $root_input disconnect
+        [$pad findITerm A] connect $port_net
+        [$pad findITerm X] connect $net
+        $root_input connect $net
+        incr added
+        set before $gap
+        set gap [ctrl_clock_gap]
+        if {$added == 1} {
+            set step [expr {$before - $gap}]
+            if {$step <= 0} {
+                error "a buffer at ctrl_clk's root did not delay it"
+            }
+        }
+    }
+    puts [format "ctrl_clk balance: %d buffers added at its root, core_clk's u_csr registers %.3f ns after ctrl_clk's at the slow corner" $added $gap]
+    return $added
+}
