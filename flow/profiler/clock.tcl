@@ -16,7 +16,7 @@ proc quarter_of {x} {
 # The leaves below the band stand in the spine between lane1 and lane2 (the lead input,
 # the CSRs, the dispatcher and the result collector). They get a subtree of their own,
 # two levels and a top buffer in the band at the spine's mouth, which joins the tree of
-# the quarter that holds the mouth at the depth of that quarter's third level. Grouped
+# the root at the depth of a quarter's third level (below). Grouped
 # with their quarter's band leaves, a third-level buffer took the centre of both and
 # stood 170 um down the spine: its input net, which enters the spine on Metal4 and above
 # beside the south pins' Metal4 columns, read 0.765 ns of transition on run g, and was
@@ -65,9 +65,6 @@ foreach quarter {0 1 2 3} {
         }
     }
     lassign [grow_levels $items core_clock_q$quarter 3 7] tops depth
-    if {[quarter_of $spine_x] == $quarter} {
-        lappend tops $spine_top
-    }
     foreach iterm [$core_net getITerms] {
         if {[[[$iterm getInst] getMaster] getName] eq "lane" && [quarter_of [lindex [pin_point $iterm] 0]] == $quarter} {
             lappend tops [concat [list $iterm] [pin_point $iterm]]
@@ -88,6 +85,15 @@ foreach {side half} [list west $west east $east] {
     set halfway [list [expr {($port_x + [lindex $half 1]) / 2}] [expr {($port_y + [lindex $half 2]) / 2}]]
     lappend feeds [drive_items [list $half] sg13g2_buf_16 core_clock_${side}_feed $halfway]
 }
+# The spine's subtree takes a branch of its own from the root, two buffers straight down
+# the band at the spine's x, at the depths of a feed and a quarter. Hung on quarter 2's
+# buffer, it gave that net five loads over 1.4 mm to the spine's mouth, where the south
+# pins crowd the routes: lane2's clock pin was the latest of the four at 1.639 ns against
+# 1.344 to 1.447 ns on eco2, and set the skew across the hierarchy (0.752 ns).
+set spine_quarter [drive_items [list $spine_top] sg13g2_buf_16 core_clock_spine_quarter \
+    [list $spine_x [expr {$band_bottom + 40.0}]]]
+lappend feeds [drive_items [list $spine_quarter] sg13g2_buf_16 core_clock_spine_feed \
+    [list $spine_x [expr {($port_y + $band_bottom) / 2}]]]
 drive_from_port core_clk $feeds core_clock
 
 designed_tree sensor_clk sensor_clock
