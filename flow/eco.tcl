@@ -156,6 +156,20 @@ if {$skewed} {
 if {[info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL)} {
     repair_electrical 0.85 8
 }
+# A level can mend sign-off's fanout misses by moving loads past the limit to a buffer
+# among the same net's loads, or to a twin of the driver (ECO_FANOUT=1, procs.tcl
+# rebalance_fanout). A twin is fed from its driver's inputs, which can take that net over
+# the limit in turn, so the step runs until nothing is over, at most four times: on run
+# u's global route 37 cells drove 9 or 10 loads, and two passes mended them all.
+if {[info exists ::env(ECO_FANOUT)] && $::env(ECO_FANOUT)} {
+    set passes 0
+    while {$passes < 4 && [rebalance_fanout 8 eco_fanout_$passes]} {
+        incr passes
+    }
+    if {$passes == 4 && [rebalance_fanout 8 eco_fanout_check]} {
+        error "eco: cells still over the fanout limit after four passes"
+    }
+}
 # A level with ctrl_clk can measure its balance to core_clk on sign-off's extraction and
 # delay ctrl_clk's root to meet it (ECO_CTRL_BALANCE=1, procs.tcl balance_ctrl_clock),
 # before the hold repair, which then sees the new arrivals.

@@ -839,3 +839,99 @@ proc balance_ctrl_clock {{prefix ctrl_clock_eco_pad} {limit 12}} {
     puts [format "ctrl_clk balance: %d buffers added at its root, core_clk's u_csr registers %.3f ns after ctrl_clk's at the slow corner" $added $gap]
     return $added
 }
+
+# A cell over the fanout limit whose loads include a buffer with room below the limit
+# gives that buffer its loads past the limit, the ones nearest to the buffer: no cell is
+# added and only the two nets change. The placement repair splits a net for slew into
+# the driver's eight loads and a buffer for the rest, so the driver drives nine (sign-off
+# found 35 such input buffers of the tile FIFO on eco2). Cells with no such buffer get a
+# twin, as in repair_electrical. Clock nets are left to the tree. Returns the cells mended.
+proc rebalance_fanout {limit {prefix eco_fanout}} {
+    set block [ord::get_db_block]
+    set moved 0
+    set twins 0
+    set mended 0
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set net [$output getNet]
+            if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+                continue
+            }
+            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            set excess [expr {[llength $loads] - $limit}]
+            if {$excess <= 0} {
+                continue
+            }
+            # a buffer among the loads with room for the excess
+            set helper ""
+            foreach load $loads {
+                set cell [$load getInst]
+                if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                    continue
+                }
+                set helper_net [[$cell findITerm X] getNet]
+                if {$helper_net eq "NULL"} {
+                    continue
+                }
+                set room [expr {$limit - [llength [lmap l [$helper_net getITerms] {expr {[$l isInputSignal] ? $l : [continue]}}]]}]
+                if {$room >= $excess} {
+                    set helper $cell
+                    break
+                }
+            }
+            incr mended
+            if {$helper ne ""} {
+                lassign [$helper getLocation] hx hy
+                set others {}
+                foreach load $loads {
+                    if {[$load getInst] eq $helper} {
+                        continue
+                    }
+                    lassign [$load getAvgXY] found lx ly
+                    lappend others [list $load [expr {abs($lx - $hx) + abs($ly - $hy)}]]
+                }
+                set helper_net [[$helper findITerm X] getNet]
+                foreach item [lrange [lsort -real -index 1 $others] 0 [expr {$excess - 1}]] {
+                    set load [lindex $item 0]
+                    $load disconnect
+                    $load connect $helper_net
+                    incr moved
+                }
+                puts [format "rebalance_fanout: %s/%s, %d loads to %s" [$inst getName] [[$output getMTerm] getName] $excess [$helper getName]]
+            } else {
+                # a twin of the driver, from the same inputs, for the loads farthest from it
+                incr twins
+                set twin [odb::dbInst_create $block [$inst getMaster] ${prefix}_twin_$twins]
+                $twin setLocation {*}[$inst getLocation]
+                $twin setPlacementStatus PLACED
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                    }
+                }
+                set twin_net [odb::dbNet_create $block ${prefix}_twin_net_$twins]
+                [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+                lassign [$inst getLocation] ix iy
+                set by_distance {}
+                foreach load $loads {
+                    lassign [$load getAvgXY] found lx ly
+                    lappend by_distance [list $load [expr {abs($lx - $ix) + abs($ly - $iy)}]]
+                }
+                foreach item [lrange [lsort -real -index 1 $by_distance] $limit end] {
+                    set load [lindex $item 0]
+                    $load disconnect
+                    $load connect $twin_net
+                }
+                puts [format "rebalance_fanout: %s/%s, a twin for %d loads" [$inst getName] [[$output getMTerm] getName] $excess]
+            }
+        }
+    }
+    puts "rebalance_fanout: $mended cells over $limit loads, $moved loads moved to buffers, $twins twins"
+    return $mended
+}

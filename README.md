@@ -96,7 +96,7 @@ Open (the sign-off and own-check misses each with its figure in signoff/pending)
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 679 of 679 (9,611 pieces on eco2);
 - skew across the hierarchy (0.752 ns, 0.815 ns derated on eco2, against 0.7 ns; run g 0.935 and 1.011 ns) and two clock pins over 0.4 ns of transition (worst 0.467 ns at core_clock_east_feed/A); insertion passes (2.972 ns derated). Lane2's clock pin is the latest at 1.639 ns, reached through the pin field above it. ctrl_clk, balanced to 0.04 ns at placement, reaches csr 0.515 ns before core_clk at the slow corner and 0.328 ns at the fast corner on eco2; ctrl_clk to core_clk hold now passes at the fast corner (+0.071 ns, with the ECO's hold buffers), but the balance itself is not met (scripts/flat_timing.tcl);
 - antennas that sign-off does not see: the kit's deck made stricter, read by the ratios tagged on each of its items, has two places over 220 on eco2's GDS, 249.81 at two gates of tile bank 0's A_BIST_ADDR[5], an input held low by a tie cell (235.17 at the same gates on run n); the lanes' own items read 206.09. The bank input diodes of the ECO rounds skipped tied inputs; every memory input that a tie cell drives now gets one too (flow/procs.tcl), which no routed top has yet;
-- a clean `make signoff` within 7 hours, with its stage times recorded (the lane alone took about 20 minutes from synthesis to views at 6 threads, and its sign-off run 43 minutes of drc; the top's detailed route alone 1 h 30 min at 7 threads, and its drc about 4.5 hours);
+- a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) now builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them), which takes about 3 hours off the run. No clean run of it has been made yet. From the stages' own logs (run n and its ECO rounds, the lane's rebuild): the lane about 20 minutes, the top's placement 16 and tree 6 minutes, its global route 13 minutes, its detailed route 3 h 5 min at 7 threads (2 h 4 min of routing and two antenna rounds), and each closing round 10 to 35 minutes;
 - the figures of doc/integration.rst that are not yet of eco2: its power and IR figures are the first pass's, and several pin and floorplan figures are of run F or G as marked there; the hand-off views are eco2's (run HE, `make handoff-profiler` at commit d65f996);
 - release 1.0, which waits for a signed top.
 
@@ -150,7 +150,8 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `make lane-eco2`, `make profiler-eco` | the closing ECO rounds on a level's routed database: `eco` from the flow's result, `eco2` from `eco`, each timed with sign-off's extraction of the variant before it |
 | `make views` | the lane's views for the top (LEF, GDS, Liberty at slow, typical and fast) from its signed variant, one corner a session |
 | `make handoff`, `make handoff-lane` | the hand-off views of both levels' signed variants (or of the lane alone) (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF for each corner, SDC for each mode) under build/handoff, each level with a MANIFEST of sources and commands, and the trunk check on both |
-| `make signoff` | every level to GDS, then `signoff run` on both levels and the project's own checks; outside CI |
+| `make signoff` | every level to GDS, then `signoff run` on both levels, the project's own checks and `make handoff`, with the lane's sign-off beside the top's build and each stage's time in build/signoff/stage_times.tsv (scripts/make_signoff.sh); outside CI |
+| `make drc-extra` | the kit's extra DRC rules on the signed top, which its sign-off leaves out as a release does (about 3 hours) |
 | `signoff run signoff/profiler.toml` | the full sign-off of the top's `base` variant (`-D variant=eco` judges its closing round); `signoff/lane.toml` for a lane's `eco2` variant (`-D variant=base` or `eco` judges an earlier one) |
 | `scripts/fit_layer_rc.py` | fits per-layer wire resistance and capacitance to sign-off's extraction of a routed level and writes the flow's parasitics file (flow/profiler/rc.tcl and flow/lane/rc.tcl are its output) |
 | `scripts/scan_shift.sh [--bad] LEVEL [STAGE]` | flushes a pattern through every scan chain of a level's netlist; `--bad` breaks one chain and expects the failure |
