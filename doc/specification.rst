@@ -443,9 +443,9 @@ The bench's workload run measures this figure, from the first beat of the 17th r
 A tile arrives in at least 1,208 core cycles (1,024 sensor cycles), so the lanes, not the tile slots, bind when a tile carries eight leads or more.
 
 The bank arbiters must supply 288 reads a window (nine words a row where the origin is not a multiple of four), or 1.65 a cycle across four lanes at 175 cycles a lead.
-The four banks give four reads a cycle, less the writer's 0.85 a cycle while a tile streams in, and each engine reads at most 0.57 words a cycle, or 2.3 across four.
-The registered flights of the window cutter add two cycles from a word's permit to its beat, and at least three cycles at each of the 31 changes of row in a window.
-In the bench's workload run the engines spend more of a window waiting for grants on shared banks than reading, and the run measures 167 cycles a lead against 159 with the unregistered cutter.
+The four banks give four reads a cycle, less the writer's 0.85 a cycle while a tile streams in, and each engine reads at most 0.5 words a cycle, or 2.0 across four (0.57 and 2.3 before the beat register).
+The registered flights of the window cutter add two cycles from a word's permit to its beat, the beat register one more, and at least three cycles at each of the 31 changes of row in a window.
+In the bench's workload run the engines spend more of a window waiting for grants on shared banks than reading, and the run measures 168 cycles a lead with the beat register, as without it, against 159 with the unregistered cutter (sign-off's bench, at the commit that adds the beat register and before it).
 
 Floorplan
 ---------

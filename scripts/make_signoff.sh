@@ -104,9 +104,20 @@ wait $netlist || failed=1
 if [ $lane_built -eq 0 ]; then
     lane_checks &
     lane_branch=$!
-    sequence 8 profiler-synth profiler-floorplan profiler-globalplace profiler-place profiler-cts \
-        profiler-route profiler-final profiler-gds profiler-eco profiler-eco2
-    top_built=$?
+    # the closing rounds up to the signed variant: none for base, eco, or eco and eco2
+    case $PROFILER_VARIANT in
+        base) rounds="" ;;
+        eco) rounds="profiler-eco" ;;
+        eco2) rounds="profiler-eco profiler-eco2" ;;
+        *) echo "make_signoff: no rule for the top's variant $PROFILER_VARIANT" >&2; rounds=unknown ;;
+    esac
+    if [ "$rounds" = unknown ]; then
+        top_built=1
+    else
+        sequence 8 profiler-synth profiler-floorplan profiler-globalplace profiler-place profiler-cts \
+            profiler-route profiler-final profiler-gds $rounds
+        top_built=$?
+    fi
     [ $top_built -eq 0 ] || failed=1
 
     # 3. the top's sign-off beside its own checks
