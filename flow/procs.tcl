@@ -841,12 +841,19 @@ proc balance_ctrl_clock {{prefix ctrl_clock_eco_pad} {limit 12}} {
 }
 
 # A cell over the fanout limit whose loads include a buffer with room below the limit
-# gives that buffer its loads past the limit, the ones nearest to the buffer: no cell is
-# added and only the two nets change. The placement repair splits a net for slew into
-# the driver's eight loads and a buffer for the rest, so the driver drives nine (sign-off
-# found 35 such input buffers of the tile FIFO on eco2). Cells with no such buffer get a
-# twin, as in repair_electrical. Clock nets are left to the tree. Returns the cells mended.
-proc rebalance_fanout {limit {prefix eco_fanout}} {
+# gives that buffer its loads past the limit, the ones nearest to the buffer and within
+# reach of it: no cell is added and only the two nets change. The placement repair splits
+# a net for slew into the driver's eight loads and a buffer for the rest, so the driver
+# drives nine (sign-off found 35 such input buffers of the tile FIFO on eco2). Cells with
+# no such buffer get a twin, as in repair_electrical. Diodes are not counted, as sign-off
+# does not count them: counted, they took a round on eco2 (run profiler_e5) to 53 cells,
+# and loads moved 500 um to a drive-2 buffer left it at 991 fF. Clock nets are left to the
+# tree. Returns the cells mended.
+proc is_diode {inst} {
+    return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
+proc rebalance_fanout {limit {prefix eco_fanout} {reach 60.0}} {
     set block [ord::get_db_block]
     set moved 0
     set twins 0
@@ -863,7 +870,7 @@ proc rebalance_fanout {limit {prefix eco_fanout}} {
             if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} {
                 continue
             }
-            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] && ![is_diode [$load getInst]] ? $load : [continue]}}]
             set excess [expr {[llength $loads] - $limit}]
             if {$excess <= 0} {
                 continue
@@ -879,8 +886,23 @@ proc rebalance_fanout {limit {prefix eco_fanout}} {
                 if {$helper_net eq "NULL"} {
                     continue
                 }
-                set room [expr {$limit - [llength [lmap l [$helper_net getITerms] {expr {[$l isInputSignal] ? $l : [continue]}}]]}]
-                if {$room >= $excess} {
+                set room [expr {$limit - [llength [lmap l [$helper_net getITerms] {expr {[$l isInputSignal] && ![is_diode [$l getInst]] ? $l : [continue]}}]]}]
+                if {$room < $excess} {
+                    continue
+                }
+                # the loads that it would take lie within reach of it
+                lassign [$cell getLocation] hx hy
+                set near 0
+                foreach other $loads {
+                    if {[$other getInst] eq $cell} {
+                        continue
+                    }
+                    lassign [$other getAvgXY] found lx ly
+                    if {abs($lx - $hx) + abs($ly - $hy) <= [dbu $reach]} {
+                        incr near
+                    }
+                }
+                if {$near >= $excess} {
                     set helper $cell
                     break
                 }
