@@ -62,11 +62,14 @@ profiler_final_settings = SKIP_REPORT_METRICS=1
 # Each round also delays ctrl_clk's root to meet core_clk in u_csr on sign-off's
 # extraction (ECO_CTRL_BALANCE): on eco2 ctrl_clk arrived 0.515 ns early at the slow
 # corner, and six sg13g2_buf_16 at its root bring that to -0.034 ns on the same extraction.
+# The spine's branch of core_clk is balanced against the band's registers the same way
+# (ECO_SPINE_BALANCE): one level shorter than a quarter's and with short wires, it
+# clocked the lead input's port registers 0.9 ns early on run u (port skew 0.910 ns).
 # And each mends the fanout misses by moving loads to a buffer beside them or to a twin
 # of their driver (ECO_FANOUT): the placement repair leaves the tile FIFO's input buffers
 # at 9 loads, 35 of them on eco2.
 profiler_eco_settings = ECO_ROUTE_ITERATIONS=15 ECO_ANTENNA_ROUNDS=2 ECO_HOLD_MARGIN=0.05 ECO_DESIGN=0 ECO_SETUP=0 \
-	ECO_CTRL_BALANCE=1 ECO_FANOUT=1
+	ECO_CTRL_BALANCE=1 ECO_FANOUT=1 ECO_SPINE_BALANCE=1
 
 # inputs of each stage, by level
 define level_inputs

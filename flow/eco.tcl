@@ -173,6 +173,12 @@ if {[info exists ::env(ECO_FANOUT)] && $::env(ECO_FANOUT)} {
 # A level with ctrl_clk can measure its balance to core_clk on sign-off's extraction and
 # delay ctrl_clk's root to meet it (ECO_CTRL_BALANCE=1, procs.tcl balance_ctrl_clock),
 # before the hold repair, which then sees the new arrivals.
+# The same for the spine's branch of core_clk against the band's registers
+# (ECO_SPINE_BALANCE=1, procs.tcl balance_spine_clock), first, since it moves u_csr's
+# registers, against which ctrl_clk is balanced.
+if {[info exists ::env(ECO_SPINE_BALANCE)] && $::env(ECO_SPINE_BALANCE)} {
+    balance_spine_clock
+}
 if {[info exists ::env(ECO_CTRL_BALANCE)] && $::env(ECO_CTRL_BALANCE)} {
     balance_ctrl_clock
 }

@@ -957,3 +957,99 @@ proc rebalance_fanout {limit {prefix eco_fanout} {reach 60.0}} {
     puts "rebalance_fanout: $mended cells over $limit loads, $moved loads moved to buffers, $twins twins"
     return $mended
 }
+
+# The spine's registers (below the band, between lane1 and lane2) hang from a branch of
+# their own from core_clk's root (flow/profiler/clock.tcl), with one level fewer than a
+# quarter's and short wires: on run u they were clocked about 0.9 ns before the band's,
+# and sign-off's port skew of core_clk read 0.910 ns against 0.5 ns at the lead input's
+# registers. A closing round, timed with sign-off's extraction, adds buffers of the
+# tree's type (sg13g2_buf_16) one after another at the branch's input until the spine's
+# mean arrival is within half of one buffer's delay of the band's. Returns the number
+# added.
+proc spine_band_gap {band_bottom spine_left spine_right} {
+    set spine_sum 0.0
+    set spine_count 0
+    set band_sum 0.0
+    set band_count 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[$inst isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set x [microns $x]
+        set y [microns $y]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$y >= $band_bottom} {
+            set band_sum [expr {$band_sum + $arrival}]
+            incr band_count
+        } elseif {$x > $spine_left && $x < $spine_right} {
+            set spine_sum [expr {$spine_sum + $arrival}]
+            incr spine_count
+        }
+    }
+    if {!$spine_count || !$band_count} {
+        error "spine balance: $spine_count spine and $band_count band registers"
+    }
+    return [expr {$band_sum / $band_count - $spine_sum / $spine_count}]
+}
+
+proc balance_spine_clock {{prefix core_clock_spine_eco_pad} {limit 16}} {
+    set block [ord::get_db_block]
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "lane"} {
+            set box [$inst getBBox]
+            lappend lanes [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
+    }
+    set lanes [lsort -real -index 0 $lanes]
+    if {[llength $lanes] != 4} {
+        error "spine balance: [llength $lanes] lanes found, 4 expected"
+    }
+    set spine_left [lindex $lanes 1 1]
+    set spine_right [lindex $lanes 2 0]
+    set band_bottom [tcl::mathfunc::max {*}[lmap lane $lanes {lindex $lane 2}]]
+    set feed [$block findInst core_clock_spine_feed]
+    if {$feed eq "NULL"} {
+        error "spine balance: no core_clock_spine_feed"
+    }
+    set gap [spine_band_gap $band_bottom $spine_left $spine_right]
+    set start $gap
+    set added 0
+    set step 0.0
+    while {$added < $limit && $gap > 0 && ($added == 0 || $gap > $step / 2)} {
+        # the buffer goes in front of the branch's current first cell
+        set branch_input [$feed findITerm A]
+        set net [$branch_input getNet]
+        set box [$branch_input getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set serial 0
+        while {[$block findInst ${prefix}_$serial] ne "NULL"} {
+            incr serial
+        }
+        set master [[ord::get_db] findMaster sg13g2_buf_16]
+        set pad [odb::dbInst_create $block $master ${prefix}_$serial]
+        $pad setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $pad setPlacementStatus PLACED
+        set pad_net [odb::dbNet_create $block ${prefix}_net_$serial]
+        $pad_net setSigType CLOCK
+        $branch_input disconnect
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $pad_net
+        $branch_input connect $pad_net
+        set feed $pad
+        incr added
+        set before $gap
+        set gap [spine_band_gap $band_bottom $spine_left $spine_right]
+        if {$added == 1} {
+            set step [expr {$before - $gap}]
+            if {$step <= 0} {
+                error "spine balance: a buffer on the spine's branch did not delay it"
+            }
+        }
+    }
+    puts [format "spine balance: %d buffers added on the spine's branch; the band's core_clk registers %.3f ns after the spine's at the slow corner (%.3f ns before)" $added $gap $start]
+    return $added
+}

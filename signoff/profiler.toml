@@ -9,9 +9,12 @@ related_clocks = [["core_clk", "ctrl_clk"]]
 # the routed top after its two closing ECO rounds (-D variant=base for the top as routed)
 [vars]
 variant = "eco2"
+# the variant whose synthesized netlist the layout is compared with (-D netlist=u for a
+# run built from its own synthesis)
+netlist = "base"
 
 [files]
-synth = "build/profiler/results/ihp-sg13g2/profiler/base/1_synth.v"
+synth = "build/profiler/results/ihp-sg13g2/profiler/$netlist/1_synth.v"
 odb = "build/profiler/results/ihp-sg13g2/profiler/$variant/6_final.odb"
 gds = "build/profiler/results/ihp-sg13g2/profiler/$variant/6_final.gds"
 
