@@ -96,3 +96,7 @@ profiler_eco4,2026-12-25,d677475,profiler,third closing ECO round on eco2 with t
 profiler_r_diag,2026-12-25,d677475,profiler,first global route of run r's tree alone with and without 10% critical nets (scripts not committed; 1 and 2 threads),-1.29,,-1.16,,,,with: quarter 2's clock net 1.064 pF and its level-3 buffer 1.638 ns; without (and with the tied-input diodes): 0.723 pF and 0.895 ns; setup -0.90 and hold -0.42 ns
 profiler_rb,2026-12-25,69aa69b,profiler,run r's tree through the committed global-route script (hold margin 0.08 ns; no critical-net preference; tied-input diodes) at 3 threads; not detail-routed,-2.01,-111.57,-0.08,0,,,first route -0.93/-0.48; after repair and second route -1.01/-0.08; after antenna repair -2.01 on engine 2's output FIFO behind wire28104 (fanout 12 and 3.72 ns of slew); the banks' reads off the worst paths
 profiler_neco2_drc,2026-12-25,ccdab05,profiler,drc alone on eco2 (signoff --only drc -j 8),,,,,,,3 of 3 decks pass in 11460 s; lanes and SRAMs as black boxes; density not checked
+ci_07b03db,2026-12-26,07b03db,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4),,,,,,,5 of 5 in 6 min 48 s
+profiler_u,2026-12-26,e73d01f,profiler,beat registers (RTL 8d5803e) and capture registers fixed under their banks; fanout limit in the constraints; the spine's clock branch; synthesis to GDS at 8 threads; sign-off without drc at 7519f97,-0.589,-13.26,-0.137,0,49,1073678,placement repair -1.96 (a repair chain; next -0.26); first global route -0.45/-0.11; after repair and antennas -0.28/-0.08; detailed route 2 h 40 min ending at 49 violations in one spot of the tile FIFO's storage; sign-off: 3 router violations and 2 shorts there; port skew 0.910 ns (spine branch early); 25 slew and 36 fanout pins; 1 antenna net; 152.05 mW; IR 0.158%
+profiler_e5,2026-12-26,7519f97,profiler,closing round on eco2 with hold; ctrl_clk balance and the first fanout step (diodes counted) at 4 threads; sign-off without drc,-1.398,-122.4,,,1,,935 nets routed again to 0 in about 50 min; two antenna rounds to 1 (a Metal2 short in the tile FIFO's storage); fanout passes; 128 slew pins and one 991 fF load; not taken
+lane_s11,2026-12-26,e766177,lane,full sign-off of the signed lane after the top's beat registers (-j 6),0.299,,0.028,,0,,29 passed; record failed on bench cycles 28950 (29780 recorded) and power 21.195 mW (20.752); figures renewed with --record --only bench and power

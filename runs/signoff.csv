@@ -1,7 +1,7 @@
 name,figure,value
-lane,bench_cycles,29780
+lane,bench_cycles,28950
 lane,bench_cycles_per_lead,168
-lane,bench_first_result_cycles,2509
+lane,bench_first_result_cycles,2510
 lane,cell_area_um2,523444
 lane,core_area_um2,1.57106e+06
 lane,die_area_um2,1.59272e+06
@@ -10,7 +10,7 @@ lane,exceptions,6
 lane,hold_slack_ns,0.027887
 lane,max_delays_ns,8.4
 lane,period_ns,8.474
-lane,power_mw,20.7523
+lane,power_mw,21.1945
 lane,setup_slack_ns,0.299266
 lane,synth_cells,27701
 lane,timed_endpoints,16017

@@ -5,12 +5,18 @@ It takes height-map tiles from the sensor front end and lead descriptors from th
 The top level `profiler` holds four 512x64 tile banks, and each lane holds four 256x32 window banks.
 
 The design is **not signed off**.
-The lane is signed off at the current RTL: its full sign-off run says **SIGNOFF PASS** (29 checks, drc included), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654, recorded at commit c4a5242 (runs/lane_rebuild.rst).
-The top of the current RTL is routed: run profiler_n, G's placement with the tree that gives the spine's registers a subtree of their own, taken from placement through detailed routing to GDS at the flow of commit 2256fbf (runs/profiler_spine_tree.rst), is the base variant, and two closing ECO rounds on it (runs profiler_neco and profiler_neco2, runs/profiler_cutter.rst) give the variant that the top signs off, eco2.
-Sign-off of eco2 without drc passes 20 checks, hold (+0.048 ns at the fast corner, every corner passing; run n -0.130 ns), antenna, lvs, routing, clocks (core_clk port skew 0.333 ns), rtl, equiv, ir and power among them, leaves slack and electrical open (signoff/pending), and fails goals only because a run without the bench measures no bench figure.
+The lane is signed off: its full sign-off run says **SIGNOFF PASS** (29 checks, drc included), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654, recorded at commit c4a5242 (runs/lane_rebuild.rst). The window cutter's beat register leaves the lane's RTL and layout as they were, but its bench runs inside the top: a full run at commit e766177 passed 29 checks and failed only record, since the bench's cycles (28,950 against 29,780) and the lane's power with the workload's activity (21.195 against 20.752 mW) moved with the top's RTL. Those figures are renewed in runs/signoff.csv (`--record --only bench,power`).
+The top signs off variant eco2: run profiler_n routed from placement to GDS at the flow of commit 2256fbf (runs/profiler_spine_tree.rst), with two closing ECO rounds on it (runs profiler_neco and profiler_neco2, runs/profiler_cutter.rst).
+Sign-off of eco2 without drc passes 20 checks, hold (+0.048 ns at the fast corner, every corner passing), antenna, lvs, routing, clocks (core_clk port skew 0.333 ns), rtl, equiv, ir and power among them, leaves slack and electrical open (signoff/pending), and fails goals only because a run without the bench measures no bench figure.
 Its setup misses by 1.406 ns (338 endpoints): tile bank 3's read into its capture registers, which the placer left 1.4 to 2.3 mm from the bank, and an engine's multiplexer, which it left 2.3 mm from the engine's output FIFO (-1.17 ns, 190 endpoints). 83 pins miss the slew limit (worst 3.193 ns at lane2's scan input) and 35 input buffers drive 9 loads against 8.
-drc passes on eco2 in a run of its own (3 of 3 decks, 3 h 11 min at 8 cores, started at commit ccdab05), as it did on run n. Of the checks run on eco2 in these two runs only slack and electrical miss; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (the bench, coverage and mutants pass on the RTL, last at commit 92a5ca1, and CI runs lock, bench, coverage and mutants).
-Each figure below names its run and commit; the newest come from the lane signed at commit c4a5242, the top's eco2 variant with its sign-off run without drc and its own checks at commit ccdab05, drc on run n at commit 5aeb7b9, the runs of runs/profiler_cutter.rst at commits e71ee9b to d677475, and CI from a fresh clone at commit c46313f (5 of 5 in 7 min 24 s).
+drc passes on eco2 in a run of its own (3 of 3 decks, 3 h 11 min at 8 cores, started at commit ccdab05), as it did on run n.
+
+The top of the current RTL, with a beat register between each engine's multiplexer and its output FIFO, the capture registers fixed under their banks, and the spine's clock subtree on a branch of its own, is routed as run profiler_u (8 threads, commits 8d5803e to e73d01f for its stages; runs/profiler_beat_register.rst).
+Before any closing round its sign-off without drc reads setup -0.589 ns on 68 endpoints (TNS -13.26 ns; eco2 -1.406 ns, TNS -73.76 ns), with tile bank 3's read off the list; the worst are s_tile_tuser[4] into s_tile_tready and two engines' multiplexers into their beat registers, which the placer put beside the output FIFOs.
+It also reads hold -0.137 ns, core_clk port skew 0.910 ns (the spine's new branch clocks the lead input 0.945 ns early), 25 slew pins (worst 1.409 ns), 36 fanout pins, one antenna net, and 3 router violations with 2 shorts in one spot of the tile FIFO's storage, which a closing round mends; its power is 152.05 mW and its IR drop 0.158%.
+Its closing round with make's settings (run profiler_uf: hold, the spine's and ctrl_clk's balance on sign-off's extraction, and the fanout step) is recorded in runs/profiler_beat_register.rst with what it reached; eco2 stays the signed variant until a closing round on run u signs off better.
+Of the checks run on eco2 only slack and electrical miss; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit 07b03db).
+Each figure below names its run and commit; the newest come from run u and its sign-off at commit 7519f97, the lane's sign-off at commit e766177, the top's eco2 variant with its sign-off run without drc and its own checks at commit ccdab05, drc on run n at commit 5aeb7b9, and CI from a fresh clone at commit 07b03db (5 of 5 in 6 min 48 s).
 
 ![This pass's routed top (run profiler_n, the base of the signed eco2 variant, which adds 139 hold buffers and 304 diodes to it), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_current.png)
 
@@ -18,6 +24,8 @@ The closure pass changes the design at the causes of the first pass's misses, ea
 - the RTL: the lane solver's zero test has its own compare and its normalization chain is split (the lane had closed its solver paths only by useful skew, with 0.008 ns of setup slack); the solver's term reads its low bit from the step counter, since synthesis merged the two equal registers under the wrong name and the comparison of the RTL with the layout failed on 802 registers; each tile's first beat is marked by s_tile_tuser[4], so the first tile after a reset is kept; and the window cutter has register stages on every flight across the band (the top's worst paths, -0.68 and -0.53 ns);
 - the clock trees: both levels take a tree of fixed structure built by flow/clock_build.tcl (specification, Clocking) in place of the tree builder's, with clock-gate copies of four registers within 30 um;
 - the top's floorplan: the inner tile banks stand 840 um apart and the tile FIFO's 1,120 word registers are fixed in that gap under the north pins, since the placer had spread them over 5.9 mm of the band (sensor_clk gating checks -2.13 ns); the FIFO's sensor side and the s_tile port buffers are moved to them after global placement;
+- the window cutter again (after eco2's sign-off): a beat register between each engine's multiplexer and its output FIFO, so that the two no longer share a cycle (eco2: -1.17 ns on 190 endpoints); the bench still reads 168 cycles a lead;
+- the top's flow again: each tile bank's capture registers fixed under its read data pins before global placement (CUTTER_ANCHOR, now on), the kit's fanout limit of 8 in the constraints after the floorplan, the spine's clock subtree on a branch of its own from the root (lane2's clock pin had been the latest, at 1.639 ns), and closing rounds that balance the spine's branch and ctrl_clk against the band's registers on sign-off's extraction and mend fanout misses without new wire (ECO_SPINE_BALANCE, ECO_CTRL_BALANCE, ECO_FANOUT);
 - the flow: fixed outlines in the floorplan scripts, wire values fitted to sign-off's extraction at both levels, a stop on open nets after routing (flow/check_opens.tcl), flat timing with every load annotated, the trunk check's widths from the kit's technology, an ECO whose incremental global route reroutes only the nets it changed (runs/profiler_eco_incremental.rst), and `make handoff` with doc/integration.rst.
 
 The signed lane passes setup and hold in both modes at every corner (setup slack 0.299 ns, hold 0.028 ns), electrical, clocks (clock pins within 150 ps at the typical corner), rtl, equiv, lvs, drc (3 of 3 decks), routing, ir and power (20.8 mW).
@@ -32,8 +40,8 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench workload, cycles a lead) | at most 175 | 168 (159 before the cutter's band registers and the solver split) | bench, CI at commit 8f2c2d9 |
-| Start-up to first result (cycles) | recorded | 2,509 | bench, commit 92a5ca1 |
+| Throughput (bench workload, cycles a lead) | at most 175 | 168, with the engines' beat registers as without them (159 before the cutter's band registers and the solver split) | sign-off's bench at commit 8d5803e; CI at commit 07b03db |
+| Start-up to first result (cycles) | recorded | 2,510 (2,509 before the beat registers) | sign-off's bench at commit 8d5803e |
 | Bench runs passing | all | 11 of 11 (16 of 16 items) | bench, commit 92a5ca1 |
 | Line and branch coverage | 90% | top 97.4% of lines, 94.7% of branches; lane 96.5% and 92.9% | coverage, commit 92a5ca1 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; lane 28 of 30, 19 of 20 | mutants, commit 92a5ca1 |
@@ -46,7 +54,7 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 | Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654), recorded at commit c4a5242 |
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns (slack 39 of 39 items); electrical 19 of 19 (first pass: 0.008 and 0.099 ns) | as above |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, at the current RTL (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654), recorded at commit c4a5242 |
-| Top setup and hold at sign-off, both modes | 0 ns | signed variant eco2 (two ECO rounds on run n): setup -1.406 ns (func, slow; 338 of 20,851 ends, TNS -73.76 ns), tile bank 3's read into its capture registers, and -1.17 ns on 190 ends from engine control registers through their multiplexers; hold passes at every corner (+0.048 ns fast); flat with the lanes, every load annotated: setup the same and -0.027 ns out of lane0 into result slice 0, hold passing in both modes at both corners (ctrl_clk to core_clk +0.071 ns fast); setup not met (run n: -1.413 and -0.130 ns; run g: -1.531 and -0.179 ns) | sign-off without drc of eco2 (run profiler_neco2) and scripts/flat_timing.tcl on it, commit ccdab05 |
+| Top setup and hold at sign-off, both modes | 0 ns | run u, before its closing round: setup -0.589 ns (68 ends, TNS -13.26 ns; s_tile_tuser[4] into s_tile_tready, and engines 2 and 3's multiplexers into their beat registers, -0.50 ns), hold -0.137 ns at the fast corner (run profiler_u_nodrc, commit 7519f97). Signed variant eco2 (two ECO rounds on run n): setup -1.406 ns (func, slow; 338 of 20,851 ends, TNS -73.76 ns), tile bank 3's read into its capture registers, and -1.17 ns on 190 ends from engine control registers through their multiplexers; hold passes at every corner (+0.048 ns fast); flat with the lanes, every load annotated: setup the same and -0.027 ns out of lane0 into result slice 0, hold passing in both modes at both corners (ctrl_clk to core_clk +0.071 ns fast); setup not met (run n: -1.413 and -0.130 ns; run g: -1.531 and -0.179 ns) | sign-off without drc of eco2 (run profiler_neco2) and scripts/flat_timing.tcl on it, commit ccdab05 |
 | Top electrical, antennas and port skew | none over | 83 pins over the slew limit (worst 3.193 ns against 0.9 ns, at lane2's scan_in[0] and the boundary diode beside it), 35 input buffers at a fanout of 9 against 8, 0 capacitance misses; antenna passes; port skew passes, core_clk 0.333 ns against 0.5 ns; slew and fanout not met (run n: 77 slew pins) | as above |
 | Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns derated; skew 0.185 ns derated (eco2 of the first pass: 2.50 ns, skew 0.32 ns) | scripts/clock_tree.tcl on the signed lane (flow e471654) |
 | Core insertion delay across the hierarchy | under 5.1 ns | **2.720 ns, 2.972 ns derated**, met (lane pins 1.344 to 1.639 ns against the plan's 1.4 ns; run n 2.722 and 2.974 ns; run g 2.830 and 3.087 ns; first pass 5.23 and 5.77 ns) | scripts/clock_tree.tcl on eco2, commit ccdab05 |
@@ -90,14 +98,16 @@ Outlines, fixed since RTL freeze:
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top's setup (-1.406 ns on eco2, 338 endpoints): tile bank 3's read into its capture registers, which the placer puts 1.4 to 2.3 mm from the bank (the read takes 7.2 of the 8.47 ns), and engine control registers through their multiplexers to the output FIFOs (-1.17 ns, 190 endpoints), which the placer splits across the band. Attempts at the cause (runs/profiler_spine_tree.rst, runs/profiler_cutter.rst): the capture registers moved under their banks after global placement (runs profiler_fifo_j, m; quarter 2's clock net then went round the band) or fixed there before it (run r: the same detour at the first route, hold -1.16 ns, and -0.42 ns with quarter 2's net at 0.723 pF once the global route's critical-net preference is left out; through the committed global-route script (run rb) the banks' reads leave the worst paths and the engines' multiplexers remain, -2.01 ns behind one net at a fanout of 12); every crossing register fixed as the specification's cutter floorplan places it (run q: -0.09 ns after the placement repair, but the crossbar of flights overflowed the first global route by 90,754); nets split at 400 um (run o); bank 3's registers alone (run p, a detour at the second route). The capture move is now also an ECO step on the routed top (ECO_CAPTURE_BANKS);
-- the top's slew and fanout (83 pins, worst 3.193 ns at lane2's scan_in[0], and 35 input buffers at a fanout of 9, on eco2). The ECO's design repair sizes new buffers for nets without parasitics, so a round now places sg13g2_buf_8 repeaters, stronger drivers and buffer twins itself from sign-off's extraction (ECO_ELECTRICAL, procs.tcl repair_electrical);
+- the top's setup: -1.406 ns on eco2 (338 endpoints); -0.589 ns on run u before its closing round (68 endpoints), where the banks' reads are off the list after the capture registers were fixed under their banks and the beat registers split the engines' path. Left on run u: s_tile_tuser[4] into s_tile_tready through the tile input and the FIFO's fill test (-0.589 ns, one endpoint, behind drive-1 gates that the closing round's sizing, left out, could take), and engines 2 and 3's multiplexers into their beat registers (-0.50 ns, 5 endpoints), which the placer, not timing-driven, puts beside the output FIFOs that they feed. Earlier attempts at the cause (runs/profiler_spine_tree.rst, runs/profiler_cutter.rst): the capture registers moved under their banks after global placement (runs profiler_fifo_j, m; quarter 2's clock net then went round the band) or fixed there before it (runs r and rb, the engines' multiplexers then left at -2.01 ns); every crossing register fixed as the specification's cutter floorplan places it (run q: the crossbar overflowed the first global route by 90,754); nets split at 400 um (run o); bank 3's registers alone (run p);
+- the top's slew and fanout: 83 slew pins and 35 fanout pins on eco2; 25 slew pins (worst 1.409 ns) and 36 fanout pins on run u. The fanout misses are left by the placement repair's slew splits (eight loads and the buffer as a ninth) even with the limit in the constraints, and a closing round now mends them (ECO_FANOUT); the slew misses lie on long band wires of the window cutter;
 - two more closing rounds on eco2 (runs/profiler_cutter.rst): eco3, with the slew and fanout repair, routed its 227 nets to 2 violations in the tile FIFO's storage, but its second antenna round stood at 66 router violations when it was stopped, with no sign-off run; eco4, which also moved banks 0, 2 and 3's capture registers under their pins, overflowed its incremental global route by 1,003 and was stopped at 11,565 router violations;
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 679 of 679 (9,611 pieces on eco2);
-- skew across the hierarchy (0.752 ns, 0.815 ns derated on eco2, against 0.7 ns; run g 0.935 and 1.011 ns) and two clock pins over 0.4 ns of transition (worst 0.467 ns at core_clock_east_feed/A); insertion passes (2.972 ns derated). Lane2's clock pin is the latest at 1.639 ns, reached through the pin field above it. ctrl_clk, balanced to 0.04 ns at placement, reaches csr 0.515 ns before core_clk at the slow corner and 0.328 ns at the fast corner on eco2; ctrl_clk to core_clk hold now passes at the fast corner (+0.071 ns, with the ECO's hold buffers), but the balance itself is not met (scripts/flat_timing.tcl);
-- antennas that sign-off does not see: the kit's deck made stricter, read by the ratios tagged on each of its items, has two places over 220 on eco2's GDS, 249.81 at two gates of tile bank 0's A_BIST_ADDR[5], an input held low by a tie cell (235.17 at the same gates on run n); the lanes' own items read 206.09. The bank input diodes of the ECO rounds skipped tied inputs; every memory input that a tie cell drives now gets one too (flow/procs.tcl), which no routed top has yet;
+- skew across the hierarchy (0.752 ns, 0.815 ns derated on eco2, against 0.7 ns; run g 0.935 and 1.011 ns) and two clock pins over 0.4 ns of transition (worst 0.467 ns at core_clock_east_feed/A); insertion passes (2.972 ns derated). Lane2's clock pin was the latest at 1.639 ns on eco2, behind quarter 2's buffer, which also drove the spine's subtree; the spine now has a branch of its own (run u), one buffer level shorter than a quarter's, so a closing round balances it on sign-off's extraction (ten sg13g2_buf_16 on run u's, from 0.945 ns early to 0.018 ns late). ctrl_clk reaches csr 0.515 ns before core_clk at the slow corner and 0.328 ns at the fast corner on eco2; the closing round now balances it the same way (six buffers on eco2's extraction, to -0.034 ns). Neither balance is on a signed variant yet;
+- antennas that sign-off does not see: the kit's deck made stricter, read by the ratios tagged on each of its items, has two places over 220 on eco2's GDS, 249.81 at two gates of tile bank 0's A_BIST_ADDR[5], an input held low by a tie cell (235.17 at the same gates on run n); the lanes' own items read 206.09. Every memory input that logic or a tie cell drives now has a diode from the flow's own step (1,132 on run u); the deck on run u's GDS was started at the close of this work, at one thread, and its result is not read here;
+- the tile FIFO's storage: one spot of it (x 3,566 to 3,594 um, y 1,334 to 1,364 um, nearly all its rows filled) left run u's router at 49 violations after 2 h 40 min, where run n's left 1; a closing round routes it again. The storage's column pitch leaves a third of each row to the placer, which packs that spot full;
 - a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) now builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them), which takes about 3 hours off the run. No clean run of it has been made yet. From the stages' own logs (run n and its ECO rounds, the lane's rebuild): the lane about 20 minutes, the top's placement 16 and tree 6 minutes, its global route 13 minutes, its detailed route 3 h 5 min at 7 threads (2 h 4 min of routing and two antenna rounds), and each closing round 10 to 35 minutes;
 - the figures of doc/integration.rst that are not yet of eco2: its power and IR figures are the first pass's, and several pin and floorplan figures are of run F or G as marked there; the hand-off views are eco2's (run HE, `make handoff-profiler` at commit d65f996);
+- two closing rounds that are not taken: profiler_e5 on eco2 (make's round settings of the time; 128 slew pins, one load of 991 fF from the first form of the fanout step, and one router short in the tile FIFO's storage) and profiler_uf on run u (runs/profiler_beat_register.rst);
 - release 1.0, which waits for a signed top.
 
 ## Choices
@@ -138,6 +148,10 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - At the top, core_rst_n into the lanes' reset pins is listed as a crossing of scheme other, which sign-off takes on its reason: each lane's own run checks its synchronizer.
 - scripts/check_floorplan.tcl traces chains only on the placed lane, so make signoff runs it on the placed database and the scan shift simulation covers the final netlists.
 - flat_timing counts unannotated drivers only, so a load on a net without a driver would not be counted.
+- The spine's clock branch is one buffer level shorter than a quarter's and runs over short wires; the closing round pads it with buffers of the tree's own type, measured on sign-off's extraction, rather than matching its depth and wire in the tree itself.
+- The closing round's fanout step gives a twin the farthest loads of its driver and places it on the driver, so a twin on a long net drives as much wire as the driver did.
+- The top's drc leaves out the kit's extra rules, as sign-off's release bar does over 10,000 cells; they passed on eco2 and on run n in runs of their own, and `make drc-extra` runs them on the signed top. They have not been run on run u.
+- The placer is not timing-driven at the top (GPL_TIMING_DRIVEN = 0), so registers meant to cut a long path (the engines' beat registers) can land at either end of it.
 
 ## Using it
 
@@ -152,14 +166,14 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `make handoff`, `make handoff-lane` | the hand-off views of both levels' signed variants (or of the lane alone) (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF for each corner, SDC for each mode) under build/handoff, each level with a MANIFEST of sources and commands, and the trunk check on both |
 | `make signoff` | every level to GDS, then `signoff run` on both levels, the project's own checks and `make handoff`, with the lane's sign-off beside the top's build and each stage's time in build/signoff/stage_times.tsv (scripts/make_signoff.sh); outside CI |
 | `make drc-extra` | the kit's extra DRC rules on the signed top, which its sign-off leaves out as a release does (about 3 hours) |
-| `signoff run signoff/profiler.toml` | the full sign-off of the top's `base` variant (`-D variant=eco` judges its closing round); `signoff/lane.toml` for a lane's `eco2` variant (`-D variant=base` or `eco` judges an earlier one) |
+| `signoff run signoff/profiler.toml` | the full sign-off of the top's signed variant (`-D variant=base` or `eco` judges another, and `-D netlist=VARIANT` names the synthesis that a run built from its own netlist is compared with); `signoff/lane.toml` for the lane's |
 | `scripts/fit_layer_rc.py` | fits per-layer wire resistance and capacitance to sign-off's extraction of a routed level and writes the flow's parasitics file (flow/profiler/rc.tcl and flow/lane/rc.tcl are its output) |
 | `scripts/scan_shift.sh [--bad] LEVEL [STAGE]` | flushes a pattern through every scan chain of a level's netlist; `--bad` breaks one chain and expects the failure |
 | `scripts/clock_tree.tcl`, `hold_buffers.tcl`, `trunk_layers.tcl` | the project's clock, hold-buffer and trunk checks, run by `openroad` with LEVEL and DB in the environment |
 | `scripts/flat_timing.tcl` | flat timing of the top with the lanes' netlists and parasitics, in both modes at the slow and fast corners, run by `sta`; it fails on any driver or load left without parasitics |
 | `flow/check_opens.tcl` | run by the route stage of each level: extracts the routed database and stops on any net that a pin is not reached on |
 
-`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 7 min 24 s at commit c46313f (`.ci/run`, NUM_CORES=4, beside other runs on the machine): 5 passed, 0 failed.
+`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 6 min 48 s at commit 07b03db (`.ci/run`, NUM_CORES=4, beside other runs on the machine): 5 passed, 0 failed.
 Build results go to `build/`, which is never committed.
 The own checks are not in CI, since they need routed databases. Their bad inputs (tests/cases/trunk_span_on_metal3.tcl, trunk_span_single_width.tcl, scan_shift_lost_enable.tcl, opens_unrouted_net.tcl and flat_timing_lane_spef_left_out.tcl) were each seen to fail their check once (runs/clock_tree_designed.rst for the first, second and fourth).
 
