@@ -129,3 +129,9 @@ two antenna rounds of about 30 minutes each to end at 1. Its sign-off passed fan
 read 128 slew pins and one load of 991 fF, on a drive-2 buffer to which the fanout step
 had moved loads 500 um away; the step now counts no diodes, as sign-off does, and moves
 loads only to a buffer within 60 um of them. It is not taken.
+
+.. figure:: profiler_routed_u.png
+
+   Run u routed, drawn by placement density at this scale (flow/layout_image.tcl): the
+   lanes along the south edge, the tile banks along the north edge with the tile FIFO's
+   storage between the inner two, and the band between them.
