@@ -135,3 +135,23 @@ loads only to a buffer within 60 um of them. It is not taken.
    Run u routed, drawn by placement density at this scale (flow/layout_image.tcl): the
    lanes along the south edge, the tile banks along the north edge with the tile FIFO's
    storage between the inner two, and the band between them.
+
+The closing round on run u
+--------------------------
+
+Round profiler_uf ran flow/eco.tcl from run u with make's round settings (8 threads,
+sign-off's extraction of run u, commit e766177): the fanout step (two passes, 36 twins
+and 27 loads moved), the spine's balance (ten sg13g2_buf_16 on the branch's input,
+0.945 ns early to 0.018 ns late on the extraction), ctrl_clk's balance (six more at its
+root, to -0.039 ns), and 12 hold buffers at a margin of 0.05 ns (run u's hold misses were
+u_csr's, which the spine's balance moves), 111 nets routed again. A first round from run
+u without the spine's balance (profiler_ueco, 111 hold buffers, 295 nets) was stopped
+after 25 minutes, once run u's sign-off had shown the spine's early branch.
+
+The router took uf's 111 nets and run u's 49 leftover violations from 2,051 to 4 in
+fifteen rounds (about 60 minutes), all 4 in the same spot of the tile FIFO's storage
+(x 3,590 to 3,592 um, y 1,337 to 1,343 um, Metal2 and Metal4 shorts between the FIFO's
+own nets); its first antenna round (2 nets, 6 diodes) stood at 5 after ten more rounds
+when the round was stopped at the close of this work, with no sign-off run. The spot,
+not the round's edits, holds the router: the next route of the top needs the storage's
+rows there less full.

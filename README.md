@@ -14,7 +14,7 @@ drc passes on eco2 in a run of its own (3 of 3 decks, 3 h 11 min at 8 cores, sta
 The top of the current RTL, with a beat register between each engine's multiplexer and its output FIFO, the capture registers fixed under their banks, and the spine's clock subtree on a branch of its own, is routed as run profiler_u (8 threads, commits 8d5803e to e73d01f for its stages; runs/profiler_beat_register.rst).
 Before any closing round its sign-off without drc reads setup -0.589 ns on 68 endpoints (TNS -13.26 ns; eco2 -1.406 ns, TNS -73.76 ns), with tile bank 3's read off the list; the worst are s_tile_tuser[4] into s_tile_tready and two engines' multiplexers into their beat registers, which the placer put beside the output FIFOs.
 It also reads hold -0.137 ns, core_clk port skew 0.910 ns (the spine's new branch clocks the lead input 0.945 ns early), 25 slew pins (worst 1.409 ns), 36 fanout pins, one antenna net, and 3 router violations with 2 shorts in one spot of the tile FIFO's storage, which a closing round mends; its power is 152.05 mW and its IR drop 0.158%.
-Its closing round with make's settings (run profiler_uf: hold, the spine's and ctrl_clk's balance on sign-off's extraction, and the fanout step) is recorded in runs/profiler_beat_register.rst with what it reached; eco2 stays the signed variant until a closing round on run u signs off better.
+Its closing round with make's settings (run profiler_uf: hold, the spine's and ctrl_clk's balance on sign-off's extraction, and the fanout step) routed to 4 violations, all in that spot of the FIFO's storage, and was stopped in its first antenna round at the close of this work, with no sign-off run (runs/profiler_beat_register.rst). eco2 stays the signed variant until a route of the current RTL signs off better.
 Of the checks run on eco2 only slack and electrical miss; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit 07b03db).
 Each figure below names its run and commit; the newest come from run u and its sign-off at commit 7519f97, the lane's sign-off at commit e766177, the top's eco2 variant with its sign-off run without drc and its own checks at commit ccdab05, drc on run n at commit 5aeb7b9, and CI from a fresh clone at commit 07b03db (5 of 5 in 6 min 48 s).
 
@@ -104,7 +104,7 @@ Open (the sign-off and own-check misses each with its figure in signoff/pending)
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 679 of 679 (9,611 pieces on eco2);
 - skew across the hierarchy (0.752 ns, 0.815 ns derated on eco2, against 0.7 ns; run g 0.935 and 1.011 ns) and two clock pins over 0.4 ns of transition (worst 0.467 ns at core_clock_east_feed/A); insertion passes (2.972 ns derated). Lane2's clock pin was the latest at 1.639 ns on eco2, behind quarter 2's buffer, which also drove the spine's subtree; the spine now has a branch of its own (run u), one buffer level shorter than a quarter's, so a closing round balances it on sign-off's extraction (ten sg13g2_buf_16 on run u's, from 0.945 ns early to 0.018 ns late). ctrl_clk reaches csr 0.515 ns before core_clk at the slow corner and 0.328 ns at the fast corner on eco2; the closing round now balances it the same way (six buffers on eco2's extraction, to -0.034 ns). Neither balance is on a signed variant yet;
 - antennas that sign-off does not see: the kit's deck made stricter, read by the ratios tagged on each of its items, has two places over 220 on eco2's GDS, 249.81 at two gates of tile bank 0's A_BIST_ADDR[5], an input held low by a tie cell (235.17 at the same gates on run n); the lanes' own items read 206.09. Every memory input that logic or a tie cell drives now has a diode from the flow's own step (1,132 on run u); the deck on run u's GDS was started at the close of this work, at one thread, and its result is not read here;
-- the tile FIFO's storage: one spot of it (x 3,566 to 3,594 um, y 1,334 to 1,364 um, nearly all its rows filled) left run u's router at 49 violations after 2 h 40 min, where run n's left 1; a closing round routes it again. The storage's column pitch leaves a third of each row to the placer, which packs that spot full;
+- the tile FIFO's storage: one spot of it (x 3,566 to 3,594 um, y 1,334 to 1,364 um, nearly all its rows filled) left run u's router at 49 violations after 2 h 40 min, where run n's left 1, and the closing round uf at 4 in the same place. The storage's column pitch leaves a third of each row to the placer, which packs that spot full; the next route needs those rows less full;
 - a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) now builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them), which takes about 3 hours off the run. No clean run of it has been made yet. From the stages' own logs (run n and its ECO rounds, the lane's rebuild): the lane about 20 minutes, the top's placement 16 and tree 6 minutes, its global route 13 minutes, its detailed route 3 h 5 min at 7 threads (2 h 4 min of routing and two antenna rounds), and each closing round 10 to 35 minutes;
 - the figures of doc/integration.rst that are not yet of eco2: its power and IR figures are the first pass's, and several pin and floorplan figures are of run F or G as marked there; the hand-off views are eco2's (run HE, `make handoff-profiler` at commit d65f996);
 - two closing rounds that are not taken: profiler_e5 on eco2 (make's round settings of the time; 128 slew pins, one load of 991 fF from the first form of the fanout step, and one router short in the tile FIFO's storage) and profiler_uf on run u (runs/profiler_beat_register.rst);
