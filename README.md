@@ -5,7 +5,7 @@ It takes height-map tiles from the sensor front end and lead descriptors from th
 The top level `profiler` holds four 512x64 tile banks, and each lane holds four 256x32 window banks.
 
 The design is **not signed off**.
-The lane is signed off: its full sign-off run says **SIGNOFF PASS** (29 checks, drc included), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654, recorded at commit c4a5242 (runs/lane_rebuild.rst). The window cutter's beat register leaves the lane's RTL and layout as they were, but its bench runs inside the top: a full run at commit e766177 passed 29 checks and failed only record, since the bench's cycles (28,950 against 29,780) and the lane's power with the workload's activity (21.195 against 20.752 mW) moved with the top's RTL. Those figures are renewed in runs/signoff.csv (`--record --only bench,power`).
+The lane is signed off: its full sign-off run says **SIGNOFF PASS** (29 checks, drc included), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654, recorded at commit c4a5242 (runs/lane_rebuild.rst). The window cutter's beat register leaves the lane's RTL and layout as they were, but its bench runs inside the top: a full run at commit e766177 passed 29 checks and failed only record, since the bench's cycles (28,950 against 29,780) and the lane's power with the workload's activity (21.195 against 20.752 mW) moved with the top's RTL. Those figures are renewed in runs/signoff.csv (`--record --only bench,power`); a second full run on them was stopped at the close of this work, inside its drc, so the lane's PASS is still that of commit c4a5242.
 The top signs off variant eco2: run profiler_n routed from placement to GDS at the flow of commit 2256fbf (runs/profiler_spine_tree.rst), with two closing ECO rounds on it (runs profiler_neco and profiler_neco2, runs/profiler_cutter.rst).
 Sign-off of eco2 without drc passes 20 checks, hold (+0.048 ns at the fast corner, every corner passing), antenna, lvs, routing, clocks (core_clk port skew 0.333 ns), rtl, equiv, ir and power among them, leaves slack and electrical open (signoff/pending), and fails goals only because a run without the bench measures no bench figure.
 Its setup misses by 1.406 ns (338 endpoints): tile bank 3's read into its capture registers, which the placer left 1.4 to 2.3 mm from the bank, and an engine's multiplexer, which it left 2.3 mm from the engine's output FIFO (-1.17 ns, 190 endpoints). 83 pins miss the slew limit (worst 3.193 ns at lane2's scan input) and 35 input buffers drive 9 loads against 8.
@@ -103,7 +103,7 @@ Open (the sign-off and own-check misses each with its figure in signoff/pending)
 - two more closing rounds on eco2 (runs/profiler_cutter.rst): eco3, with the slew and fanout repair, routed its 227 nets to 2 violations in the tile FIFO's storage, but its second antenna round stood at 66 router violations when it was stopped, with no sign-off run; eco4, which also moved banks 0, 2 and 3's capture registers under their pins, overflowed its incremental global route by 1,003 and was stopped at 11,565 router violations;
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 679 of 679 (9,611 pieces on eco2);
 - skew across the hierarchy (0.752 ns, 0.815 ns derated on eco2, against 0.7 ns; run g 0.935 and 1.011 ns) and two clock pins over 0.4 ns of transition (worst 0.467 ns at core_clock_east_feed/A); insertion passes (2.972 ns derated). Lane2's clock pin was the latest at 1.639 ns on eco2, behind quarter 2's buffer, which also drove the spine's subtree; the spine now has a branch of its own (run u), one buffer level shorter than a quarter's, so a closing round balances it on sign-off's extraction (ten sg13g2_buf_16 on run u's, from 0.945 ns early to 0.018 ns late). ctrl_clk reaches csr 0.515 ns before core_clk at the slow corner and 0.328 ns at the fast corner on eco2; the closing round now balances it the same way (six buffers on eco2's extraction, to -0.034 ns). Neither balance is on a signed variant yet;
-- antennas that sign-off does not see: the kit's deck made stricter, read by the ratios tagged on each of its items, has two places over 220 on eco2's GDS, 249.81 at two gates of tile bank 0's A_BIST_ADDR[5], an input held low by a tie cell (235.17 at the same gates on run n); the lanes' own items read 206.09. Every memory input that logic or a tie cell drives now has a diode from the flow's own step (1,132 on run u); the deck on run u's GDS was started at the close of this work, at one thread, and its result is not read here;
+- antennas that sign-off does not see: the kit's deck made stricter, read by the ratios tagged on each of its items, has two places over 220 on eco2's GDS, 249.81 at two gates of tile bank 0's A_BIST_ADDR[5], an input held low by a tie cell (235.17 at the same gates on run n); the lanes' own items read 206.09. Every memory input that logic or a tie cell drives now has a diode from the flow's own step (1,132 on run u); the deck on run u's GDS was started at the close of this work at one thread and stopped there, unfinished, so no routed top with those diodes has been read by it;
 - the tile FIFO's storage: one spot of it (x 3,566 to 3,594 um, y 1,334 to 1,364 um, nearly all its rows filled) left run u's router at 49 violations after 2 h 40 min, where run n's left 1, and the closing round uf at 4 in the same place. The storage's column pitch leaves a third of each row to the placer, which packs that spot full; the next route needs those rows less full;
 - a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) now builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them), which takes about 3 hours off the run. No clean run of it has been made yet. From the stages' own logs (run n and its ECO rounds, the lane's rebuild): the lane about 20 minutes, the top's placement 16 and tree 6 minutes, its global route 13 minutes, its detailed route 3 h 5 min at 7 threads (2 h 4 min of routing and two antenna rounds), and each closing round 10 to 35 minutes;
 - the figures of doc/integration.rst that are not yet of eco2: its power and IR figures are the first pass's, and several pin and floorplan figures are of run F or G as marked there; the hand-off views are eco2's (run HE, `make handoff-profiler` at commit d65f996);
