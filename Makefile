@@ -65,11 +65,16 @@ profiler_final_settings = SKIP_REPORT_METRICS=1
 # The spine's branch of core_clk is balanced against the band's registers the same way
 # (ECO_SPINE_BALANCE): one level shorter than a quarter's and with short wires, it
 # clocked the lead input's port registers 0.9 ns early on run u (port skew 0.910 ns).
+# Before the spine, core_clk's early quarters get buffers of the same type until their
+# band registers' mean meets the latest quarter's (ECO_QUARTER_BALANCE): on run u's
+# extraction the means were 2.528, 2.701, 2.531 and 2.274 ns at the slow corner, and
+# the window cutter's paths from quarter 1 into quarter 3 lost up to 0.78 ns to it. All
+# three gaps are taken before any buffer goes in (flow/procs.tcl, clock balance).
 # And each mends the fanout misses by moving loads to a buffer beside them or to a twin
 # of their driver (ECO_FANOUT): the placement repair leaves the tile FIFO's input buffers
 # at 9 loads, 35 of them on eco2.
 profiler_eco_settings = ECO_ROUTE_ITERATIONS=15 ECO_ANTENNA_ROUNDS=2 ECO_HOLD_MARGIN=0.05 ECO_DESIGN=0 ECO_SETUP=0 \
-	ECO_CTRL_BALANCE=1 ECO_FANOUT=1 ECO_SPINE_BALANCE=1
+	ECO_CTRL_BALANCE=1 ECO_FANOUT=1 ECO_SPINE_BALANCE=1 ECO_QUARTER_BALANCE=1
 
 # inputs of each stage, by level
 define level_inputs

@@ -170,17 +170,27 @@ if {[info exists ::env(ECO_FANOUT)] && $::env(ECO_FANOUT)} {
         error "eco: cells still over the fanout limit after four passes"
     }
 }
-# A level with ctrl_clk can measure its balance to core_clk on sign-off's extraction and
-# delay ctrl_clk's root to meet it (ECO_CTRL_BALANCE=1, procs.tcl balance_ctrl_clock),
-# before the hold repair, which then sees the new arrivals.
-# The same for the spine's branch of core_clk against the band's registers
-# (ECO_SPINE_BALANCE=1, procs.tcl balance_spine_clock), first, since it moves u_csr's
-# registers, against which ctrl_clk is balanced.
-if {[info exists ::env(ECO_SPINE_BALANCE)] && $::env(ECO_SPINE_BALANCE)} {
-    balance_spine_clock
+# The top balances its clocks on sign-off's extraction (procs.tcl, clock balance), before
+# the hold repair, which then sees the new arrivals: core_clk's quarters to the latest
+# (ECO_QUARTER_BALANCE=1), the spine's branch to the band (ECO_SPINE_BALANCE=1), then
+# ctrl_clk's root to core_clk's registers in u_csr (ECO_CTRL_BALANCE=1), each gap taken
+# before any of them adds a cell.
+proc eco_flag {name} {
+    return [expr {[info exists ::env($name)] && $::env($name)}]
 }
-if {[info exists ::env(ECO_CTRL_BALANCE)] && $::env(ECO_CTRL_BALANCE)} {
-    balance_ctrl_clock
+if {[eco_flag ECO_QUARTER_BALANCE] || [eco_flag ECO_SPINE_BALANCE] || [eco_flag ECO_CTRL_BALANCE]} {
+    lassign [clock_gaps] quarter_means quarter_counts spine_mean ctrl_gap
+    set band_shift 0.0
+    set spine_shift 0.0
+    if {[eco_flag ECO_QUARTER_BALANCE]} {
+        set band_shift [balance_quarter_clocks $quarter_means $quarter_counts]
+    }
+    if {[eco_flag ECO_SPINE_BALANCE]} {
+        set spine_shift [balance_spine_clock $quarter_means $quarter_counts $spine_mean $band_shift]
+    }
+    if {[eco_flag ECO_CTRL_BALANCE]} {
+        balance_ctrl_clock $ctrl_gap $spine_shift
+    }
 }
 # A margin of 0.03 ns left a memory address pin 0.05 ns short of hold at sign-off. At
 # the top 0.1 ns took 2,013 buffers, after which the incremental global route had not

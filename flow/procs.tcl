@@ -758,14 +758,33 @@ proc place_bank_captures {banks halo_um {row_height 3.78}} {
     return $moved
 }
 
-# ctrl_clk's registers exchange data with core_clk's in u_csr. The tree balances the two
-# clocks' mean arrivals there at placement (flow/profiler/clock.tcl), but on the routed
-# top core_clk's spine ran slower than its estimate: on eco2 ctrl_clk reached u_csr 0.515
-# ns before core_clk at the slow corner and 0.328 ns at the fast one. A closing round,
-# timed with sign-off's extraction, measures the gap and adds buffers of the tree's root
-# type (sg13g2_buf_16) one after another at ctrl_clk's port until the gap is within half
-# of one buffer's delay; cells of one type keep the balance across corners. Returns the
-# number added.
+# Clock balance in a closing round, timed with sign-off's extraction. Three gaps are
+# measured before any clock cell is added (clock_gaps), since OpenSTA drops a net's
+# parasitics when one of its pins is moved: the first buffer added before core_clk's
+# quarter 3 on run u seemed to delay it by 0.029 ns and the next ones by 0.103 ns each,
+# the first having taken the east half's wire delay with it. Each gap is then closed by
+# buffers of the tree's type (sg13g2_buf_16), one after another in front of a branch,
+# each counted at the step that the chain's second and later buffers are measured to
+# add, until what is left is within half of one buffer's delay; cells of one type keep
+# the balance across corners, where delay cells would not.
+#
+#  - quarters: core_clk's four quarters are built alike (flow/profiler/clock.tcl) but
+#    carry different loads. On run u the band's registers in quarter 1 read their clock
+#    0.43 ns after those in quarter 3 on average at the slow corner (up to 0.78 ns on one
+#    path, derated), and the window cutter's engines, which launch from capture registers
+#    under one bank and capture beside their own lane's link, lost that on paths across
+#    the band. Each early quarter gets buffers before its quarter buffer, which also
+#    drives its lane's clock pin, so the lanes' pins move with their quarters.
+#  - spine: the spine's registers (below the band, between lane1 and lane2) hang from a
+#    branch of their own from core_clk's root, one level shorter than a quarter and with
+#    short wires: on run u they were clocked about 0.9 ns before the band's, and port
+#    skew read 0.910 ns against 0.5 ns at the lead input's registers. The branch gets
+#    buffers at its input until the spine's mean meets the band's, quarters' buffers
+#    counted.
+#  - ctrl: ctrl_clk's registers exchange data with core_clk's in u_csr, at the spine's
+#    end. On eco2 ctrl_clk reached u_csr 0.515 ns before core_clk at the slow corner and
+#    0.328 ns at the fast one. Its root gets buffers at its port until its mean meets
+#    core_clk's in u_csr, the spine's buffers counted.
 proc clock_mean_arrival {clock pattern} {
     set sum 0.0
     set count 0
@@ -781,63 +800,219 @@ proc clock_mean_arrival {clock pattern} {
     return [expr {$sum / $count}]
 }
 
-proc ctrl_clock_gap {} {
-    return [expr {[clock_mean_arrival core_clk u_csr/*] - [clock_mean_arrival ctrl_clk *]}]
-}
-
-proc balance_ctrl_clock {{prefix ctrl_clock_eco_pad} {limit 12}} {
+# the top's band and spine: {band_bottom spine_left spine_right core_left quarter_width}
+proc clock_regions {} {
     set block [ord::get_db_block]
-    set port_net [[$block findBTerm ctrl_clk] getNet]
-    set gap [ctrl_clock_gap]
-    set added 0
-    set step 0.0
-    while {$added < $limit} {
-        if {$added > 0 && $gap <= $step / 2} {
-            break
-        }
-        if {$added == 0 && $gap <= 0} {
-            break
-        }
-        # the one cell that the port drives
-        set loads {}
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "ctrl_clk's port drives [llength $loads] cells, not one root"
-        }
-        set root_input [lindex $loads 0]
-        set box [$root_input getBBox]
-        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set serial 0
-        while {[$block findInst ${prefix}_$serial] ne "NULL"} {
-            incr serial
-        }
-        set master [[ord::get_db] findMaster sg13g2_buf_16]
-        set pad [odb::dbInst_create $block $master ${prefix}_$serial]
-        $pad setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
-        $pad setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${prefix}_net_$serial]
-        $net setSigType CLOCK
-        $root_input disconnect
-        [$pad findITerm A] connect $port_net
-        [$pad findITerm X] connect $net
-        $root_input connect $net
-        incr added
-        set before $gap
-        set gap [ctrl_clock_gap]
-        if {$added == 1} {
-            set step [expr {$before - $gap}]
-            if {$step <= 0} {
-                error "a buffer at ctrl_clk's root did not delay it"
-            }
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "lane"} {
+            set box [$inst getBBox]
+            lappend lanes [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMax]]]
         }
     }
-    puts [format "ctrl_clk balance: %d buffers added at its root, core_clk's u_csr registers %.3f ns after ctrl_clk's at the slow corner" $added $gap]
-    return $added
+    set lanes [lsort -real -index 0 $lanes]
+    if {[llength $lanes] != 4} {
+        error "clock balance: [llength $lanes] lanes found, 4 expected"
+    }
+    set core [$block getCoreArea]
+    set core_left [microns [$core xMin]]
+    return [list [tcl::mathfunc::max {*}[lmap lane $lanes {lindex $lane 2}]] \
+        [lindex $lanes 1 1] [lindex $lanes 2 0] $core_left [expr {([microns [$core xMax]] - $core_left) / 4}]]
+}
+
+# core_clk's mean arrival at the top's own registers: the band's in each quarter (by x,
+# as the tree groups them) and the spine's, with the counts. Returns
+# {means counts spine_mean}.
+proc core_clock_means {} {
+    lassign [clock_regions] band_bottom spine_left spine_right core_left quarter_width
+    set sums {0.0 0.0 0.0 0.0}
+    set counts {0 0 0 0}
+    set spine_sum 0.0
+    set spine_count 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[$inst isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set x [microns $x]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[microns $y] >= $band_bottom} {
+            set q [expr {min(3, max(0, int(($x - $core_left) / $quarter_width)))}]
+            lset sums $q [expr {[lindex $sums $q] + $arrival}]
+            lset counts $q [expr {[lindex $counts $q] + 1}]
+        } elseif {$x > $spine_left && $x < $spine_right} {
+            set spine_sum [expr {$spine_sum + $arrival}]
+            incr spine_count
+        }
+    }
+    set means {}
+    foreach sum $sums count $counts q {0 1 2 3} {
+        if {!$count} {
+            error "clock balance: no band register in quarter $q"
+        }
+        lappend means [expr {$sum / $count}]
+    }
+    if {!$spine_count} {
+        error "clock balance: no spine register"
+    }
+    return [list $means $counts [expr {$spine_sum / $spine_count}]]
+}
+
+# every gap at once, before any clock edit
+proc clock_gaps {} {
+    lassign [core_clock_means] means counts spine_mean
+    set ctrl_gap [expr {[clock_mean_arrival core_clk u_csr/*] - [clock_mean_arrival ctrl_clk *]}]
+    return [list $means $counts $spine_mean $ctrl_gap]
+}
+
+# a sg13g2_buf_16 in front of cell first's input A, at that pin; returns the buffer
+proc clock_pad {first name} {
+    set block [ord::get_db_block]
+    set input [$first findITerm A]
+    set net [$input getNet]
+    set box [$input getBBox]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set pad [odb::dbInst_create $block $master $name]
+    $pad setLocation [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    $pad setPlacementStatus PLACED
+    set pad_net [odb::dbNet_create $block ${name}_net]
+    $pad_net setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $pad_net
+    $input connect $pad_net
+    return $pad
+}
+
+# takes pad, the chain's first cell, out again; next is the cell that it drove
+proc clock_unpad {pad next} {
+    set input [$next findITerm A]
+    set net [[$pad findITerm A] getNet]
+    set pad_net [[$pad findITerm X] getNet]
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    $input connect $net
+}
+
+# Buffers in front of first until gap is closed to within half a buffer's delay. A
+# buffer's delay is read as the rise of measure's mean (a command giving the mean
+# arrival of the registers behind first) from the second buffer on: the first one moves
+# a pin of the annotated net and so loses its wire. The second is put in to be measured
+# and taken out again if one buffer is enough. Returns {count delay}.
+proc next_pad_name {prefix serial_var} {
+    upvar $serial_var serial
+    while {[[ord::get_db_block] findInst ${prefix}_$serial] ne "NULL"} {
+        incr serial
+    }
+    return ${prefix}_$serial
+}
+
+proc close_clock_gap {first gap prefix limit measure} {
+    if {$gap <= 0} {
+        return {0 0.0}
+    }
+    set chain [list $first]
+    set serial 0
+    # two buffers, the step between them measured
+    lappend chain [clock_pad [lindex $chain end] [next_pad_name $prefix serial]]
+    set before [{*}$measure]
+    lappend chain [clock_pad [lindex $chain end] [next_pad_name $prefix serial]]
+    set after [{*}$measure]
+    set step [expr {$after - $before}]
+    if {$step <= 0} {
+        error "clock balance: a buffer in front of [[lindex $chain 0] getName] did not delay it"
+    }
+    set count 2
+    set mean $after
+    # what the buffers have closed, counting the first at the measured step
+    while {$count < $limit && $gap - $count * $step > $step / 2} {
+        lappend chain [clock_pad [lindex $chain end] [next_pad_name $prefix serial]]
+        set now [{*}$measure]
+        incr count
+        set step [expr {($now - $before) / ($count - 1)}]
+    }
+    # too many: out again from the front
+    while {$count > 0 && $count * $step - $gap > $step / 2} {
+        clock_unpad [lindex $chain end] [lindex $chain end-1]
+        set chain [lrange $chain 0 end-1]
+        incr count -1
+    }
+    return [list $count [expr {$count * $step}]]
+}
+
+# mean core_clk arrival of the band's registers in quarter q, or of the spine's
+proc quarter_mean {q} {
+    return [lindex [lindex [core_clock_means] 0] $q]
+}
+proc spine_mean {} {
+    return [lindex [core_clock_means] 2]
+}
+proc ctrl_mean {} {
+    return [clock_mean_arrival ctrl_clk *]
+}
+
+# each early quarter to the latest; returns the band's mean shift
+proc balance_quarter_clocks {means counts {prefix core_clock_quarter_eco_pad} {limit 8}} {
+    set block [ord::get_db_block]
+    set latest [tcl::mathfunc::max {*}$means]
+    set shift 0.0
+    set total 0
+    set report {}
+    foreach q {0 1 2 3} mean $means count $counts {
+        set first [$block findInst core_clock_quarter$q]
+        if {$first eq "NULL"} {
+            error "clock balance: no core_clock_quarter$q"
+        }
+        lassign [close_clock_gap $first [expr {$latest - $mean}] ${prefix}_q$q $limit [list quarter_mean $q]] pads delay
+        set shift [expr {$shift + $delay * $count}]
+        incr total $count
+        lappend report [format "%d (%.3f to %.3f ns)" $pads $mean [expr {$mean + $delay}]]
+    }
+    puts "quarter balance: buffers before quarters 0 to 3 at the slow corner: [join $report {, }]"
+    return [expr {$shift / $total}]
+}
+
+# the spine's branch to the band's mean; returns the delay added
+proc balance_spine_clock {means counts spine_mean band_shift {prefix core_clock_spine_eco_pad} {limit 16}} {
+    set block [ord::get_db_block]
+    set feed [$block findInst core_clock_spine_feed]
+    if {$feed eq "NULL"} {
+        error "clock balance: no core_clock_spine_feed"
+    }
+    set sum 0.0
+    set total 0
+    foreach mean $means count $counts {
+        set sum [expr {$sum + $mean * $count}]
+        incr total $count
+    }
+    set band [expr {$sum / $total + $band_shift}]
+    lassign [close_clock_gap $feed [expr {$band - $spine_mean}] $prefix $limit spine_mean] pads delay
+    puts [format "spine balance: %d buffers on the spine's branch, %.3f ns; the band's mean %.3f ns, the spine's %.3f to %.3f ns at the slow corner" \
+        $pads $delay $band $spine_mean [expr {$spine_mean + $delay}]]
+    return $delay
+}
+
+# ctrl_clk's root to core_clk's u_csr registers; returns the number of buffers
+proc balance_ctrl_clock {ctrl_gap core_shift {prefix ctrl_clock_eco_pad} {limit 16}} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm ctrl_clk] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "ctrl_clk's port drives [llength $loads] cells, not one root"
+    }
+    set gap [expr {$ctrl_gap + $core_shift}]
+    lassign [close_clock_gap [[lindex $loads 0] getInst] $gap $prefix $limit ctrl_mean] pads delay
+    puts [format "ctrl_clk balance: %d buffers at its root, %.3f ns, against a gap of %.3f ns to core_clk's u_csr registers at the slow corner" \
+        $pads $delay $gap]
+    return $pads
 }
 
 # A cell over the fanout limit whose loads include a buffer with room below the limit
@@ -958,98 +1133,3 @@ proc rebalance_fanout {limit {prefix eco_fanout} {reach 60.0}} {
     return $mended
 }
 
-# The spine's registers (below the band, between lane1 and lane2) hang from a branch of
-# their own from core_clk's root (flow/profiler/clock.tcl), with one level fewer than a
-# quarter's and short wires: on run u they were clocked about 0.9 ns before the band's,
-# and sign-off's port skew of core_clk read 0.910 ns against 0.5 ns at the lead input's
-# registers. A closing round, timed with sign-off's extraction, adds buffers of the
-# tree's type (sg13g2_buf_16) one after another at the branch's input until the spine's
-# mean arrival is within half of one buffer's delay of the band's. Returns the number
-# added.
-proc spine_band_gap {band_bottom spine_left spine_right} {
-    set spine_sum 0.0
-    set spine_count 0
-    set band_sum 0.0
-    set band_count 0
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[$inst isBlock]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set x [microns $x]
-        set y [microns $y]
-        set arrival [get_property $pin arrival_max_rise]
-        if {$y >= $band_bottom} {
-            set band_sum [expr {$band_sum + $arrival}]
-            incr band_count
-        } elseif {$x > $spine_left && $x < $spine_right} {
-            set spine_sum [expr {$spine_sum + $arrival}]
-            incr spine_count
-        }
-    }
-    if {!$spine_count || !$band_count} {
-        error "spine balance: $spine_count spine and $band_count band registers"
-    }
-    return [expr {$band_sum / $band_count - $spine_sum / $spine_count}]
-}
-
-proc balance_spine_clock {{prefix core_clock_spine_eco_pad} {limit 16}} {
-    set block [ord::get_db_block]
-    set lanes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "lane"} {
-            set box [$inst getBBox]
-            lappend lanes [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMax]]]
-        }
-    }
-    set lanes [lsort -real -index 0 $lanes]
-    if {[llength $lanes] != 4} {
-        error "spine balance: [llength $lanes] lanes found, 4 expected"
-    }
-    set spine_left [lindex $lanes 1 1]
-    set spine_right [lindex $lanes 2 0]
-    set band_bottom [tcl::mathfunc::max {*}[lmap lane $lanes {lindex $lane 2}]]
-    set feed [$block findInst core_clock_spine_feed]
-    if {$feed eq "NULL"} {
-        error "spine balance: no core_clock_spine_feed"
-    }
-    set gap [spine_band_gap $band_bottom $spine_left $spine_right]
-    set start $gap
-    set added 0
-    set step 0.0
-    while {$added < $limit && $gap > 0 && ($added == 0 || $gap > $step / 2)} {
-        # the buffer goes in front of the branch's current first cell
-        set branch_input [$feed findITerm A]
-        set net [$branch_input getNet]
-        set box [$branch_input getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set serial 0
-        while {[$block findInst ${prefix}_$serial] ne "NULL"} {
-            incr serial
-        }
-        set master [[ord::get_db] findMaster sg13g2_buf_16]
-        set pad [odb::dbInst_create $block $master ${prefix}_$serial]
-        $pad setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $pad setPlacementStatus PLACED
-        set pad_net [odb::dbNet_create $block ${prefix}_net_$serial]
-        $pad_net setSigType CLOCK
-        $branch_input disconnect
-        [$pad findITerm A] connect $net
-        [$pad findITerm X] connect $pad_net
-        $branch_input connect $pad_net
-        set feed $pad
-        incr added
-        set before $gap
-        set gap [spine_band_gap $band_bottom $spine_left $spine_right]
-        if {$added == 1} {
-            set step [expr {$before - $gap}]
-            if {$step <= 0} {
-                error "spine balance: a buffer on the spine's branch did not delay it"
-            }
-        }
-    }
-    puts [format "spine balance: %d buffers added on the spine's branch; the band's core_clk registers %.3f ns after the spine's at the slow corner (%.3f ns before)" $added $gap $start]
-    return $added
-}

@@ -9,8 +9,14 @@
 # Entry k takes two neighbouring columns, 35 registers high, so that four registers of an
 # entry stand within the 30 um of one gate copy. With an entry along three rows, one
 # register width apart, nearly every register took a copy of its own (768 copies).
-# Columns stand one and a half register widths apart, which leaves a third of each row
-# to the multiplexers, the gate copies and their buffers.
+# Columns stand one and a half register widths apart (the 32 columns fill the gap), and
+# each column's 35 registers are spread evenly over the rows from the banks' lower edge up
+# to two rows under the core's top edge. Packed into the top 35 rows (run u), storage took
+# 67% of them; the sensor side's 283 cells, moved over the storage after global placement,
+# then filled one spot east of the centre to the last site (x 3,566 to 3,594 um, y 1,334 to
+# 1,364 um: pointer synchronizers, write decode and their ties), and the detailed router
+# left its last 4 to 49 violations there in every round. Spread over 49 rows the storage
+# takes 47% of them. The top two rows stay free for the ports' buffers and registers.
 
 # The keep-outs round the macros come first, as at every level; this runs after the
 # macro placer, which stops on fixed cells (MPL-0050).
@@ -47,36 +53,40 @@ set pitch [snap_up [expr {1.5 * $flop_width}] 0.48]
 set width [expr {$fifo_columns * $pitch}]
 set x0 [snap_down [expr {$centre - $width / 2.0}] 0.48]
 
-# rows from the core's top edge down
+# rows from the core's top edge down to the banks' lower edge
 set y_top [microns [$core yMax]]
+set top_free 2
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set row_y [microns [$box yMin]]
-    if {$row_y + $row_height <= $y_top && [microns [$box xMin]] <= $x0 && [microns [$box xMax]] >= $x0 + $width} {
+    if {$row_y + $row_height <= $y_top && $row_y >= $bank_y - 0.001 && \
+            [microns [$box xMin]] <= $x0 && [microns [$box xMax]] >= $x0 + $width} {
         lappend rows [list $row_y $row]
     }
 }
-set rows [lsort -real -decreasing -index 0 $rows]
-set needed $fifo_rows
-if {[llength $rows] < $needed} {
-    error "tile FIFO needs $needed rows of [format %.2f $width] um, found [llength $rows]"
+set rows [lrange [lsort -real -decreasing -index 0 $rows] $top_free end]
+set available [llength $rows]
+if {$available < $fifo_rows} {
+    error "tile FIFO needs $fifo_rows rows of [format %.2f $width] um above the banks' lower edge, found $available"
 }
-set y_bottom [lindex [lindex $rows [expr {$needed - 1}] 0]]
-if {$y_bottom < $bank_y} {
-    error "tile FIFO block reaches down to $y_bottom um, below the tile banks at $bank_y um"
+# register r of a column (r = 0 at the top) goes to row round(r * (available - 1) / (fifo_rows - 1))
+proc fifo_row {r available fifo_rows} {
+    return [expr {round(double($r) * ($available - 1) / ($fifo_rows - 1))}]
 }
+set y_bottom [lindex [lindex $rows [fifo_row [expr {$fifo_rows - 1}] $available $fifo_rows] 0]]
 
 foreach word $fifo_words {
     lassign $word k b inst
-    lassign [lindex $rows [expr {$b % $fifo_rows}]] row_y row
+    lassign [lindex $rows [fifo_row [expr {$b % $fifo_rows}] $available $fifo_rows]] row_y row
     set x [expr {$x0 + ($fifo_columns_per_entry * $k + $b / $fifo_rows) * $pitch}]
     $inst setOrient [$row getOrient]
     $inst setLocation [dbu $x] [dbu $row_y]
     $inst setPlacementStatus FIRM
 }
-puts [format "tile FIFO: %d registers fixed in x %.2f to %.2f um, y %.2f to %.2f um" \
-    [llength $fifo_words] $x0 [expr {$x0 + $width}] $y_bottom [expr {[lindex [lindex $rows 0] 0] + $row_height}]]
+puts [format "tile FIFO: %d registers fixed in x %.2f to %.2f um, y %.2f to %.2f um, %d rows for %d registers a column" \
+    [llength $fifo_words] $x0 [expr {$x0 + $width}] $y_bottom [expr {[lindex [lindex $rows 0] 0] + $row_height}] \
+    $available $fifo_rows]
 
 # The window cutter's capture registers are fixed under their banks the same way
 # (CUTTER_ANCHOR, on unless set to 0 in config.mk; flow/profiler/cutter.tcl). On run r the
