@@ -89,6 +89,11 @@ foreach name [lsort -unique $merged] {
 # the tree builder's gated roots exceed Liberty's fanout of 8 (procs.tcl).
 buffer_memory_outputs $::eco_memories
 diode_memory_inputs $::eco_memories
+if {[info exists ::eco_input_ports]} {
+    foreach pattern $::eco_input_ports {
+        buffer_input_ports $pattern eco_input_port
+    }
+}
 split_clock_fanout
 global_connect
 

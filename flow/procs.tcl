@@ -444,9 +444,10 @@ proc buffer_output_ports {pattern} {
 }
 
 # a buffer between each matching input port and the logic that it feeds
-proc buffer_input_ports {pattern} {
+proc buffer_input_ports {pattern {prefix input_port}} {
     set block [ord::get_db_block]
     set count 0
+    set serial 0
     foreach bterm [$block getBTerms] {
         if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
             continue
@@ -460,10 +461,14 @@ proc buffer_input_ports {pattern} {
             continue
         }
         incr count
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] input_port_buffer$count]
+        incr serial
+        while {[$block findInst ${prefix}_buffer$serial] ne "NULL" || [$block findNet ${prefix}_net$serial] ne "NULL"} {
+            incr serial
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${prefix}_buffer$serial]
         $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
         $buffer setPlacementStatus PLACED
-        set inner [odb::dbNet_create $block input_port_net$count]
+        set inner [odb::dbNet_create $block ${prefix}_net$serial]
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $inner
