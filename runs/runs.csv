@@ -101,3 +101,4 @@ profiler_u,2026-12-26,e73d01f,profiler,beat registers (RTL 8d5803e) and capture 
 profiler_e5,2026-12-26,7519f97,profiler,closing round on eco2 with hold; ctrl_clk balance and the first fanout step (diodes counted) at 4 threads; sign-off without drc,-1.398,-122.4,,,1,,935 nets routed again to 0 in about 50 min; two antenna rounds to 1 (a Metal2 short in the tile FIFO's storage); fanout passes; 128 slew pins and one 991 fF load; not taken
 lane_s11,2026-12-26,e766177,lane,full sign-off of the signed lane after the top's beat registers (-j 6),0.299,,0.028,,0,,29 passed; record failed on bench cycles 28950 (29780 recorded) and power 21.195 mW (20.752); figures renewed with --record --only bench and power
 profiler_uf,2026-12-26,e766177,profiler,closing round on run u with make's round settings (fanout; spine and ctrl_clk balance; hold) at 8 threads; stopped in its first antenna round,,,,,5,,36 twins and 27 loads moved; 10 spine and 6 ctrl_clk buffers; 12 hold buffers; 111 nets routed again; router 2051 to 4 in 15 rounds (all 4 in the tile FIFO's storage spot); antenna round 1 at 5 when stopped; no sign-off run
+lane_s12,2026-12-26,24835fa,lane,full sign-off of the signed lane (base) after the top's beat registers (-j 6 on 6 cores),0.299,,0.028,,0,,SIGNOFF PASS: 30 passed (record 18 of 18 with the renewed bench and power figures); 42 min wall time; drc 2509 s the long pole

@@ -5,7 +5,7 @@ It takes height-map tiles from the sensor front end and lead descriptors from th
 The top level `profiler` holds four 512x64 tile banks, and each lane holds four 256x32 window banks.
 
 The design is **not signed off**.
-The lane is signed off: its full sign-off run says **SIGNOFF PASS** (29 checks, drc included), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654, recorded at commit c4a5242 (runs/lane_rebuild.rst). The window cutter's beat register leaves the lane's RTL and layout as they were, but its bench runs inside the top: a full run at commit e766177 passed 29 checks and failed only record, since the bench's cycles (28,950 against 29,780) and the lane's power with the workload's activity (21.195 against 20.752 mW) moved with the top's RTL. Those figures are renewed in runs/signoff.csv (`--record --only bench,power`); a second full run on them was stopped at the close of this work, inside its drc, so the lane's PASS is still that of commit c4a5242.
+The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst). The window cutter's beat register leaves the lane's RTL and layout as they were, but its bench runs inside the top, so the bench's cycles (28,950) and the lane's power with the workload's activity (21.195 mW) moved with the top's RTL; runs/signoff.csv holds the renewed figures, and that run's record check passed 18 of 18 on them.
 The top signs off variant eco2: run profiler_n routed from placement to GDS at the flow of commit 2256fbf (runs/profiler_spine_tree.rst), with two closing ECO rounds on it (runs profiler_neco and profiler_neco2, runs/profiler_cutter.rst).
 Sign-off of eco2 without drc passes 20 checks, hold (+0.048 ns at the fast corner, every corner passing), antenna, lvs, routing, clocks (core_clk port skew 0.333 ns), rtl, equiv, ir and power among them, leaves slack and electrical open (signoff/pending), and fails goals only because a run without the bench measures no bench figure.
 Its setup misses by 1.406 ns (338 endpoints): tile bank 3's read into its capture registers, which the placer left 1.4 to 2.3 mm from the bank, and an engine's multiplexer, which it left 2.3 mm from the engine's output FIFO (-1.17 ns, 190 endpoints). 83 pins miss the slew limit (worst 3.193 ns at lane2's scan input) and 35 input buffers drive 9 loads against 8.
@@ -16,7 +16,7 @@ Before any closing round its sign-off without drc reads setup -0.589 ns on 68 en
 It also reads hold -0.137 ns, core_clk port skew 0.910 ns (the spine's new branch clocks the lead input 0.945 ns early), 25 slew pins (worst 1.409 ns), 36 fanout pins, one antenna net, and 3 router violations with 2 shorts in one spot of the tile FIFO's storage, which a closing round mends; its power is 152.05 mW and its IR drop 0.158%.
 Its closing round with make's settings (run profiler_uf: hold, the spine's and ctrl_clk's balance on sign-off's extraction, and the fanout step) routed to 4 violations, all in that spot of the FIFO's storage, and was stopped in its first antenna round at the close of this work, with no sign-off run (runs/profiler_beat_register.rst). eco2 stays the signed variant until a route of the current RTL signs off better.
 Of the checks run on eco2 only slack and electrical miss; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit 07b03db).
-Each figure below names its run and commit; the newest come from run u and its sign-off at commit 7519f97, the lane's sign-off at commit e766177, the top's eco2 variant with its sign-off run without drc and its own checks at commit ccdab05, drc on run n at commit 5aeb7b9, and CI from a fresh clone at commit 07b03db (5 of 5 in 6 min 48 s).
+Each figure below names its run and commit; the newest come from run u and its sign-off at commit 7519f97, the lane's sign-off at commit 24835fa, the top's eco2 variant with its sign-off run without drc and its own checks at commit ccdab05, drc on run n at commit 5aeb7b9, and CI from a fresh clone at commit 07b03db (5 of 5 in 6 min 48 s).
 
 ![This pass's routed top (run profiler_n, the base of the signed eco2 variant, which adds 139 hold buffers and 304 diodes to it), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_current.png)
 
@@ -51,9 +51,9 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 | Placed setup, lane, slow corner | at least -0.42 ns at the trial | -0.01 ns (TNS -0.03 ns) | lane placement, commit 245f5d0 |
 | Placed setup, top, slow corner | at least -0.42 ns at the trial | -0.25 ns (TNS -1.84 ns) at the trial; -0.26 ns (TNS -1.47 ns) in this pass | top placements of commits 721147f and 3c3cbac |
 | Global-route overflow, top | 0 | **0** at both passes of this pass's top with fifty router rounds (71 and 86 with ten); the first pass's top 96, left to the detailed router | runs/profiler_tile_fifo.rst (runs profiler_fifo_g and profiler_fifo_f, commit 20c6ff8); runs/profiler_clock_trim.rst |
-| Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654), recorded at commit c4a5242 |
+| Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654) at commit 24835fa (lane_s12) |
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns (slack 39 of 39 items); electrical 19 of 19 (first pass: 0.008 and 0.099 ns) | as above |
-| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, at the current RTL (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654), recorded at commit c4a5242 |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, at the current RTL (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654) at commit 24835fa (lane_s12) |
 | Top setup and hold at sign-off, both modes | 0 ns | run u, before its closing round: setup -0.589 ns (68 ends, TNS -13.26 ns; s_tile_tuser[4] into s_tile_tready, and engines 2 and 3's multiplexers into their beat registers, -0.50 ns), hold -0.137 ns at the fast corner (run profiler_u_nodrc, commit 7519f97). Signed variant eco2 (two ECO rounds on run n): setup -1.406 ns (func, slow; 338 of 20,851 ends, TNS -73.76 ns), tile bank 3's read into its capture registers, and -1.17 ns on 190 ends from engine control registers through their multiplexers; hold passes at every corner (+0.048 ns fast); flat with the lanes, every load annotated: setup the same and -0.027 ns out of lane0 into result slice 0, hold passing in both modes at both corners (ctrl_clk to core_clk +0.071 ns fast); setup not met (run n: -1.413 and -0.130 ns; run g: -1.531 and -0.179 ns) | sign-off without drc of eco2 (run profiler_neco2) and scripts/flat_timing.tcl on it, commit ccdab05 |
 | Top electrical, antennas and port skew | none over | 83 pins over the slew limit (worst 3.193 ns against 0.9 ns, at lane2's scan_in[0] and the boundary diode beside it), 35 input buffers at a fanout of 9 against 8, 0 capacitance misses; antenna passes; port skew passes, core_clk 0.333 ns against 0.5 ns; slew and fanout not met (run n: 77 slew pins) | as above |
 | Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns derated; skew 0.185 ns derated (eco2 of the first pass: 2.50 ns, skew 0.32 ns) | scripts/clock_tree.tcl on the signed lane (flow e471654) |
@@ -76,7 +76,7 @@ Closed:
 - RTL of every unit at full size, one module per file; **RTL freeze** was declared at commit 6a914fb, and the changes since (commits be44f00, 1eef9b8, fad6311 and 1253ff6) each name the sign-off report or the interface fault that they answer;
 - the outlines as fixed figures in the floorplan scripts, held by the die-area goals of the sign-off limits;
 - constraints for both modes at both levels, the end-of-life settings script and the flow library from synthesis to GDS, with designed clock trees at both levels and a closing ECO in two rounds (flow/eco.tcl);
-- the lane at the current RTL, signed off (SIGNOFF PASS, recorded at commit c4a5242), with its hand-off views (`make handoff-lane`); the first pass's top has a complete sign-off run (SIGNOFF OPEN) at the frozen RTL;
+- the lane at the current RTL, signed off (SIGNOFF PASS at commit 24835fa), with its hand-off views (`make handoff-lane`); the first pass's top has a complete sign-off run (SIGNOFF OPEN) at the frozen RTL;
 - the lane's comparison of the RTL with the layout (rtl), which had failed on 802 registers because synthesis merged the solver's equal term and step bits under the wrong name (commit 8f2c2d9);
 - the tile FIFO's placement: its storage is fixed in the gap between the inner tile banks and its sensor side follows it, and the sensor clock's pins lie within 0.083 ns of each other at placement (run profiler_fifo_f);
 - the top of the current RTL routed to GDS (run profiler_g): global route without overflow, detailed routing in 1 h 30 min, no open net (flow/check_opens.tcl), and sign-off's routing, lvs, rtl, equiv, ir, power, crossings and structure checks passing; its clock insertion across the hierarchy (3.087 ns derated) and sensor_clk's port skew (0.079 ns) now pass, and 12 of 12 scan chains shift;
