@@ -87,6 +87,7 @@ $(1)_place_inputs = flow/$(1)/place.mk flow/place_repair.tcl
 $(1)_cts_inputs = flow/$(1)/clock.tcl flow/post_cts.tcl flow/clock_build.tcl $$(wildcard flow/$(1)/post_cts.tcl)
 $(1)_route_inputs = flow/$(1)/setup.tcl flow/pre_detail_route.tcl flow/check_opens.tcl $$(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/global_route.tcl)
 $(1)_final_inputs = flow/$(1)/config.mk
+$(1)_eco_inputs = flow/$(1)/eco.tcl flow/eco.tcl flow/procs.tcl flow/pre_detail_route.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
 
@@ -172,13 +173,13 @@ $(1)-views-placed: build/$(1)/views_placed/$(1).lef
 $(1)-netlist: $$($(1)_results)/1_synth.v
 # closing rounds on the final database, each timed with sign-off's extraction of the
 # variant before it: eco from base, then eco2 from eco
-$$($(1)_eco)/6_final.gds: $$($(1)_results)/6_final.gds flow/$(1)/eco.tcl flow/eco.tcl
+$$($(1)_eco)/6_final.gds: $$($(1)_results)/6_final.gds build/$(1)/stamps/eco.sum
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=base --only parasitics --out build/signoff/$(1)_base
 	$(call orfs,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=base $($(1)_eco_settings)
 	$(call orfs,$(1),eco) do-6_report do-gds
 
-$$($(1)_eco)2/6_final.gds: $$($(1)_eco)/6_final.gds flow/$(1)/eco.tcl flow/eco.tcl
+$$($(1)_eco)2/6_final.gds: $$($(1)_eco)/6_final.gds build/$(1)/stamps/eco.sum
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=eco --only parasitics --out build/signoff/$(1)_eco
 	$(call orfs,$(1),eco2) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco $($(1)_eco_settings)
