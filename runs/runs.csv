@@ -103,3 +103,4 @@ lane_s11,2026-12-26,e766177,lane,full sign-off of the signed lane after the top'
 profiler_uf,2026-12-26,e766177,profiler,closing round on run u with make's round settings (fanout; spine and ctrl_clk balance; hold) at 8 threads; stopped in its first antenna round,,,,,5,,36 twins and 27 loads moved; 10 spine and 6 ctrl_clk buffers; 12 hold buffers; 111 nets routed again; router 2051 to 4 in 15 rounds (all 4 in the tile FIFO's storage spot); antenna round 1 at 5 when stopped; no sign-off run
 lane_s12,2026-12-26,24835fa,lane,full sign-off of the signed lane (base) after the top's beat registers (-j 6 on 6 cores),0.299,,0.028,,0,,SIGNOFF PASS: 30 passed (record 18 of 18 with the renewed bench and power figures); 42 min wall time; drc 2509 s the long pole
 profiler_antenna_eco2,2026-12-26,6c221d3,profiler,the kit's antenna deck made stricter at run time (signoff help closing) on eco2's GDS with the lanes in it; klayout at 6 threads,,,,,,,28 min; 50 items over the limit of 200 and 1 gate pair over 220: 249.81 at tile bank 0's A_BIST_ADDR[5] (held low by a tie cell 33 um away; the flow puts a diode on tied memory inputs since run n's lineage was built); the next highest 206.09
+ci_f88fe09,2026-12-26,f88fe09,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 on 4 cores beside a top route),,,,,,,5 of 5 in 12 min 22 s

@@ -15,8 +15,8 @@ The top of the current RTL, with a beat register between each engine's multiplex
 Before any closing round its sign-off without drc reads setup -0.589 ns on 68 endpoints (TNS -13.26 ns; eco2 -1.406 ns, TNS -73.76 ns), with tile bank 3's read off the list; the worst are s_tile_tuser[4] into s_tile_tready and two engines' multiplexers into their beat registers, which the placer put beside the output FIFOs.
 It also reads hold -0.137 ns, core_clk port skew 0.910 ns (the spine's new branch clocks the lead input 0.945 ns early), 25 slew pins (worst 1.409 ns), 36 fanout pins, one antenna net, and 3 router violations with 2 shorts in one spot of the tile FIFO's storage, which a closing round mends; its power is 152.05 mW and its IR drop 0.158%.
 Its closing round with make's settings (run profiler_uf: hold, the spine's and ctrl_clk's balance on sign-off's extraction, and the fanout step) routed to 4 violations, all in that spot of the FIFO's storage, and was stopped in its first antenna round at the close of this work, with no sign-off run (runs/profiler_beat_register.rst). eco2 stays the signed variant until a route of the current RTL signs off better.
-Of the checks run on eco2 only slack and electrical miss; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit 07b03db).
-Each figure below names its run and commit; the newest come from run u and its sign-off at commit 7519f97, the lane's sign-off at commit 24835fa, the top's eco2 variant with its sign-off run without drc and its own checks at commit ccdab05, drc on run n at commit 5aeb7b9, and CI from a fresh clone at commit 07b03db (5 of 5 in 6 min 48 s).
+Of the checks run on eco2 only slack and electrical miss; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit f88fe09).
+Each figure below names its run and commit; the newest come from run u and its sign-off at commit 7519f97, the lane's sign-off at commit 24835fa, the top's eco2 variant with its sign-off run without drc and its own checks at commit ccdab05, drc on run n at commit 5aeb7b9, and CI from a fresh clone at commit f88fe09 (5 of 5 in 12 min 22 s).
 
 ![This pass's routed top (run profiler_n, the base of the signed eco2 variant, which adds 139 hold buffers and 304 diodes to it), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_current.png)
 
@@ -40,7 +40,7 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench workload, cycles a lead) | at most 175 | 168, with the engines' beat registers as without them (159 before the cutter's band registers and the solver split) | sign-off's bench at commit 8d5803e; CI at commit 07b03db |
+| Throughput (bench workload, cycles a lead) | at most 175 | 168, with the engines' beat registers as without them (159 before the cutter's band registers and the solver split) | sign-off's bench at commit 8d5803e; CI at commit f88fe09 |
 | Start-up to first result (cycles) | recorded | 2,510 (2,509 before the beat registers) | sign-off's bench at commit 8d5803e |
 | Bench runs passing | all | 11 of 11 (16 of 16 items) | bench, commit 92a5ca1 |
 | Line and branch coverage | 90% | top 97.4% of lines, 94.7% of branches; lane 96.5% and 92.9% | coverage, commit 92a5ca1 |
@@ -173,7 +173,7 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `scripts/flat_timing.tcl` | flat timing of the top with the lanes' netlists and parasitics, in both modes at the slow and fast corners, run by `sta`; it fails on any driver or load left without parasitics |
 | `flow/check_opens.tcl` | run by the route stage of each level: extracts the routed database and stops on any net that a pin is not reached on |
 
-`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 6 min 48 s at commit 07b03db (`.ci/run`, NUM_CORES=4, beside other runs on the machine): 5 passed, 0 failed.
+`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 12 min 22 s at commit f88fe09 (`.ci/run`, NUM_CORES=4 on 4 cores, beside a top route on the machine): 5 passed, 0 failed.
 Build results go to `build/`, which is never committed.
 The own checks are not in CI, since they need routed databases. Their bad inputs (tests/cases/trunk_span_on_metal3.tcl, trunk_span_single_width.tcl, scan_shift_lost_enable.tcl, opens_unrouted_net.tcl and flat_timing_lane_spef_left_out.tcl) were each seen to fail their check once (runs/clock_tree_designed.rst for the first, second and fourth).
 
