@@ -70,11 +70,16 @@ profiler_final_settings = SKIP_REPORT_METRICS=1
 # extraction the means were 2.528, 2.701, 2.531 and 2.274 ns at the slow corner, and
 # the window cutter's paths from quarter 1 into quarter 3 lost up to 0.78 ns to it. All
 # three gaps are taken before any buffer goes in (flow/procs.tcl, clock balance).
+# Sign-off's slew misses are mended by repeaters on the long nets and stronger drivers on
+# the short ones (ECO_ELECTRICAL): on run v 24 pins stood over 0.9 ns at the slow corner,
+# on long band wires of the window cutter, and one of them, a sg13g2_buf_16 with its
+# loads 1.1 to 1.6 mm away (530 fF), carried the worst setup path (-0.490 ns, engine 1's
+# word index into the clock gates of its bank 3 launch registers) through 1 ns of wire.
 # And each mends the fanout misses by moving loads to a buffer beside them or to a twin
 # of their driver (ECO_FANOUT): the placement repair leaves the tile FIFO's input buffers
 # at 9 loads, 35 of them on eco2.
 profiler_eco_settings = ECO_ROUTE_ITERATIONS=15 ECO_ANTENNA_ROUNDS=2 ECO_HOLD_MARGIN=0.05 ECO_DESIGN=0 ECO_SETUP=0 \
-	ECO_CTRL_BALANCE=1 ECO_FANOUT=1 ECO_SPINE_BALANCE=1 ECO_QUARTER_BALANCE=1
+	ECO_CTRL_BALANCE=1 ECO_FANOUT=1 ECO_SPINE_BALANCE=1 ECO_QUARTER_BALANCE=1 ECO_ELECTRICAL=1
 
 # inputs of each stage, by level
 define level_inputs

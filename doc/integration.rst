@@ -147,7 +147,7 @@ Inside the profiler the four lanes sit in a row along the south edge, all R0, at
 
 The four tile banks lie along the north edge at y = 1,171.80 to 1,363.14 um, all R0.
 This pass's floorplan places them at x = 1,383.30, 2,187.78, 3,812.58 and 4,617.06 um (u_tile_bank0 to u_tile_bank3, lower left corners), so the inner two stand 840 um apart (run F).
-The tile FIFO's 1,120 storage registers are fixed in that gap, below the north pins, within x = 2,984.64 to 3,798.72 um and y = 1,232.28 to 1,364.58 um, two columns an entry (run F).
+The tile FIFO's 1,120 storage registers are fixed in that gap, below the north pins, within x = 2,984.64 to 3,798.72 um and y = 1,171.80 to 1,357.02 um, two columns an entry, each column's 35 registers spread over the 49 rows from the banks' lower edge to two rows below the core's top (run profiler_v; runs F to u packed them into the top 35 rows, y = 1,232.28 to 1,364.58 um).
 In the first pass's top the inner banks stood 150 um apart around the north pins (run H).
 
 Pins

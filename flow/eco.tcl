@@ -158,8 +158,9 @@ if {$skewed} {
 # the top's eco2 variant 83 pins on 39 nets stood over 0.9 ns of slew, nearly all on
 # nets 600 to 1,900 um long behind sg13g2_buf_8 and sg13g2_buf_16, and 35 input buffers
 # drove 9 loads against 8.
+# With the fanout step on as well, this leaves fanout to it.
 if {[info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL)} {
-    repair_electrical 0.85 8
+    repair_electrical 0.85 [expr {[info exists ::env(ECO_FANOUT)] && $::env(ECO_FANOUT) ? 0 : 8}]
 }
 # A level can mend sign-off's fanout misses by moving loads past the limit to a buffer
 # among the same net's loads, or to a twin of the driver (ECO_FANOUT=1, procs.tcl

@@ -584,9 +584,10 @@ proc repair_electrical {slew_limit fanout_limit {span 500.0} {prefix eco_electri
             puts [format "repair_electrical: %s, %.0f um, a buffer after %s" $name $distance $master]
         }
     }
-    # fanout
+    # fanout, unless the round's fanout step takes it (a limit of 0): this one counts
+    # diodes as loads, as sign-off does not
     set twins 0
-    foreach inst [$block getInsts] {
+    foreach inst [expr {$fanout_limit > 0 ? [$block getInsts] : {}}] {
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             continue
         }
