@@ -1,11 +1,15 @@
 # sta -no_splash -exit scripts/flat_timing.tcl
 # Each mode and corner is timed in a session of its own; MODE and CORNER set run just that one.
 # optional: TOP_NETLIST, LANE_NETLIST; PARASITICS=none for a trial without parasitics, which never passes;
-# STA_THREADS for each session (4 unless set); CASE=tests/cases/flat_timing_*.tcl, a bad input that
+# STA_THREADS for each session (4 unless set); TOP_SIGNOFF and LANE_SIGNOFF, the sign-off runs'
+# folders that hold each level's extraction and layout netlist (build/signoff/profiler and
+# build/signoff/lane unless set); CASE=tests/cases/flat_timing_*.tcl, a bad input that
 # leaves parasitics out, on which the check must fail
 set top_results build/profiler/results/ihp-sg13g2/profiler/base
 set lane_results build/lane/results/ihp-sg13g2/lane/base
 set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$top_results/6_final.v"}]
+set signoff_dirs [dict create profiler [expr {[info exists ::env(TOP_SIGNOFF)] ? $::env(TOP_SIGNOFF) : "build/signoff/profiler"}] \
+    lane [expr {[info exists ::env(LANE_SIGNOFF)] ? $::env(LANE_SIGNOFF) : "build/signoff/lane"}]]
 set lane_netlist [expr {[info exists ::env(LANE_NETLIST)] ? $::env(LANE_NETLIST) : "$lane_results/6_final.v"}]
 set trial [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "none"}]
 set threads [expr {[info exists ::env(STA_THREADS)] ? $::env(STA_THREADS) : 4}]
@@ -45,7 +49,7 @@ proc slurp {file} {
 # The export must be the given netlist and diodes only, else the parasitics are of
 # another layout.
 proc signed_netlist {level netlist} {
-    set layout build/signoff/$level/layout/final.v
+    set layout [dict get $::signoff_dirs $level]/layout/final.v
     if {![file exists $layout]} {
         stop "no netlist $layout of sign-off's layout of $level"
     }
@@ -135,8 +139,8 @@ set views [dict get $corners $corner]
 if {$trial} {
     set netlists [list $top_netlist $lane_netlist]
 } else {
-    set top_spef build/signoff/profiler/parasitics/[dict get $views parasitics].spef
-    set lane_spef build/signoff/lane/parasitics/[dict get $views parasitics].spef
+    set top_spef [dict get $signoff_dirs profiler]/parasitics/[dict get $views parasitics].spef
+    set lane_spef [dict get $signoff_dirs lane]/parasitics/[dict get $views parasitics].spef
     foreach file [list $top_spef $lane_spef] {
         if {![file exists $file]} {
             stop "no sign-off parasitics $file"
