@@ -186,16 +186,18 @@ proc eco_flag {name} {
 }
 if {[eco_flag ECO_QUARTER_BALANCE] || [eco_flag ECO_SPINE_BALANCE] || [eco_flag ECO_CTRL_BALANCE]} {
     lassign [clock_gaps] quarter_means quarter_counts spine_mean ctrl_gap
-    set band_shift 0.0
+    set quarter_shifts {0.0 0.0 0.0 0.0}
     set spine_shift 0.0
     if {[eco_flag ECO_QUARTER_BALANCE]} {
-        set band_shift [balance_quarter_clocks $quarter_means $quarter_counts]
+        set quarter_shifts [balance_quarter_clocks $quarter_means $quarter_counts]
     }
     if {[eco_flag ECO_SPINE_BALANCE]} {
-        set spine_shift [balance_spine_clock $quarter_means $quarter_counts $spine_mean $band_shift]
+        set spine_shift [balance_spine_clock $quarter_means $quarter_counts $spine_mean $quarter_shifts]
     }
+    # u_csr's core_clk registers stand in the spine and in quarter 1's band (on run ve, one
+    # of them 1.25 ns before ctrl_clk's registers when only the spine's shift was counted)
     if {[eco_flag ECO_CTRL_BALANCE]} {
-        balance_ctrl_clock $ctrl_gap $spine_shift
+        balance_ctrl_clock $ctrl_gap [csr_core_shift $quarter_shifts $spine_shift]
     }
 }
 # A margin of 0.03 ns left a memory address pin 0.05 ns short of hold at sign-off. At

@@ -916,8 +916,72 @@ proc next_pad_name {prefix serial_var} {
     return ${prefix}_$serial
 }
 
-proc close_clock_gap {first gap prefix limit measure} {
+# The pads of a chain in front of cell first, nearest first: each a sg13g2_buf_16 whose
+# name matches one of patterns and whose output drives only the next cell. Returns
+# {pad delay} pairs, a pad's delay read as the arrival at the next cell's input less the
+# arrival at its own, on the annotated nets before any edit.
+proc pads_in_front {first patterns} {
+    set found {}
+    set next $first
+    while {1} {
+        set net [[$next findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_buf_16" || [llength [$net getITerms]] != 2} {
+            break
+        }
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$driver getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            break
+        }
+        set delay [expr {[get_property [get_pins [$next getName]/A] arrival_max_rise] - \
+            [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        lappend found [list $driver $delay]
+        set next $driver
+    }
+    return $found
+}
+
+# A gap below zero (the branch is late, after an earlier round's buffers) takes pads of
+# the chain's own kind (removable) out from the front, each counted at its delay read
+# before any edit, while more than half of the next one is left to take.
+proc open_clock_gap {first gap removable} {
+    set pads [pads_in_front $first $removable]
+    set count 0
+    set taken 0.0
+    foreach item [lreverse $pads] {
+        lassign $item pad delay
+        if {-$gap - $taken <= $delay / 2} {
+            break
+        }
+        # the pad's load: the next pad in, or first
+        set load $first
+        foreach iterm [[[$pad findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+            }
+        }
+        clock_unpad $pad $load
+        set taken [expr {$taken + $delay}]
+        incr count
+    }
+    return [list [expr {-$count}] [expr {-$taken}]]
+}
+
+proc close_clock_gap {first gap prefix limit measure {removable {}}} {
     if {$gap <= 0} {
+        if {[llength $removable]} {
+            return [open_clock_gap $first $gap $removable]
+        }
         return {0 0.0}
     }
     set chain [list $first]
@@ -960,29 +1024,28 @@ proc ctrl_mean {} {
     return [clock_mean_arrival ctrl_clk *]
 }
 
-# each early quarter to the latest; returns the band's mean shift
+# each early quarter to the latest; returns each quarter's shift
 proc balance_quarter_clocks {means counts {prefix core_clock_quarter_eco_pad} {limit 8}} {
     set block [ord::get_db_block]
     set latest [tcl::mathfunc::max {*}$means]
-    set shift 0.0
-    set total 0
+    set shifts {}
     set report {}
     foreach q {0 1 2 3} mean $means count $counts {
         set first [$block findInst core_clock_quarter$q]
         if {$first eq "NULL"} {
             error "clock balance: no core_clock_quarter$q"
         }
-        lassign [close_clock_gap $first [expr {$latest - $mean}] ${prefix}_q$q $limit [list quarter_mean $q]] pads delay
-        set shift [expr {$shift + $delay * $count}]
-        incr total $count
+        lassign [close_clock_gap $first [expr {$latest - $mean}] ${prefix}_q$q $limit [list quarter_mean $q] \
+            [list ${prefix}_q${q}_*]] pads delay
+        lappend shifts $delay
         lappend report [format "%d (%.3f to %.3f ns)" $pads $mean [expr {$mean + $delay}]]
     }
     puts "quarter balance: buffers before quarters 0 to 3 at the slow corner: [join $report {, }]"
-    return [expr {$shift / $total}]
+    return $shifts
 }
 
 # the spine's branch to the band's mean; returns the delay added
-proc balance_spine_clock {means counts spine_mean band_shift {prefix core_clock_spine_eco_pad} {limit 16}} {
+proc balance_spine_clock {means counts spine_mean quarter_shifts {prefix core_clock_spine_eco_pad} {limit 16}} {
     set block [ord::get_db_block]
     set feed [$block findInst core_clock_spine_feed]
     if {$feed eq "NULL"} {
@@ -990,18 +1053,42 @@ proc balance_spine_clock {means counts spine_mean band_shift {prefix core_clock_
     }
     set sum 0.0
     set total 0
-    foreach mean $means count $counts {
-        set sum [expr {$sum + $mean * $count}]
+    foreach mean $means count $counts shift $quarter_shifts {
+        set sum [expr {$sum + ($mean + $shift) * $count}]
         incr total $count
     }
-    set band [expr {$sum / $total + $band_shift}]
-    lassign [close_clock_gap $feed [expr {$band - $spine_mean}] $prefix $limit spine_mean] pads delay
+    set band [expr {$sum / $total}]
+    lassign [close_clock_gap $feed [expr {$band - $spine_mean}] $prefix $limit spine_mean [list ${prefix}_*]] pads delay
     puts [format "spine balance: %d buffers on the spine's branch, %.3f ns; the band's mean %.3f ns, the spine's %.3f to %.3f ns at the slow corner" \
         $pads $delay $band $spine_mean [expr {$spine_mean + $delay}]]
     return $delay
 }
 
 # ctrl_clk's root to core_clk's u_csr registers; returns the number of buffers
+# the mean shift of core_clk's registers in u_csr, from each quarter's and the spine's
+proc csr_core_shift {quarter_shifts spine_shift} {
+    lassign [clock_regions] band_bottom spine_left spine_right core_left quarter_width
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {![string match u_csr/* [get_full_name $pin]]} {
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        if {[microns $y] >= $band_bottom} {
+            set q [expr {min(3, max(0, int(([microns $x] - $core_left) / $quarter_width)))}]
+            set sum [expr {$sum + [lindex $quarter_shifts $q]}]
+        } else {
+            set sum [expr {$sum + $spine_shift}]
+        }
+        incr count
+    }
+    if {!$count} {
+        error "clock balance: no core_clk register in u_csr"
+    }
+    return [expr {$sum / $count}]
+}
+
 proc balance_ctrl_clock {ctrl_gap core_shift {prefix ctrl_clock_eco_pad} {limit 16}} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm ctrl_clk] getNet]
@@ -1015,7 +1102,14 @@ proc balance_ctrl_clock {ctrl_gap core_shift {prefix ctrl_clock_eco_pad} {limit 
         error "ctrl_clk's port drives [llength $loads] cells, not one root"
     }
     set gap [expr {$ctrl_gap + $core_shift}]
-    lassign [close_clock_gap [[lindex $loads 0] getInst] $gap $prefix $limit ctrl_mean] pads delay
+    # buffers go in front of the tree's root buffer, after any earlier pads; the tree's
+    # own pads at the root (ctrl_clock_pad_*) can come out too
+    set root [$block findInst ctrl_clock_root]
+    if {$root eq "NULL"} {
+        error "clock balance: no ctrl_clock_root"
+    }
+    lassign [close_clock_gap $root $gap $prefix $limit ctrl_mean \
+        [list ${prefix}_* ctrl_clock_pad_*]] pads delay
     puts [format "ctrl_clk balance: %d buffers at its root, %.3f ns, against a gap of %.3f ns to core_clk's u_csr registers at the slow corner" \
         $pads $delay $gap]
     return $pads
