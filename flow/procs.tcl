@@ -457,7 +457,15 @@ proc buffer_input_ports {pattern {prefix input_port}} {
             continue
         }
         set loads [$net getITerms]
-        if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        # a diode that the router put on the port's net does not count (on run ve2 one
+        # such port took a second buffer)
+        set logic {}
+        foreach iterm $loads {
+            if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                lappend logic $iterm
+            }
+        }
+        if {[llength $logic] == 1 && [string match sg13g2_buf* [[[[lindex $logic 0] getInst] getMaster] getName]]} {
             continue
         }
         incr count
