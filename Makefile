@@ -75,6 +75,10 @@ profiler_final_settings = SKIP_REPORT_METRICS=1
 # on long band wires of the window cutter, and one of them, a sg13g2_buf_16 with its
 # loads 1.1 to 1.6 mm away (530 fF), carried the worst setup path (-0.490 ns, engine 1's
 # word index into the clock gates of its bank 3 launch registers) through 1 ns of wire.
+# On run v the first round (run ve) closed electrical and port skew at sign-off but left
+# ctrl_clk 0.79 ns after core_clk in u_csr, since its route replaced the clock nets that
+# it had timed; the second (run ve2), timed on ve's extraction, took 7 of ctrl_clk's
+# buffers and one of the spine's out again, and hold came to -0.003 ns on 4 ends.
 # And each mends the fanout misses by moving loads to a buffer beside them or to a twin
 # of their driver (ECO_FANOUT): the placement repair leaves the tile FIFO's input buffers
 # at 9 loads, 35 of them on eco2.

@@ -7,7 +7,8 @@ Function, registers and transfer formats are in the specification and in the int
 
 The block is not signed off.
 The lane is signed off at the current RTL: its base variant, built from the RTL of commit 8f2c2d9 with the flow of commit e471654, says SIGNOFF PASS (run L), and its views are handed off (run HL).
-The top of the current RTL is routed (run N) and two closing ECO rounds on it give the variant that it signs off, eco2 (run E), whose views are handed off (run HE); it is not signed off: its sign-off run without drc passes hold, antenna and the port skews but leaves setup (-1.406 ns), slew (83 pins) and fanout (35 pins) open, and drc passes on eco2 and on its base, run N, each in a run of its own (runs DE and D).
+The top of the current RTL is routed (run V) and two closing ECO rounds on it (runs VE and VE2) give the variant that it signs off, eco2, whose views are handed off (run HV2); it is not signed off: its sign-off run without drc (VE2) passes hold at every corner but the fast one (-0.003 ns on 4 ends), the port skews, slew, fanout and antenna, and leaves setup open (-0.376 ns on 50 ends); drc passes on it in a run of its own (DV2).
+The previous eco2, two rounds on run N (run E, handed off as run HE), read setup -1.406 ns with 83 slew and 35 fanout pins; its figures below are marked with its runs.
 Figures of the previous routed top (run G) are kept below where they are marked as run G's.
 Figures of the first pass's top (run PS), which predates the current RTL (no s_tile_tuser[4] start-of-tile flag, the older solver and window cutter, and the first pass's lane eco2), are kept below only where they are marked as the first pass's, and none of them holds for the current RTL.
 
@@ -76,6 +77,26 @@ Every figure below names one of these runs.
      - this
      - ``signoff run signoff/profiler.toml -D variant=neco2 --only drc -j 8``, started at commit ccdab05: 3 of 3 decks pass in 11,460 s
      - runs/runs.csv (profiler_neco2_drc)
+   * - V
+     - this
+     - profiler_v: the current RTL from its floorplan to GDS at 8 threads with the tile FIFO's storage spread over the gap's rows (flow of commit a1f370b), the base variant
+     - runs/profiler_fifo_spread.rst, runs/runs.csv
+   * - VE2
+     - this
+     - eco2: two closing rounds on V (profiler_ve, flow of commit 3507d4a; profiler_ve2, flow of commit bdaa7e4), and ``signoff run signoff/profiler.toml -D variant=ve2 -D netlist=v --only logic,layout,timing,lvs,levels,goals`` (drc left out) at commit 49fec3f, which passed 20 checks with slack open
+     - runs/profiler_fifo_spread.rst, runs/runs.csv
+   * - KV2
+     - this
+     - the project's own checks on VE2's database with the signed lane, commit 49fec3f
+     - runs/profiler_fifo_spread.rst
+   * - DV2
+     - this
+     - ``signoff run signoff/profiler.toml -D variant=ve2 -D netlist=v --only drc -j 8``, started at commit 49fec3f: 3 of 3 decks pass in 880 s
+     - runs/runs.csv (profiler_ve2_drc)
+   * - HV2
+     - this
+     - ``make handoff-profiler NUM_CORES=6 HANDOFF_DIR=build/handoff_ve2`` at commit 49fec3f with local changes, on VE2's database (the Makefile's eco2 folder holding run ve2's files)
+     - build/handoff_ve2/profiler/MANIFEST (build output, not committed)
    * - HE
      - this
      - ``make handoff-profiler NUM_CORES=4 HANDOFF_DIR=build/handoff_eco2`` at commit d65f996, on E's database
@@ -147,7 +168,7 @@ Inside the profiler the four lanes sit in a row along the south edge, all R0, at
 
 The four tile banks lie along the north edge at y = 1,171.80 to 1,363.14 um, all R0.
 This pass's floorplan places them at x = 1,383.30, 2,187.78, 3,812.58 and 4,617.06 um (u_tile_bank0 to u_tile_bank3, lower left corners), so the inner two stand 840 um apart (run F).
-The tile FIFO's 1,120 storage registers are fixed in that gap, below the north pins, within x = 2,984.64 to 3,798.72 um and y = 1,171.80 to 1,357.02 um, two columns an entry, each column's 35 registers spread over the 49 rows from the banks' lower edge to two rows below the core's top (run profiler_v; runs F to u packed them into the top 35 rows, y = 1,232.28 to 1,364.58 um).
+The tile FIFO's 1,120 storage registers are fixed in that gap, below the north pins, within x = 2,984.64 to 3,798.72 um and y = 1,171.80 to 1,357.02 um, two columns an entry, each column's 35 registers spread over the 49 rows from the banks' lower edge to two rows below the core's top (run V; run F and the runs after it up to profiler_u packed them into the top 35 rows, y = 1,232.28 to 1,364.58 um).
 In the first pass's top the inner banks stood 150 um apart around the north pins (run H).
 
 Pins
@@ -325,8 +346,8 @@ Each share is measured from the level's own pins held ideal, so the drop in the 
 
 Both are static drops at the power of the bench's workload at the typical corner only, which is why they are marked as estimates.
 The lane's is at its own 20.75 mW (L).
-The top's is the first pass's, at 150.4 mW for the whole block, 112.9 mW of it in the macros, where each lane counted with the 23.76 mW of the first pass's lane (PS and LS).
-The drop of the current top has not been measured.
+The top's in the table is the first pass's, at 150.4 mW for the whole block, 112.9 mW of it in the macros, where each lane counted with the 23.76 mW of the first pass's lane (PS and LS).
+The current top's sign-off (VE2) reads 0.189% on VDD and 0.104% on VSS at 154.72 mW for the whole block with the workload's activity at the typical corner, also an estimate for the same reasons.
 Sign-off held every pin shape at the supply along its whole length.
 The drop along the 6.77 mm TopMetal2 stripes themselves, for a chip grid that feeds them only at some points (their east and west ends, say), is not measured.
 
@@ -590,7 +611,9 @@ That check drives each lane's clock pin with the lane's own sg13g2_buf_2, not th
 
 The sign-off runs give the mean arrival that the port budgets count from, midway between early and late with the derate.
 For the lane's core_clk it is 1.050, 0.682 and 0.469 ns at slow, typ and fast, and its 186 port registers lie within 0.057 ns of it at slow against a limit of 0.5 ns (L).
-For the top's eco2 the means are core_clk 2.435, 1.628 and 1.153 ns, ctrl_clk 2.168, 1.396 and 0.975 ns, and sensor_clk 0.979, 0.621 and 0.412 ns at slow, typ and fast; the core_clk port registers lie within 0.331 ns of theirs at slow, ctrl_clk's within 0.116 ns and sensor_clk's within 0.066 ns, none over the limits (E).
+For the top's eco2 (VE2) the means are core_clk 2.285, 1.506 and 1.058 ns, ctrl_clk 2.318, 1.483 and 1.032 ns, and sensor_clk 0.829, 0.530 and 0.356 ns at slow, typ and fast; the core_clk port registers lie within 0.189 ns of theirs at slow, ctrl_clk's within 0.127 ns and sensor_clk's within 0.080 ns, none over the limits.
+On VE2 scripts/clock_tree.tcl read an insertion of 2.530 ns (2.779 ns derated) across the hierarchy, a skew of 0.514 ns (0.563 ns derated) within 0.7 ns, a worst clock transition of 0.262 ns, and the lanes' core_clk pins at 1.449, 1.314, 1.311 and 1.440 ns underated (lane0 to lane3) against the plan's 1.4 ns (KV2).
+For the previous eco2 the means were core_clk 2.435, 1.628 and 1.153 ns, ctrl_clk 2.168, 1.396 and 0.975 ns, and sensor_clk 0.979, 0.621 and 0.412 ns at slow, typ and fast; the core_clk port registers lie within 0.331 ns of theirs at slow, ctrl_clk's within 0.116 ns and sensor_clk's within 0.066 ns, none over the limits (E).
 On run G the core_clk port registers lay up to 0.604 ns from their mean at slow (272 of 570 over the 0.5 ns limit).
 For the first pass's top it is core_clk 4.737, 2.990 and 2.029 ns, ctrl_clk 4.573, 2.890 and 1.974 ns, and sensor_clk 3.117, 1.976 and 1.332 ns (PS).
 The registers on that top's core_clk and sensor_clk port paths spread beyond the limit at the slow corner, 0.79 ns and 0.96 ns (PS, profiler:clocks in signoff/pending), and ctrl_clk's spread is 0.043 ns.
@@ -783,8 +806,9 @@ It rebuilds no stage: the signed databases are read as they are, and a missing o
 The lane's views are those of run HL, written from L's database (6_final.odb, sha256 34baf542) at commit c4a5242, with local changes in the working tree as its MANIFEST notes.
 Their LEF is the first pass's, byte for byte, so the lane's outline, pins, obstructions and supply pins are unchanged.
 
-The profiler's views are those of run HE, written from the top's eco2 database (6_final.odb, sha256 af66789a) at commit d65f996 with the trunk check failing as in run KE; their MANIFEST lists the twelve files.
-They describe a block that is not signed off (setup, slew and fanout open), and they are built around the lane views of run HL.
+The profiler's views are those of run HV2, written from the top's eco2 database (run ve2's 6_final.odb, sha256 486dc1bd) at commit 49fec3f with the trunk check failing as in run KV2; their MANIFEST lists the twelve files.
+They describe a block that is not signed off (setup open, and hold at the fast corner by 0.003 ns), and they are built around the lane views of run HL.
+The previous eco2's views are those of run HE (sha256 af66789a, commit d65f996).
 Their LEF has 346 pins and the outline 6,783.84 x 1,368.36 um, as run HG's from G's database had.
 
 .. list-table::

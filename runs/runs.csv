@@ -47,7 +47,7 @@ profiler_place_region,2026-12-24,da5f0bf,profiler,global placement with a region
 lane_rebuild_2,2026-12-25,c6c2f05,lane,this pass's RTL to GDS with the designed tree; sign-off without drc (stopped after timing),0.0,,-0.0095,0,0,880846,global route slack -0.055; detailed route 0 violations in 10.7 min; check_opens pass; sign-off setup met and hold -0.0095 ns on one endpoint (fast); 26 slew pins (stepper) and 7 bank outputs over 64 fF; clock pins 215.5 ps at typical (491 of 2980 over 150) from eight-register gate copies; own checks: insertion 1.17 ns (1.29 derated) skew 0.25 ns clock transition 0.324 ns hold buffers 0.53% scan shift pass trunk 1258 pieces on 141 of 141
 lane_rebuild_3,2026-12-25,a8be833,lane,this pass's RTL to GDS with four-register gate copies; full sign-off with --record,0.0,,0.0,0,0,889301,slack 39 of 39 and clocks 10 of 10 pass; electrical 3 slew pins at 0.931 ns; rtl fails on 806 solver registers (cross_pick recoded one-hot by synthesis) and 17 bank address inputs; lvs routing ir power gatesim equiv pass; insertion 1.08 ns skew 0.19 ns clock transition 0.215 ns hold buffers 0.51%; trunk 1402 pieces on 154 of 155
 profiler_tree_t2,2026-12-25,1b3e145,profiler,this pass's RTL on the placed lane's abstract: placement designed tree and global route,-2.13,-533.65,-0.15,638,,,core_clk and sensor_clk trees built (ctrl_clk padded by 17 buf_16 to 0.009 ns of core_clk at csr); first global route -3.24 ns and 561 overflow; after repair -2.13 ns with 638 overflow (Metal5 307 TopMetal1 196 Metal3 132); worst at the tile FIFO's gate copies (sensor_clk gating -1.8 ns) with the FIFO spread across the band; not routed
-ci_check_5,2026-12-25,77af51e,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 6 min 57 s; 5 passed and 0 failed; at 679b412 the four-state checks had failed on a declaration after use in the solver (Icarus), fixed at c6c2f05
+ci_check_5,2026-12-25,77af51e,lane and profiler,CI from a fresh clone,,,,,,,.ci/run with an empty HOME and NUM_CORES=4 in 6 min 57 s; 5 passed and 0 failed; at 679b412 the four-state checks had failed on a declaration after use in the solver (Icarus); fixed at c6c2f05
 lane_rebuild_4,2026-12-25,77af51e,lane,this pass's RTL to GDS with cross_pick kept in three bits; full sign-off with --record,0.0,,0.0,0,0,891213,global route -0.110 ns; slack 39 of 39 electrical clocks lvs routing ir power gatesim equiv pass; rtl fails on 802 solver registers and 17 bank address inputs (cause not found; unchanged without the solver's assertion); insertion 1.09 ns skew 0.20 ns clock transition 0.214 ns hold buffers 0.54%; trunk 1405 pieces on 155 of 157; drc 3 of 3 pass; setup slack 0.257 hold 0.042 recorded
 profiler_eco_grt_study,2026-12-25,7b8f325,profiler,closing ECO up to its incremental global route on copies of r5 and the lane base (study),,,,0,,,wires destroyed before -end_incremental as in r5eco: 424 s and 9570 nets without wires from 2656 touched (the router took 6813 untouched nets in its congestion pass); wires left to the router: 1 s and 2757 nets without wires with no overflow; the lane gave 338 rerouted and 765 without wires in either order; no detailed route run
 lane_rebuild_5,2026-12-25,8f2c2d9,lane,RTL with the term's low bit from step[0] to GDS; full sign-off with --record (stopped in drc),0.3,,0.028,0,,,rtl passes (7 of 7); clocks fails: 8 clock pins at 170.8 ps at typical on one four-register gate copy 58 x 49 um wide; every other check but drc passed before the run was stopped
@@ -104,3 +104,11 @@ profiler_uf,2026-12-26,e766177,profiler,closing round on run u with make's round
 lane_s12,2026-12-26,24835fa,lane,full sign-off of the signed lane (base) after the top's beat registers (-j 6 on 6 cores),0.299,,0.028,,0,,SIGNOFF PASS: 30 passed (record 18 of 18 with the renewed bench and power figures); 42 min wall time; drc 2509 s the long pole
 profiler_antenna_eco2,2026-12-26,6c221d3,profiler,the kit's antenna deck made stricter at run time (signoff help closing) on eco2's GDS with the lanes in it; klayout at 6 threads,,,,,,,28 min; 50 items over the limit of 200 and 1 gate pair over 220: 249.81 at tile bank 0's A_BIST_ADDR[5] (held low by a tie cell 33 um away; the flow puts a diode on tied memory inputs since run n's lineage was built); the next highest 206.09
 ci_f88fe09,2026-12-26,f88fe09,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 on 4 cores beside a top route),,,,,,,5 of 5 in 12 min 22 s
+profiler_v,2026-12-26,a1f370b,profiler,tile FIFO storage spread over the 49 rows above the banks' lower edge (run u's synthesis); floorplan to GDS at 8 threads; sign-off without drc at 2df5eae,-0.490,-16.68,-0.045,0,0,1073969,placement repair -0.52; first global route -0.49/-0.13; final -0.14/+0.03; detailed route 1 h 12 min to 0 in the 11th round and one antenna round; floorplan to GDS 1 h 45 min; sign-off: routing 6/6 and lvs 11/11 pass; core_clk port skew 0.824 ns; 24 slew and 43 fanout pins; 154.14 mW; IR 0.161%
+profiler_ve,2026-12-26,3507d4a,profiler,first closing round on run v with make's round settings (repeaters for slew; fanout; quarter spine and ctrl_clk balance; hold) at 8 threads; sign-off without drc at e32f892,-0.456,-14.81,-0.232,,0,1077180,27 min; 12 repeaters and 2 drivers; 28 fanout loads moved; pads 2/0/2/4 before the quarters 10 on the spine 12 at ctrl_clk; 53 hold buffers; 242 nets to 0; sign-off: clocks pass (port skew 0.350 ns) and electrical has nothing over; hold from u_csr's band registers into ctrl_clk (ctrl_clk 0.79 ns late); own checks: clock tree pass (skew 0.686 ns); strict antenna deck nothing over 220
+profiler_ve2,2026-12-26,bdaa7e4,profiler,second closing round (from ve) with make's round settings at 8 threads; sign-off without drc at 49fec3f; now the signed eco2,-0.376,-6.94,-0.003,,0,1077374,6 min; pads 1/1/0/0 before the quarters; 1 out of the spine and 7 out of ctrl_clk's root; 28 hold buffers; 62 nets to 0; sign-off 20 pass: clocks (port skew 0.189 ns) routing lvs antenna ir 0.189% power 154.72 mW; own checks: clock tree pass (insertion 2.779 ns and skew 0.563 ns late-derated; transition 0.262 ns); hold buffers 0.77%; scan 12 of 12 chains; flat setup -0.376 ns hold pass; trunk 9540 pieces on 715 of 716
+profiler_ve3,2026-12-26,49fec3f,profiler,third closing round (from ve2) with the setup repair on (ECO_SETUP=1) at 4 threads,,,,,,,stopped in repair_timing with RSZ-0074: net24739 (fanout24741 in the spine) has a global route to 1 of its 2 pins; no database
+profiler_antenna_ve,2026-12-26,e32f892,profiler,the kit's antenna deck made stricter at run time on run ve's GDS with the lanes in it; klayout at 2 threads,,,,,,,about 29 min; 12 items over 200 and none over 220; worst 206.09 inside lane0 (74.57 126.5 um)
+profiler_ve2_drc,2026-12-26,49fec3f,profiler,signoff run --only drc -j 8 on run ve2 (the kit's extra rules left out as sign-off's release bar does),,,,,0,,3 of 3 decks pass in 880 s
+profiler_antenna_ve2,2026-12-26,49fec3f,profiler,the kit's antenna deck made stricter at run time on run ve2's GDS with the lanes in it; klayout at 2 threads,,,,,,,25 min; 12 items over 200 and none over 220; worst 206.09 inside lane0 (74.57 126.5 um)
+profiler_handoff_ve2,2026-12-26,49fec3f,profiler,make handoff-profiler NUM_CORES=6 HANDOFF_DIR=build/handoff_ve2 on run ve2 (the Makefile's eco2 folder holding its files),,,,,,,9 min; 12 files in its MANIFEST; LEF 346 pins and 6783.84 x 1368.36 um; trunk check FAIL as in the own checks

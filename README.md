@@ -6,19 +6,18 @@ The top level `profiler` holds four 512x64 tile banks, and each lane holds four 
 
 The design is **not signed off**.
 The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst). The window cutter's beat register leaves the lane's RTL and layout as they were, but its bench runs inside the top, so the bench's cycles (28,950) and the lane's power with the workload's activity (21.195 mW) moved with the top's RTL; runs/signoff.csv holds the renewed figures, and that run's record check passed 18 of 18 on them.
-The top signs off variant eco2: run profiler_n routed from placement to GDS at the flow of commit 2256fbf (runs/profiler_spine_tree.rst), with two closing ECO rounds on it (runs profiler_neco and profiler_neco2, runs/profiler_cutter.rst).
-Sign-off of eco2 without drc passes 20 checks, hold (+0.048 ns at the fast corner, every corner passing), antenna, lvs, routing, clocks (core_clk port skew 0.333 ns), rtl, equiv, ir and power among them, leaves slack and electrical open (signoff/pending), and fails goals only because a run without the bench measures no bench figure.
-Its setup misses by 1.406 ns (338 endpoints): tile bank 3's read into its capture registers, which the placer left 1.4 to 2.3 mm from the bank, and an engine's multiplexer, which it left 2.3 mm from the engine's output FIFO (-1.17 ns, 190 endpoints). 83 pins miss the slew limit (worst 3.193 ns at lane2's scan input) and 35 input buffers drive 9 loads against 8.
-drc passes on eco2 in a run of its own (3 of 3 decks, 3 h 11 min at 8 cores, started at commit ccdab05), as it did on run n.
+The top's signed variant, eco2, is now run profiler_v with its two closing rounds profiler_ve and profiler_ve2 (runs/profiler_fifo_spread.rst): the current RTL routed from its floorplan at the flow of commit a1f370b, with the tile FIFO's storage spread over all rows of the gap between the inner tile banks, and closing rounds at the flows of commits 3507d4a and bdaa7e4 that balance core_clk's quarters, its spine branch and ctrl_clk on sign-off's extraction, mend slew with repeaters and fanout with nearby buffers, and repair hold.
+Run v's detailed route reached 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min, in one full spot of the FIFO's storage); the two rounds took 27 and 6 minutes.
+Sign-off of eco2 without drc (build/signoff/profiler_ve2_nodrc, at commit 49fec3f) passes 20 checks: routing, lvs, antenna, clocks (core_clk port skew 0.189 ns), rtl, equiv, crossings, ir (0.189%) and power (154.72 mW) among them. Electrical has nothing over its limits; it failed only on its pending row, which is now removed. goals fails only because a run without the bench measures no bench figure.
+Slack stays open: setup -0.376 ns on 50 endpoints (TNS -6.94 ns; the previous eco2, on run n, read -1.406 ns on 338): engine 0's and engine 1's control through logic and repeater chains that cross the band, the tile FIFO's read pointer and the dispatcher into the result collector's gates; hold -0.003 ns on 4 endpoints at the fast corner (s_lead_tdata into the lead input).
+drc passes on eco2 in a run of its own: 3 of 3 decks in 880 s at -j 8 (build/signoff/profiler_ve2_drc, started at commit 49fec3f), without the kit's extra rules, which sign-off's release bar leaves out over 10,000 cells and which have not been run on it.
+The project's own checks on eco2: the clock tree passes (insertion 2.779 ns late-derated against 5.1 ns, skew across both levels 0.563 ns against 0.7 ns, worst clock transition 0.262 ns against 0.4 ns), hold buffers take 0.77% of the cell area, all 12 scan chains shift (20,167 flops), flat timing passes hold in both modes at both corners and misses setup only at func slow (-0.376 ns, 60 endpoints), and the trunk rule is missed (9,540 pieces on 715 of 716 trunk nets). The kit's antenna deck made stricter reads nothing over 220 on the first round's GDS (12 items over 200, worst 206.09, inside lane0), and the same on the second round's (eco2).
+A third round with the setup repair on (profiler_ve3, ECO_SETUP=1) stopped in the repair: OpenROAD's RSZ-0074, a net in the spine whose global route reached 1 of its 2 pins.
+A clean `make signoff` builds base, eco and eco2 with the current flow, which differs from these runs in two small ways: the scan_in ports get their buffer at the tree (run v got it in its first round), and the first round balances ctrl_clk by the u_csr registers' own regions and can take buffers out (ve2's form of the step, not ve's). No clean run of it has been made.
+Of the checks run on eco2, slack misses and electrical failed only on its pending row; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit f88fe09).
+Each figure below names its run and commit; the newest come from runs v, ve and ve2 with their sign-off runs at commits 2df5eae, e32f892 and 49fec3f and their own checks, the lane's sign-off at commit 24835fa, and CI from a fresh clone at commit f88fe09 (5 of 5 in 12 min 22 s).
 
-The top of the current RTL, with a beat register between each engine's multiplexer and its output FIFO, the capture registers fixed under their banks, and the spine's clock subtree on a branch of its own, is routed as run profiler_u (8 threads, commits 8d5803e to e73d01f for its stages; runs/profiler_beat_register.rst).
-Before any closing round its sign-off without drc reads setup -0.589 ns on 68 endpoints (TNS -13.26 ns; eco2 -1.406 ns, TNS -73.76 ns), with tile bank 3's read off the list; the worst are s_tile_tuser[4] into s_tile_tready and two engines' multiplexers into their beat registers, which the placer put beside the output FIFOs.
-It also reads hold -0.137 ns, core_clk port skew 0.910 ns (the spine's new branch clocks the lead input 0.945 ns early), 25 slew pins (worst 1.409 ns), 36 fanout pins, one antenna net, and 3 router violations with 2 shorts in one spot of the tile FIFO's storage, which a closing round mends; its power is 152.05 mW and its IR drop 0.158%.
-Its closing round with make's settings (run profiler_uf: hold, the spine's and ctrl_clk's balance on sign-off's extraction, and the fanout step) routed to 4 violations, all in that spot of the FIFO's storage, and was stopped in its first antenna round at the close of this work, with no sign-off run (runs/profiler_beat_register.rst). eco2 stays the signed variant until a route of the current RTL signs off better.
-Of the checks run on eco2 only slack and electrical miss; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit f88fe09).
-Each figure below names its run and commit; the newest come from run u and its sign-off at commit 7519f97, the lane's sign-off at commit 24835fa, the top's eco2 variant with its sign-off run without drc and its own checks at commit ccdab05, drc on run n at commit 5aeb7b9, and CI from a fresh clone at commit f88fe09 (5 of 5 in 12 min 22 s).
-
-![This pass's routed top (run profiler_n, the base of the signed eco2 variant, which adds 139 hold buffers and 304 diodes to it), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_current.png)
+![The routed top (run profiler_v, the base of the signed eco2 variant), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_v.png)
 
 The closure pass changes the design at the causes of the first pass's misses, each change after freeze with the sign-off report as its reason:
 - the RTL: the lane solver's zero test has its own compare and its normalization chain is split (the lane had closed its solver paths only by useful skew, with 0.008 ns of setup slack); the solver's term reads its low bit from the step counter, since synthesis merged the two equal registers under the wrong name and the comparison of the RTL with the layout failed on 802 registers; each tile's first beat is marked by s_tile_tuser[4], so the first tile after a reset is kept; and the window cutter has register stages on every flight across the band (the top's worst paths, -0.68 and -0.53 ns);
@@ -54,19 +53,19 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 | Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654) at commit 24835fa (lane_s12) |
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns (slack 39 of 39 items); electrical 19 of 19 (first pass: 0.008 and 0.099 ns) | as above |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, at the current RTL (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654) at commit 24835fa (lane_s12) |
-| Top setup and hold at sign-off, both modes | 0 ns | run u, before its closing round: setup -0.589 ns (68 ends, TNS -13.26 ns; s_tile_tuser[4] into s_tile_tready, and engines 2 and 3's multiplexers into their beat registers, -0.50 ns), hold -0.137 ns at the fast corner (run profiler_u_nodrc, commit 7519f97). Signed variant eco2 (two ECO rounds on run n): setup -1.406 ns (func, slow; 338 of 20,851 ends, TNS -73.76 ns), tile bank 3's read into its capture registers, and -1.17 ns on 190 ends from engine control registers through their multiplexers; hold passes at every corner (+0.048 ns fast); flat with the lanes, every load annotated: setup the same and -0.027 ns out of lane0 into result slice 0, hold passing in both modes at both corners (ctrl_clk to core_clk +0.071 ns fast); setup not met (run n: -1.413 and -0.130 ns; run g: -1.531 and -0.179 ns) | sign-off without drc of eco2 (run profiler_neco2) and scripts/flat_timing.tcl on it, commit ccdab05 |
-| Top electrical, antennas and port skew | none over | 83 pins over the slew limit (worst 3.193 ns against 0.9 ns, at lane2's scan_in[0] and the boundary diode beside it), 35 input buffers at a fanout of 9 against 8, 0 capacitance misses; antenna passes; port skew passes, core_clk 0.333 ns against 0.5 ns; slew and fanout not met (run n: 77 slew pins) | as above |
+| Top setup and hold at sign-off, both modes | 0 ns | signed variant eco2 (run v with rounds ve and ve2): setup -0.376 ns (func, slow; 50 of 21,466 ends, TNS -6.94 ns), engine 0's and 1's control across the band, the tile FIFO's read pointer (-0.25 ns) and the dispatcher into the result collector's gates (-0.23 ns); hold -0.003 ns at the fast corner on 4 ends (s_lead_tdata into the lead input), every other corner passing (+0.071 ns typical); flat with the lanes, every load annotated: setup -0.376 ns (60 ends) and -0.019 ns out of lane0 into result slice 0, hold passing in both modes at both corners (+0.028 ns fast); setup not met (previous eco2 on run n: -1.406 ns, 338 ends; run v before its rounds -0.490 ns) | sign-off without drc of run ve2 at commit 49fec3f; scripts/flat_timing.tcl on it |
+| Top electrical, antennas and port skew | none over | **0 slew, 0 fanout, 0 capacitance misses**, every port buffered (the previous eco2: 83 slew and 35 fanout pins); antenna passes; port skew passes, core_clk 0.189 ns, ctrl_clk 0.127 ns, sensor_clk 0.080 ns against 0.5 ns | as above |
 | Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns derated; skew 0.185 ns derated (eco2 of the first pass: 2.50 ns, skew 0.32 ns) | scripts/clock_tree.tcl on the signed lane (flow e471654) |
-| Core insertion delay across the hierarchy | under 5.1 ns | **2.720 ns, 2.972 ns derated**, met (lane pins 1.344 to 1.639 ns against the plan's 1.4 ns; run n 2.722 and 2.974 ns; run g 2.830 and 3.087 ns; first pass 5.23 and 5.77 ns) | scripts/clock_tree.tcl on eco2, commit ccdab05 |
-| Skew across the hierarchy | within 0.7 ns | 0.752 ns, 0.815 ns derated (run n 0.756 and 0.819 ns; run g 0.935 and 1.011 ns; first pass 1.02 and 1.12 ns); not met | as above |
-| Clock-net transition | 0.4 ns | lane 0.174 ns; eco2 2 clock pins over, worst 0.467 ns at core_clock_east_feed/A (run g 0.765 ns at the spine buffer that the tree no longer has); every register clock pin within 150 ps at typical (sign-off's clocks check); not met | scripts/clock_tree.tcl on the signed lane and on eco2 |
-| Hold buffers | under 10% of cell area | lane 0.51%; eco2 0.74% (472 buffers; run n 0.53%, run g 0.62%, first pass 1.82%) | scripts/hold_buffers.tcl on the signed lane and on eco2 |
+| Core insertion delay across the hierarchy | under 5.1 ns | **2.530 ns, 2.779 ns derated**, met (lane pins 1.311 to 1.449 ns against the plan's 1.4 ns, lane0 and lane3 over it; previous eco2 2.720 and 2.972 ns; first pass 5.23 and 5.77 ns) | scripts/clock_tree.tcl on run ve2 |
+| Skew across the hierarchy | within 0.7 ns | **0.514 ns, 0.563 ns derated**, met (run ve 0.622 and 0.686 ns; previous eco2 0.752 and 0.815 ns; first pass 1.02 and 1.12 ns) | as above |
+| Clock-net transition | 0.4 ns | **lane 0.174 ns; top 0.262 ns** at core_clock_west/A, none of 18,953 clock-net pins over (previous eco2: 2 pins over, worst 0.467 ns); every register clock pin within 150 ps at typical (sign-off's clocks check); met | scripts/clock_tree.tcl on the signed lane and on run ve2 |
+| Hold buffers | under 10% of cell area | lane 0.51%; top 0.77% (previous eco2 0.74%, first pass 1.82%) | scripts/hold_buffers.tcl on the signed lane and on run ve2 |
 | Static IR drop, lane | 1.5% | VDD 0.066%, VSS 0.063% with the workload's activity (the vectorless 2.07% of an earlier lane is an observation in runs/lane_ir_vectorless.rst) | the signed lane's sign-off run |
-| Static IR drop, top | 1.5% | 0.161% on the worse rail with the workload's activity (150.09 mW) | sign-off without drc of eco2 (run profiler_neco2) |
-| Clock trunks on Metal5 or TopMetal1 at double width | every segment | signed lane 2,357 pieces off the rule on 224 of 227 trunk nets (short hops on Metal2 to Metal4 near pins); eco2 9,611 pieces on 679 of 679, whose clock nets are held to Metal4 to TopMetal1 at single width (run n 9,584, run g 9,430 on 678); not met | scripts/trunk_layers.tcl on the signed lane and on eco2 |
-| Scan shift through every chain | every chain | lane 2 of 2 chains, 2,976 flops; eco2 12 of 12 chains, 19,903 flops | scripts/scan_shift.sh on the signed lane and on eco2 |
-| Top sign-off run | SIGNOFF PASS | not signed off. eco2 without drc: 20 checks pass (routing, lvs, rtl, equiv, ir, power, clocks, antenna, crossings, structure and more), slack and electrical are open, and goals fails only because a run without the bench measures no bench figure. drc passes on eco2 (3 of 3), in a run of its own, as on run n. The last complete run is the first pass's (**SIGNOFF OPEN** at the frozen RTL, drc 4.5 h, runs/signoff.csv) | sign-off without drc of eco2 (run profiler_neco2), commit ccdab05; drc on eco2 alone, started at commit ccdab05 (and on run n at 5aeb7b9); the first pass's complete run of the base variant (flow of commit 2f7bfb8), run at commit 6d902c8 |
-| Top detailed routing | clean | eco2: the router reported 0 violations at the end of each ECO round; run n had left 1, a Metal2 short at (3,945.0, 1,127.6) um, which drc on run n did not find either, and whether the ECO's router rechecked that spot was not read; sign-off's routing check and lvs pass on eco2 | runs profiler_neco and profiler_neco2 (6_eco.log) |
+| Static IR drop, top | 1.5% | 0.189% on VDD, 0.104% on VSS, with the workload's activity (154.72 mW) | sign-off without drc of run ve2 |
+| Clock trunks on Metal5 or TopMetal1 at double width | every segment | signed lane 2,357 pieces off the rule on 224 of 227 trunk nets (short hops on Metal2 to Metal4 near pins); top 9,540 pieces on 715 of 716, whose clock nets are held to Metal4 to TopMetal1 at single width (previous eco2 9,611 on 679); not met | scripts/trunk_layers.tcl on the signed lane and on run ve2 |
+| Scan shift through every chain | every chain | lane 2 of 2 chains, 2,976 flops; top 12 of 12 chains, 20,167 flops | scripts/scan_shift.sh on the signed lane and on run ve2 |
+| Top sign-off run | SIGNOFF PASS | not signed off. eco2 (run ve2) without drc: 20 checks pass (routing, lvs, rtl, equiv, ir, power, clocks, antenna, crossings, structure and more), slack is open, electrical failed only on its pending row (now removed), and goals fails only because a run without the bench measures no bench figure. drc passes on eco2 (3 of 3 decks, 880 s) in a run of its own. The last complete run is the first pass's (**SIGNOFF OPEN** at the frozen RTL, drc 4.5 h, runs/signoff.csv) | sign-off without drc of run ve2, commit 49fec3f; drc on run ve2 alone, started at commit 49fec3f; the first pass's complete run of the base variant (flow of commit 2f7bfb8), run at commit 6d902c8 |
+| Top detailed routing | clean | run v: 0 router violations in the 11th round, and 0 after each closing round; sign-off's routing check (0 violations, 0 shorts, 0 opens) and lvs (11 of 11) pass on ve2 | runs profiler_v, ve and ve2 (5_2_route.log, 6_eco.log) |
 
 ## Status
 
@@ -88,7 +87,10 @@ Closed:
 - the project's own checks: scan shift, clock insertion and skew with clock transition, hold-buffer area, trunk layers (widths from the technology, with two bad inputs that it catches), open nets after routing, flat timing (failing on any load without parasitics, with a bad input), and the four-state reset check;
 - `make handoff`, which writes the hand-off views of the signed variants with a listing of their sources, and doc/integration.rst.
 - the top's hold and antenna at sign-off, by two closing ECO rounds on run n with unchanged cells locked (variant eco2, runs profiler_neco and profiler_neco2): 139 hold buffers and 304 bank input diodes, 582 nets routed again to 0 router violations; hold passes at every corner (+0.048 ns fast) and in flat timing in both modes; 20 of sign-off's checks pass without drc;
-- drc on eco2 (3 of 3 decks, 3 h 11 min at 8 cores) and on run n, its base (3 h 8 min at 4 cores), each in a run of its own.
+- drc on the previous eco2 (run n's rounds; 3 of 3 decks, 3 h 11 min at 8 cores) and on run n, its base (3 h 8 min at 4 cores), each in a run of its own;
+- the tile FIFO's full storage spot, which had stopped run u's detailed route at 49 violations: the storage spread over all rows of the gap, and run v routed to 0 violations in 1 h 12 min (runs/profiler_fifo_spread.rst);
+- antennas across the lane boundary, which sign-off does not see: the kit's antenna deck made stricter at run time (signoff help closing; not committed) reads nothing over 220 on the signed eco2's GDS with the lanes in it, 12 items over 200, the worst 206.09 inside lane0 (runs profiler_antenna_ve and profiler_antenna_ve2); on the previous eco2 it had read 249.81 at tile bank 0's tied A_BIST_ADDR[5], an input that the flow now gives a diode;
+- the top's electrical checks (slew, fanout and port buffers) and clocks check (port skew 0.189 ns), and the project's clock checks at the top (insertion 2.779 ns, skew across both levels 0.563 ns, clock transition 0.262 ns, all late-derated), on the signed eco2 (run ve2): closing rounds that put repeaters on sign-off's slew nets, move fanout loads to buffers beside them and balance core_clk's quarters, its spine branch and ctrl_clk with buffers of the tree's own type, each gap taken on sign-off's extraction before any buffer goes in.
 
 Outlines, fixed since RTL freeze:
 
@@ -98,16 +100,12 @@ Outlines, fixed since RTL freeze:
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top's setup: -1.406 ns on eco2 (338 endpoints); -0.589 ns on run u before its closing round (68 endpoints), where the banks' reads are off the list after the capture registers were fixed under their banks and the beat registers split the engines' path. Left on run u: s_tile_tuser[4] into s_tile_tready through the tile input and the FIFO's fill test (-0.589 ns, one endpoint, behind drive-1 gates that the closing round's sizing, left out, could take), and engines 2 and 3's multiplexers into their beat registers (-0.50 ns, 5 endpoints), which the placer, not timing-driven, puts beside the output FIFOs that they feed. Earlier attempts at the cause (runs/profiler_spine_tree.rst, runs/profiler_cutter.rst): the capture registers moved under their banks after global placement (runs profiler_fifo_j, m; quarter 2's clock net then went round the band) or fixed there before it (runs r and rb, the engines' multiplexers then left at -2.01 ns); every crossing register fixed as the specification's cutter floorplan places it (run q: the crossbar overflowed the first global route by 90,754); nets split at 400 um (run o); bank 3's registers alone (run p);
-- the top's slew and fanout: 83 slew pins and 35 fanout pins on eco2; 25 slew pins (worst 1.409 ns) and 36 fanout pins on run u. The fanout misses are left by the placement repair's slew splits (eight loads and the buffer as a ninth) even with the limit in the constraints, and a closing round now mends them (ECO_FANOUT); the slew misses lie on long band wires of the window cutter;
-- two more closing rounds on eco2 (runs/profiler_cutter.rst): eco3, with the slew and fanout repair, routed its 227 nets to 2 violations in the tile FIFO's storage, but its second antenna round stood at 66 router violations when it was stopped, with no sign-off run; eco4, which also moved banks 0, 2 and 3's capture registers under their pins, overflowed its incremental global route by 1,003 and was stopped at 11,565 router violations;
-- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 679 of 679 (9,611 pieces on eco2);
-- skew across the hierarchy (0.752 ns, 0.815 ns derated on eco2, against 0.7 ns; run g 0.935 and 1.011 ns) and two clock pins over 0.4 ns of transition (worst 0.467 ns at core_clock_east_feed/A); insertion passes (2.972 ns derated). Lane2's clock pin was the latest at 1.639 ns on eco2, behind quarter 2's buffer, which also drove the spine's subtree; the spine now has a branch of its own (run u), one buffer level shorter than a quarter's, so a closing round balances it on sign-off's extraction (ten sg13g2_buf_16 on run u's, from 0.945 ns early to 0.018 ns late). ctrl_clk reaches csr 0.515 ns before core_clk at the slow corner and 0.328 ns at the fast corner on eco2; the closing round now balances it the same way (six buffers on eco2's extraction, to -0.034 ns). Neither balance is on a signed variant yet;
-- antennas that sign-off does not see: the kit's deck made stricter, read by the ratios tagged on each of its items, has two places over 220 on eco2's GDS, 249.81 at two gates of tile bank 0's A_BIST_ADDR[5], an input held low by a tie cell (235.17 at the same gates on run n); the lanes' own items read 206.09. Every memory input that logic or a tie cell drives now has a diode from the flow's own step (1,132 on run u); the deck on run u's GDS was started at the close of this work at one thread and stopped there, unfinished, so no routed top with those diodes has been read by it;
-- the tile FIFO's storage: one spot of it (x 3,566 to 3,594 um, y 1,334 to 1,364 um, nearly all its rows filled) left run u's router at 49 violations after 2 h 40 min, where run n's left 1, and the closing round uf at 4 in the same place. The storage's column pitch leaves a third of each row to the placer, which packs that spot full; the next route needs those rows less full;
-- a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) now builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them), which takes about 3 hours off the run. No clean run of it has been made yet. From the stages' own logs (run n and its ECO rounds, the lane's rebuild): the lane about 20 minutes, the top's placement 16 and tree 6 minutes, its global route 13 minutes, its detailed route 3 h 5 min at 7 threads (2 h 4 min of routing and two antenna rounds), and each closing round 10 to 35 minutes;
-- the figures of doc/integration.rst that are not yet of eco2: its power and IR figures are the first pass's, and several pin and floorplan figures are of run F or G as marked there; the hand-off views are eco2's (run HE, `make handoff-profiler` at commit d65f996);
-- two closing rounds that are not taken: profiler_e5 on eco2 (make's round settings of the time; 128 slew pins, one load of 991 fF from the first form of the fanout step, and one router short in the tile FIFO's storage) and profiler_uf on run u (runs/profiler_beat_register.rst);
+- the top's setup: -0.376 ns on 50 endpoints of the signed eco2 (run ve2). The misses are the window cutter's engine control (engines 0 and 1: a word index into its launch registers' clock gates and flags, through logic and repeater chains that cross the band, since the placer, not timing-driven, spreads each engine's registers from x = 1,100 to 5,400 um), the tile FIFO's read pointer (-0.25 ns) and the dispatcher into the result collector's gates (-0.23 ns). Launch and capture in different quarters share only core_clk's root, so the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on such paths. Attempts: the beat register (run u), the capture registers fixed under their banks, a closing round's repeaters on the slew nets (run ve, -0.490 to -0.456 ns) and its quarter balance (run ve2, -0.376 ns), and a third round with the setup repair on (profiler_ve3), which stopped with OpenROAD's RSZ-0074 on a spine net whose global route reaches 1 of its 2 pins; earlier ones are in runs/profiler_spine_tree.rst and runs/profiler_cutter.rst (fixing every crossing register as the specification's cutter floorplan places it overflowed the first global route by 90,754). The next step at the cause is the engines' placement or a register stage in the engines' launch path (RTL, with the sign-off report as its reason);
+- the top's hold: -0.003 ns on 4 endpoints at the fast corner (s_lead_tdata into the lead input's registers), which the spine's balance made later; flat timing, which reads the ports as sign-off's lane views do not, passes hold;
+- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,540 pieces on run ve2);
+- a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them). No clean run of it has been made. From this pass's stage logs at 8 threads: the top from floorplan to GDS 1 h 45 min (run v, 1 h 12 min of it detailed routing), its closing rounds 27 and 6 minutes, its sign-off without drc about 15 minutes, the lane's full sign-off 42 minutes at -j 6;
+- the figures of doc/integration.rst that are not yet of the signed eco2 (run ve2): the per-corner insertion table is the previous eco2's (run IE), its supplies table the first pass's (with a sentence giving ve2's drop), and several pin and floorplan figures are of run F or G as marked there. Its views are ve2's (run HV2, `make handoff-profiler` at commit 49fec3f, 9 minutes);
+- closing rounds that are not taken: profiler_e5 on the previous eco2 and profiler_uf on run u (runs/profiler_beat_register.rst), eco3 and eco4 on the previous eco2 (runs/profiler_cutter.rst), and profiler_ve3 on ve2 (above);
 - release 1.0, which waits for a signed top.
 
 ## Choices
@@ -137,7 +135,7 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - A gated leaf of the designed tree is a copy of sg13g2_slgcp_1, a drive-1 cell, which drives up to four registers within 30 um of each other. The tile FIFO's storage takes 272 such copies at the top (768 when an entry lay along three rows).
 - The tile FIFO's sensor side is moved to the storage after global placement by instance names (u_tile_input, u_tile_fifo, u_sensor_reset, u_sensor_request and the cells on the s_tile and sensor ports); a renamed module would be left where the placer put it.
 - A top register lies eight cells from the core_clk port and a lane register nine (four below the quarter buffer and the lane's root and levels); the lane's shorter wires keep them within about 0.3 ns at placement, but the routed figure is not measured.
-- ctrl_clk is padded with buffers of the spine's type until its mean arrival meets core_clk's in csr at the slow corner; core_clk's path also carries spine wire, so the balance moves at the fast corner by an amount not yet measured.
+- ctrl_clk is padded with buffers of the tree's type until its mean arrival meets core_clk's in u_csr at the slow corner; on run ve2 the two meet there (2.494 and 2.500 ns) and stand 0.047 ns apart at the fast corner (1.109 and 1.156 ns), from flat timing. Its root carries 16 sg13g2_buf_16 in a chain (11 from the tree, 5 left of the closing rounds' after ve2 took 7 out), and the spine's branch 9.
 - The lane's and the top's timing views carry no derate; the SDCs of the hand-off carry it.
 - The diodes beside the lanes' pins at the top answer a rule that sign-off does not judge. A copy of the kit's antenna deck that credits no diode was run once on the first pass's routed top: it marked 242 to 489 items a layer under the cumulative rule Ant.b, from Metal3 to TopMetal2. Which of them the diodes protect was not analysed.
 - The flow's setup repair strings buffers on paths it gives up on. They are taken out after the clock tree, after the top's global-route repair and in the ECO rounds, by odb, since OpenROAD's remove_buffers with bracketed names strips every buffer.
@@ -150,7 +148,8 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - flat_timing counts unannotated drivers only, so a load on a net without a driver would not be counted.
 - The spine's clock branch is one buffer level shorter than a quarter's and runs over short wires; the closing round pads it with buffers of the tree's own type, measured on sign-off's extraction, rather than matching its depth and wire in the tree itself.
 - The closing round's fanout step gives a twin the farthest loads of its driver and places it on the driver, so a twin on a long net drives as much wire as the driver did.
-- The top's drc leaves out the kit's extra rules, as sign-off's release bar does over 10,000 cells; they passed on eco2 and on run n in runs of their own, and `make drc-extra` runs them on the signed top. They have not been run on run u.
+- The top's drc leaves out the kit's extra rules, as sign-off's release bar does over 10,000 cells; they passed on the previous eco2 and on run n in runs of their own, and `make drc-extra` runs them on the signed top. They have not been run on run v or its rounds.
+- The closing round's clock balance edits clock nets whose parasitics OpenSTA then drops, and its route replaces the nets that it touched, so its own figures are estimates: on run ve ctrl_clk ended 0.79 ns after core_clk in u_csr and the spine 0.23 ns after the band, against the round's aim of zero; the second round (ve2), timed on ve's extraction, took 7 of ctrl_clk's buffers and one of the spine's out again. The hold repair of a round reads those nets the same way.
 - The placer is not timing-driven at the top (GPL_TIMING_DRIVEN = 0), so registers meant to cut a long path (the engines' beat registers) can land at either end of it.
 
 ## Using it
