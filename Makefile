@@ -9,7 +9,7 @@ LEVELS = lane profiler
 STAGES = netlist synth floorplan globalplace place cts route final gds views
 VIEW_CORNERS = slow typ fast
 
-.PHONY: all tech ci-flow signoff drc-extra handoff clean $(STAGES) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) eco eco2 placeroute views-placed))
+.PHONY: all tech ci-flow signoff drc-extra handoff clean $(STAGES) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) eco eco2 eco3 placeroute views-placed))
 all: final
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -38,10 +38,10 @@ profiler_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 LANE_VIEWS ?= build/lane/views
 profiler_BLOCKS = $(LANE_VIEWS)/lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lane_$(corner).lib)
 
-# the variant that each level signs off: the lane as routed, and the top after its two
-# closing ECO rounds (eco from base, eco2 from eco)
+# the variant that each level signs off: the lane as routed, and the top after its three
+# closing ECO rounds (eco from base, eco2 from eco, eco3 from eco2)
 lane_variant = base
-profiler_variant = eco2
+profiler_variant = eco3
 
 # The top's band still overflows after the tree, so its own global-route script keeps
 # the overflow for the detailed router, repairs on the first routes, routes again and
@@ -181,7 +181,7 @@ build/$(1)/views_placed/$(1).lef: $$($(1)_results)/3_place.odb
 $(1)-views-placed: build/$(1)/views_placed/$(1).lef
 $(1)-netlist: $$($(1)_results)/1_synth.v
 # closing rounds on the final database, each timed with sign-off's extraction of the
-# variant before it: eco from base, then eco2 from eco
+# variant before it: eco from base, eco2 from eco, eco3 from eco2
 $$($(1)_eco)/6_final.gds: $$($(1)_results)/6_final.gds build/$(1)/stamps/eco.sum
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=base --only parasitics --out build/signoff/$(1)_base
@@ -194,8 +194,15 @@ $$($(1)_eco)2/6_final.gds: $$($(1)_eco)/6_final.gds build/$(1)/stamps/eco.sum
 	$(call orfs,$(1),eco2) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco $($(1)_eco_settings)
 	$(call orfs,$(1),eco2) do-6_report do-gds
 
+$$($(1)_eco)3/6_final.gds: $$($(1)_eco)2/6_final.gds build/$(1)/stamps/eco.sum
+	mkdir -p $$(@D)
+	signoff run signoff/$(1).toml -D variant=eco2 --only parasitics --out build/signoff/$(1)_eco2
+	$(call orfs,$(1),eco3) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco2 $($(1)_eco_settings)
+	$(call orfs,$(1),eco3) do-6_report do-gds
+
 $(1)-eco: $$($(1)_eco)/6_final.gds
 $(1)-eco2: $$($(1)_eco)2/6_final.gds
+$(1)-eco3: $$($(1)_eco)3/6_final.gds
 $(1)-synth: $$($(1)_results)/1_synth.odb
 $(1)-floorplan: $$($(1)_results)/2_floorplan.odb
 $(1)-globalplace: $$($(1)_results)/3_3_place_gp.odb

@@ -7,7 +7,7 @@ Function, registers and transfer formats are in the specification and in the int
 
 The block is not signed off.
 The lane is signed off at the current RTL: its base variant, built from the RTL of commit 8f2c2d9 with the flow of commit e471654, says SIGNOFF PASS (run L), and its views are handed off (run HL).
-The top of the current RTL is routed (run V) and two closing ECO rounds on it (runs VE and VE2) give the variant that it signs off, eco2, whose views are handed off (run HV2); it is not signed off: its sign-off run without drc (VE2) passes hold at every corner but the fast one (-0.003 ns on 4 ends), the port skews, slew, fanout and antenna, and leaves setup open (-0.376 ns on 50 ends); drc passes on it in a run of its own (DV2).
+The top of the current RTL is routed (run V) and three closing ECO rounds on it (runs VE, VE2 and VH) give the variant that it signs off, eco3, whose views are handed off (run HVH); it is not signed off: its sign-off run without drc (VH) passes hold at every corner, the port skews, slew, fanout and antenna, and leaves setup open (-0.376 ns on 52 ends); drc passes on it in a run of its own (DVH).
 The previous eco2, two rounds on run N (run E, handed off as run HE), read setup -1.406 ns with 83 slew and 35 fanout pins; its figures below are marked with its runs.
 Figures of the previous routed top (run G) are kept below where they are marked as run G's.
 Figures of the first pass's top (run PS), which predates the current RTL (no s_tile_tuser[4] start-of-tile flag, the older solver and window cutter, and the first pass's lane eco2), are kept below only where they are marked as the first pass's, and none of them holds for the current RTL.
@@ -83,7 +83,7 @@ Every figure below names one of these runs.
      - runs/profiler_fifo_spread.rst, runs/runs.csv
    * - VE2
      - this
-     - eco2: two closing rounds on V (profiler_ve, flow of commit 3507d4a; profiler_ve2, flow of commit bdaa7e4), and ``signoff run signoff/profiler.toml -D variant=ve2 -D netlist=v --only logic,layout,timing,lvs,levels,goals`` (drc left out) at commit 49fec3f, which passed 20 checks with slack open
+     - two closing rounds on V (profiler_ve, flow of commit 3507d4a; profiler_ve2, flow of commit bdaa7e4), and ``signoff run signoff/profiler.toml -D variant=ve2 -D netlist=v --only logic,layout,timing,lvs,levels,goals`` (drc left out) at commit 49fec3f, which passed 20 checks with slack open
      - runs/profiler_fifo_spread.rst, runs/runs.csv
    * - KV2
      - this
@@ -95,8 +95,24 @@ Every figure below names one of these runs.
      - runs/runs.csv (profiler_ve2_drc)
    * - HV2
      - this
-     - ``make handoff-profiler NUM_CORES=6 HANDOFF_DIR=build/handoff_ve2`` at commit 49fec3f with local changes, on VE2's database (the Makefile's eco2 folder holding run ve2's files)
+     - ``make handoff-profiler NUM_CORES=6 HANDOFF_DIR=build/handoff_ve2`` at commit 49fec3f with local changes, on VE2's database (the Makefile's eco2 folder holding run ve2's files), while VE2 was the signed variant
      - build/handoff_ve2/profiler/MANIFEST (build output, not committed)
+   * - VH
+     - this
+     - eco3: a third closing round on VE2 (profiler_vh, flow of commit c0cf3c4), and ``signoff run signoff/profiler.toml -D variant=vh -D netlist=v --only logic,layout,timing,lvs,levels,goals`` (drc left out) at commit c0cf3c4, which passed 21 checks with slack open on setup alone
+     - runs/profiler_fifo_spread.rst, runs/runs.csv
+   * - KVH
+     - this
+     - the project's own checks on VH's database with the signed lane, commit c0cf3c4
+     - runs/profiler_fifo_spread.rst
+   * - DVH
+     - this
+     - ``signoff run signoff/profiler.toml -D variant=vh -D netlist=v --only drc -j 8``, started at commit c0cf3c4: 3 of 3 decks pass in 832 s
+     - runs/runs.csv (profiler_vh_drc)
+   * - HVH
+     - this
+     - ``make handoff-profiler NUM_CORES=6 HANDOFF_DIR=build/handoff_vh`` at commit c0cf3c4 with local changes, on VH's database (the Makefile's eco3 folder holding run vh's files)
+     - build/handoff_vh/profiler/MANIFEST (build output, not committed)
    * - HE
      - this
      - ``make handoff-profiler NUM_CORES=4 HANDOFF_DIR=build/handoff_eco2`` at commit d65f996, on E's database
@@ -347,7 +363,7 @@ Each share is measured from the level's own pins held ideal, so the drop in the 
 Both are static drops at the power of the bench's workload at the typical corner only, which is why they are marked as estimates.
 The lane's is at its own 20.75 mW (L).
 The top's in the table is the first pass's, at 150.4 mW for the whole block, 112.9 mW of it in the macros, where each lane counted with the 23.76 mW of the first pass's lane (PS and LS).
-The current top's sign-off (VE2) reads 0.189% on VDD and 0.104% on VSS at 154.72 mW for the whole block with the workload's activity at the typical corner, also an estimate for the same reasons.
+The current top's sign-off (VH) reads 0.188% on VDD and 0.104% on VSS at 154.72 mW for the whole block with the workload's activity at the typical corner, also an estimate for the same reasons.
 Sign-off held every pin shape at the supply along its whole length.
 The drop along the 6.77 mm TopMetal2 stripes themselves, for a chip grid that feeds them only at some points (their east and west ends, say), is not measured.
 
@@ -416,7 +432,7 @@ The parasitics of run J annotate every driver but the 128 unconnected A_DOUT out
 scripts/clock_tree.tcl, with its own extraction, read an insertion of 1.081 ns (1.190 ns derated), a skew of 0.168 ns (0.185 ns derated) and a worst clock transition of 0.174 ns on the same database (run K).
 The first pass's lane (eco2) reached its registers in 2.22 to 2.54 ns at slow (run I), so the current lane is clocked about 1.3 ns earlier and a top built around eco2 is not balanced for it.
 
-The top's eco2 variant, from each clock pin to the top's own registers and tile banks, with the constraints' sg13g2_buf_2 on the pin (run IE); the lanes' registers add the lane's own insertion above to the lane pin's figure:
+The previous eco2 variant (run E), from each clock pin to the top's own registers and tile banks, with the constraints' sg13g2_buf_2 on the pin (run IE); the lanes' registers add the lane's own insertion above to the lane pin's figure:
 
 .. list-table::
    :header-rows: 1
@@ -606,13 +622,13 @@ The first pass's top, which does not match the current RTL and holds eco2 lanes 
 
 The eco2 lanes' registers are an estimate: they rest on eco2's own database with its own sg13g2_buf_2 on its clock pin, where the top drives that pin with its clock buffer, and on the lane's abstract at the top.
 scripts/clock_tree.tcl, with its own extraction, read 5.23 ns (5.77 ns derated) across the hierarchy and 2.30 to 2.46 ns at the lane pins on the same top (README, commit d2ed1e0), against the 5.1 ns target.
-On the top's eco2, scripts/clock_tree.tcl read an insertion of 2.720 ns (2.972 ns derated) across the hierarchy, within the 5.1 ns target, a skew of 0.752 ns (0.815 ns derated) against 0.7 ns, and the four lanes' core_clk pins at 1.344, 1.447, 1.639 and 1.431 ns underated (lane0 to lane3) against the plan's 1.4 ns (run KE; run G: 2.830 and 3.087 ns, skew 0.935 and 1.011 ns).
+On the previous eco2, scripts/clock_tree.tcl read an insertion of 2.720 ns (2.972 ns derated) across the hierarchy, within the 5.1 ns target, a skew of 0.752 ns (0.815 ns derated) against 0.7 ns, and the four lanes' core_clk pins at 1.344, 1.447, 1.639 and 1.431 ns underated (lane0 to lane3) against the plan's 1.4 ns (run KE; run G: 2.830 and 3.087 ns, skew 0.935 and 1.011 ns).
 That check drives each lane's clock pin with the lane's own sg13g2_buf_2, not the top's buffer.
 
 The sign-off runs give the mean arrival that the port budgets count from, midway between early and late with the derate.
 For the lane's core_clk it is 1.050, 0.682 and 0.469 ns at slow, typ and fast, and its 186 port registers lie within 0.057 ns of it at slow against a limit of 0.5 ns (L).
-For the top's eco2 (VE2) the means are core_clk 2.285, 1.506 and 1.058 ns, ctrl_clk 2.318, 1.483 and 1.032 ns, and sensor_clk 0.829, 0.530 and 0.356 ns at slow, typ and fast; the core_clk port registers lie within 0.189 ns of theirs at slow, ctrl_clk's within 0.127 ns and sensor_clk's within 0.080 ns, none over the limits.
-On VE2 scripts/clock_tree.tcl read an insertion of 2.530 ns (2.779 ns derated) across the hierarchy, a skew of 0.514 ns (0.563 ns derated) within 0.7 ns, a worst clock transition of 0.262 ns, and the lanes' core_clk pins at 1.449, 1.314, 1.311 and 1.440 ns underated (lane0 to lane3) against the plan's 1.4 ns (KV2).
+For the top's eco3 (VH) the means are core_clk 2.285, 1.506 and 1.058 ns, ctrl_clk 2.317, 1.482 and 1.031 ns, and sensor_clk 0.829, 0.530 and 0.356 ns at slow, typ and fast; the core_clk port registers lie within 0.192 ns of theirs at slow, ctrl_clk's within 0.127 ns and sensor_clk's within 0.080 ns, none over the limits.
+On VH (as on VE2, whose clock cells it keeps) scripts/clock_tree.tcl read an insertion of 2.530 ns (2.779 ns derated) across the hierarchy, a skew of 0.514 ns (0.563 ns derated) within 0.7 ns, a worst clock transition of 0.262 ns, and the lanes' core_clk pins at 1.449, 1.314, 1.311 and 1.440 ns underated (lane0 to lane3) against the plan's 1.4 ns (KVH).
 For the previous eco2 the means were core_clk 2.435, 1.628 and 1.153 ns, ctrl_clk 2.168, 1.396 and 0.975 ns, and sensor_clk 0.979, 0.621 and 0.412 ns at slow, typ and fast; the core_clk port registers lie within 0.331 ns of theirs at slow, ctrl_clk's within 0.116 ns and sensor_clk's within 0.066 ns, none over the limits (E).
 On run G the core_clk port registers lay up to 0.604 ns from their mean at slow (272 of 570 over the 0.5 ns limit).
 For the first pass's top it is core_clk 4.737, 2.990 and 2.029 ns, ctrl_clk 4.573, 2.890 and 1.974 ns, and sensor_clk 3.117, 1.976 and 1.332 ns (PS).
@@ -798,7 +814,7 @@ Each of the first pass's SDCs, read back in place of constraints/LEVEL.sdc, gave
 Views
 -----
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it), from the variant that each level signs off, as the Makefile's ``lane_variant`` and ``profiler_variant`` name it (base for the lane and eco2 for the top at present).
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it), from the variant that each level signs off, as the Makefile's ``lane_variant`` and ``profiler_variant`` name it (base for the lane and eco3 for the top at present).
 ``make handoff-lane`` and ``make handoff-profiler`` write one level each.
 It rebuilds no stage: the signed databases are read as they are, and a missing one stops it.
 ``build/handoff/LEVEL/MANIFEST`` names each file, its sha256, its source database and the command that wrote it, and states the end-of-life derate and the trunk check's verdict; nothing in the folder is edited by hand.
@@ -806,8 +822,9 @@ It rebuilds no stage: the signed databases are read as they are, and a missing o
 The lane's views are those of run HL, written from L's database (6_final.odb, sha256 34baf542) at commit c4a5242, with local changes in the working tree as its MANIFEST notes.
 Their LEF is the first pass's, byte for byte, so the lane's outline, pins, obstructions and supply pins are unchanged.
 
-The profiler's views are those of run HV2, written from the top's eco2 database (run ve2's 6_final.odb, sha256 486dc1bd) at commit 49fec3f with the trunk check failing as in run KV2; their MANIFEST lists the twelve files.
-They describe a block that is not signed off (setup open, and hold at the fast corner by 0.003 ns), and they are built around the lane views of run HL.
+The profiler's views are those of run HVH, written from the top's eco3 database (run vh's 6_final.odb, sha256 ced60f9d) at commit c0cf3c4 with the trunk check failing as in run KVH; their MANIFEST lists the twelve files.
+They describe a block that is not signed off (setup open), and they are built around the lane views of run HL.
+Run HV2 wrote the same views of VE2 (sha256 486dc1bd) while it was the signed variant.
 The previous eco2's views are those of run HE (sha256 af66789a, commit d65f996).
 Their LEF has 346 pins and the outline 6,783.84 x 1,368.36 um, as run HG's from G's database had.
 

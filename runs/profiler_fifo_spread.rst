@@ -210,3 +210,36 @@ A third round (profiler_ve3, from ve2, with the setup repair on, ECO_SETUP=1, 4
 threads) stopped in repair_timing: RSZ-0074, "failed to build tree from global routes"
 for net24739 (fanout24741 in the spine), whose global route reached 1 of its 2 pins. It
 wrote no database.
+
+Closing round vh on ve2 (make's round settings, 8 threads, flow of commit c0cf3c4): eco3
+------------------------------------------------------------------------------------------
+
+Timed with sign-off's extraction of ve2, which read the quarters at 2.453, 2.449, 2.445
+and 2.426 ns, the spine 0.094 ns after the band (under half of one of its buffers, 0.197
+ns) and ctrl_clk 0.006 ns before core_clk in u_csr: the round added and took out no
+clock cell, so its hold repair read every clock net with its extraction. In 12 minutes:
+17 hold buffers; 38 nets routed again, 336 router violations to 0 in 4 rounds, one
+antenna round (12 nets) back to 0.
+
+Sign-off without drc (build/signoff/profiler_vh_nodrc, at commit c0cf3c4): 21 checks
+pass, hold among them at every corner (+0.026 ns fast, +0.087 ns typical, +0.123 ns
+slow) and electrical (19 of 19, its pending row removed); slack is open on setup alone,
+-0.376 ns on 52 ends (TNS -7.07 ns), the same paths as on ve2; goals fails on the bench
+figure that such a run does not measure. core_clk port skew 0.192 ns; IR 0.188% (VDD);
+power 154.72 mW.
+
+The project's own checks on vh: clock tree PASS with ve2's figures (no clock cell
+changed), hold buffers 0.80% of cell area, scan shift 12 of 12 chains, trunk rule FAIL
+(9,538 pieces on 715 of 716 trunk nets), flat timing FAIL only at func slow setup (-0.376
+ns, 62 ends, TNS -7.475 ns, and -0.019 ns out of lane0 into result slice 0), hold passing
+in both modes at both corners (+0.028 ns fast); ctrl_clk and core_clk in u_csr at 2.492
+and 2.502 ns (slow), 1.108 and 1.156 ns (fast).
+
+The Makefile now builds three closing rounds (eco, eco2, eco3) with the same settings,
+and the top signs off eco3.
+
+drc on vh passes 3 of 3 decks in 832 s (-j 8, the kit's extra rules left out as
+sign-off's release bar does; build/signoff/profiler_vh_drc), and the kit's antenna deck
+made stricter reads 12 items over 200 and none over 220 on its GDS, the worst 206.09
+inside lane0, as on ve's and ve2's. `make handoff-profiler` wrote its twelve views
+(build/handoff_vh, about 4 minutes).

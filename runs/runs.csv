@@ -107,8 +107,13 @@ ci_f88fe09,2026-12-26,f88fe09,both,CI from a fresh clone with an empty HOME (.ci
 profiler_v,2026-12-26,a1f370b,profiler,tile FIFO storage spread over the 49 rows above the banks' lower edge (run u's synthesis); floorplan to GDS at 8 threads; sign-off without drc at 2df5eae,-0.490,-16.68,-0.045,0,0,1073969,placement repair -0.52; first global route -0.49/-0.13; final -0.14/+0.03; detailed route 1 h 12 min to 0 in the 11th round and one antenna round; floorplan to GDS 1 h 45 min; sign-off: routing 6/6 and lvs 11/11 pass; core_clk port skew 0.824 ns; 24 slew and 43 fanout pins; 154.14 mW; IR 0.161%
 profiler_ve,2026-12-26,3507d4a,profiler,first closing round on run v with make's round settings (repeaters for slew; fanout; quarter spine and ctrl_clk balance; hold) at 8 threads; sign-off without drc at e32f892,-0.456,-14.81,-0.232,,0,1077180,27 min; 12 repeaters and 2 drivers; 28 fanout loads moved; pads 2/0/2/4 before the quarters 10 on the spine 12 at ctrl_clk; 53 hold buffers; 242 nets to 0; sign-off: clocks pass (port skew 0.350 ns) and electrical has nothing over; hold from u_csr's band registers into ctrl_clk (ctrl_clk 0.79 ns late); own checks: clock tree pass (skew 0.686 ns); strict antenna deck nothing over 220
 profiler_ve2,2026-12-26,bdaa7e4,profiler,second closing round (from ve) with make's round settings at 8 threads; sign-off without drc at 49fec3f; now the signed eco2,-0.376,-6.94,-0.003,,0,1077374,6 min; pads 1/1/0/0 before the quarters; 1 out of the spine and 7 out of ctrl_clk's root; 28 hold buffers; 62 nets to 0; sign-off 20 pass: clocks (port skew 0.189 ns) routing lvs antenna ir 0.189% power 154.72 mW; own checks: clock tree pass (insertion 2.779 ns and skew 0.563 ns late-derated; transition 0.262 ns); hold buffers 0.77%; scan 12 of 12 chains; flat setup -0.376 ns hold pass; trunk 9540 pieces on 715 of 716
-profiler_ve3,2026-12-26,49fec3f,profiler,third closing round (from ve2) with the setup repair on (ECO_SETUP=1) at 4 threads,,,,,,,stopped in repair_timing with RSZ-0074: net24739 (fanout24741 in the spine) has a global route to 1 of its 2 pins; no database
+profiler_ve3,2026-12-26,49fec3f,profiler,third closing round (from ve2) with the setup repair on (ECO_SETUP=1) at 4 threads; then two trials of sizing alone on ve2 in a session that writes nothing,,,,,,,stopped in repair_timing with RSZ-0074: net24739 (fanout24741 in the spine) has a global route to 1 of its 2 pins; no database. Sizing alone before the incremental global route (placement parasitics for changed nets; no buffering or cloning or buffer removal) stopped with a segmentation fault in SwapPinsMove and with -skip_pin_swap in SizeUpMove's replaceCell
 profiler_antenna_ve,2026-12-26,e32f892,profiler,the kit's antenna deck made stricter at run time on run ve's GDS with the lanes in it; klayout at 2 threads,,,,,,,about 29 min; 12 items over 200 and none over 220; worst 206.09 inside lane0 (74.57 126.5 um)
 profiler_ve2_drc,2026-12-26,49fec3f,profiler,signoff run --only drc -j 8 on run ve2 (the kit's extra rules left out as sign-off's release bar does),,,,,0,,3 of 3 decks pass in 880 s
 profiler_antenna_ve2,2026-12-26,49fec3f,profiler,the kit's antenna deck made stricter at run time on run ve2's GDS with the lanes in it; klayout at 2 threads,,,,,,,25 min; 12 items over 200 and none over 220; worst 206.09 inside lane0 (74.57 126.5 um)
 profiler_handoff_ve2,2026-12-26,49fec3f,profiler,make handoff-profiler NUM_CORES=6 HANDOFF_DIR=build/handoff_ve2 on run ve2 (the Makefile's eco2 folder holding its files),,,,,,,9 min; 12 files in its MANIFEST; LEF 346 pins and 6783.84 x 1368.36 um; trunk check FAIL as in the own checks
+ci_c0cf3c4,2026-12-26,c0cf3c4,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 on 4 cores beside other runs),,,,,,,5 of 5 in 10 min 46 s
+profiler_vh,2026-12-26,c0cf3c4,profiler,third closing round (from ve2) with make's round settings at 8 threads; sign-off without drc at c0cf3c4; now the signed eco3,-0.376,-7.07,0.026,,0,1077761,12 min; no clock cell added or taken out (every gap under half a buffer); 17 hold buffers; 38 nets to 0 and one antenna round (12 nets); sign-off 21 pass (hold every corner; electrical 19 of 19; clocks port skew 0.192 ns; routing lvs antenna; ir 0.188%; 154.72 mW); own checks: clock tree pass; hold buffers 0.80%; scan 12 of 12; flat setup -0.376 ns (62 ends) hold pass; trunk 9538 pieces on 715 of 716
+profiler_handoff_vh,2026-12-26,c0cf3c4,profiler,make handoff-profiler NUM_CORES=6 HANDOFF_DIR=build/handoff_vh on run vh (the Makefile's eco3 folder holding its files),,,,,,,about 4 min; 12 files in its MANIFEST; trunk check FAIL as in the own checks
+profiler_vh_drc,2026-12-26,c0cf3c4,profiler,signoff run --only drc -j 8 on run vh (the kit's extra rules left out as sign-off's release bar does),,,,,0,,3 of 3 decks pass in 832 s
+profiler_antenna_vh,2026-12-26,c0cf3c4,profiler,the kit's antenna deck made stricter at run time on run vh's GDS with the lanes in it; klayout at 3 threads,,,,,,,24 min; 12 items over 200 and none over 220; worst 206.09 inside lane0 (74.57 126.5 um)

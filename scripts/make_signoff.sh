@@ -104,11 +104,12 @@ wait $netlist || failed=1
 if [ $lane_built -eq 0 ]; then
     lane_checks &
     lane_branch=$!
-    # the closing rounds up to the signed variant: none for base, eco, or eco and eco2
+    # the closing rounds up to the signed variant: none for base, else eco, eco2 and eco3 in turn
     case $PROFILER_VARIANT in
         base) rounds="" ;;
         eco) rounds="profiler-eco" ;;
         eco2) rounds="profiler-eco profiler-eco2" ;;
+        eco3) rounds="profiler-eco profiler-eco2 profiler-eco3" ;;
         *) echo "make_signoff: no rule for the top's variant $PROFILER_VARIANT" >&2; rounds=unknown ;;
     esac
     if [ "$rounds" = unknown ]; then
