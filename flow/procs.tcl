@@ -826,7 +826,7 @@ proc clock_regions {} {
     }
     set lanes [lsort -real -index 0 $lanes]
     if {[llength $lanes] != 4} {
-        error "clock balance: [llength $lanes] lanes found, 4 expected"
+        error "clock regions: [llength $lanes] lanes found, 4 expected"
     }
     set core [$block getCoreArea]
     set core_left [microns [$core xMin]]

@@ -22,20 +22,8 @@ proc quarter_of {x} {
 # beside the south pins' Metal4 columns, read 0.765 ns of transition on run g, and was
 # routed round the band (1.38 pF, 2.8 ns late at the slow corner) once the capture
 # registers had moved (run j).
-set lanes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "lane"} {
-        set box [$inst getBBox]
-        lappend lanes [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    }
-}
-set lanes [lsort -real -index 0 $lanes]
-if {[llength $lanes] != 4} {
-    error "clock_build: [llength $lanes] lanes found, 4 expected"
-}
-set spine_left [lindex $lanes 1 1]
-set spine_right [lindex $lanes 2 0]
-set band_bottom [tcl::mathfunc::max {*}[lmap lane $lanes {lindex $lane 2}]]
+# the band's lower edge and the spine's sides, from the four lanes (procs.tcl)
+lassign [clock_regions] band_bottom spine_left spine_right
 set band_leaves {}
 set spine_leaves {}
 foreach leaf $leaves {
