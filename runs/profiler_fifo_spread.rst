@@ -243,3 +243,16 @@ sign-off's release bar does; build/signoff/profiler_vh_drc), and the kit's anten
 made stricter reads 12 items over 200 and none over 220 on its GDS, the worst 206.09
 inside lane0, as on ve's and ve2's. `make handoff-profiler` wrote its twelve views
 (build/handoff_vh, about 4 minutes).
+
+Trial w: the engines' flight registers at their engines (stopped at the tree)
+-----------------------------------------------------------------------------
+
+From run v's floorplan, with ENGINE_ANCHOR=1 (flow/profiler/post_global_place.tcl): after
+global placement each engine's permit, row start and launch registers with their clock
+gates and ties (84 cells an engine) went to the centre of the engine's control registers
+(x 1,782 and 1,815 um for engines 0 and 1, 3,554 and 3,570 um for 2 and 3). The send
+logic that loads them stayed where the placer had put it, beside the arbiters: the
+placement repair read -5.65 ns before and -2.91 ns after it (TNS -42.14 ns; run v -0.52
+and -2.32 ns), with engine 0's row start at -1.76 ns, and the legalized HPWL rose from
+4,171,585 to 4,749,699 um. The trial was stopped in its tree stage; the step stays in the
+flow, off by default.

@@ -117,3 +117,4 @@ profiler_vh,2026-12-26,c0cf3c4,profiler,third closing round (from ve2) with make
 profiler_handoff_vh,2026-12-26,c0cf3c4,profiler,make handoff-profiler NUM_CORES=6 HANDOFF_DIR=build/handoff_vh on run vh (the Makefile's eco3 folder holding its files),,,,,,,about 4 min; 12 files in its MANIFEST; trunk check FAIL as in the own checks
 profiler_vh_drc,2026-12-26,c0cf3c4,profiler,signoff run --only drc -j 8 on run vh (the kit's extra rules left out as sign-off's release bar does),,,,,0,,3 of 3 decks pass in 832 s
 profiler_antenna_vh,2026-12-26,c0cf3c4,profiler,the kit's antenna deck made stricter at run time on run vh's GDS with the lanes in it; klayout at 3 threads,,,,,,,24 min; 12 items over 200 and none over 220; worst 206.09 inside lane0 (74.57 126.5 um)
+profiler_w,2026-12-26,a52c62c,profiler,trial on run v's floorplan: each engine's flight and launch registers with their gates (84 cells) moved to the centre of its control registers after global placement (ENGINE_ANCHOR=1); 8 threads; stopped in the tree stage,-2.91,-42.14,,,,,placement repair -2.91 ns TNS -42.14 (run v -0.52 and -2.32); engine 0's row start -1.76 ns after the repair (-5.65 before); legalized HPWL 4749699 um against 4171585 (+14%); not taken: the send logic stays by the arbiters where the placer had put it

@@ -76,4 +76,56 @@ if {$count} {
 }
 puts "tile FIFO: $count cells of its sensor side moved over the storage"
 
+# ENGINE_ANCHOR=1: each window cutter engine's flight registers (permit, row start) and
+# launch registers with their clock gates go to the centre of the engine's own control
+# registers. They are there to give each flight across the band a cycle of its own, but
+# the placer pulls them beside the banks' arbiters (run v: every engine's launch
+# registers at x = 4,490 to 5,390 um), so the engine's send decision, from its word
+# index, crossed the band into their gates and D pins (run vh: -0.376 ns on 52 ends).
+# Off: moved after global placement on run v's floorplan (trial w), the 84 cells of each
+# engine left its send logic where the placer had put it, by the arbiters; the placement
+# repair then read -2.91 ns (TNS -42.14 ns; run v -0.52 ns) with engine 0's row start at
+# -1.76 ns after it, and HPWL rose 14%. Fixing them before global placement, so that the
+# placer pulls the send logic along, has not been tried.
+if {[info exists ::env(ENGINE_ANCHOR)] && $::env(ENGINE_ANCHOR)} {
+    set anchored 0
+    for {set e 0} {$e < 4} {incr e} {
+        # the database keeps the netlist's escaped brackets in instance names
+        set prefix "u_window_cutter/engine\\\[$e\\\]."
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        set flights {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[string range $name 0 [expr {[string length $prefix] - 1}]] ne $prefix} {
+                continue
+            }
+            set rest [string range $name [string length $prefix] end]
+            if {[regexp {^(launch|permit|row_start)} $rest]} {
+                lappend flights $inst
+            } elseif {[string match {*_DFF*} $rest] && ![regexp {^(landing|entry|pushed)} $rest]} {
+                lassign [$inst getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {!$count || ![llength $flights]} {
+            error "engine anchor: engine $e has $count control registers and [llength $flights] flight cells"
+        }
+        set cx [expr {int($sum_x / $count)}]
+        set cy [expr {int($sum_y / $count)}]
+        foreach inst $flights {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setLocation $cx $cy
+                incr anchored
+            }
+        }
+        set unit [$block getDbUnitsPerMicron]
+        puts [format "engine anchor: engine %d, %d flight cells to (%.1f, %.1f) um" $e [llength $flights] \
+            [expr {double($cx) / $unit}] [expr {double($cy) / $unit}]]
+    }
+}
+
 source $::env(FLOW_DIR)/post_global_place.tcl
