@@ -256,3 +256,18 @@ placement repair read -5.65 ns before and -2.91 ns after it (TNS -42.14 ns; run 
 and -2.32 ns), with engine 0's row start at -1.76 ns, and the legalized HPWL rose from
 4,171,585 to 4,749,699 um. The trial was stopped in its tree stage; the step stays in the
 flow, off by default.
+
+Trial wf: the engines' flight registers fixed above their lanes (stopped after the first global route)
+-----------------------------------------------------------------------------------------------------
+
+From run u's synthesis with ENGINE_FLIGHT_ANCHOR=1 (flow/profiler/cutter.tcl), 8 threads:
+before global placement each engine's 44 flight registers (permit, row start, the launch
+addresses to the four banks) were fixed in four rows of the band above its own lane's
+centre (x 827.8, 2,493.8, 4,290.0 and 5,956.1 um). The placement repair read -0.05 ns
+(TNS -0.08 ns; run v -0.52 and -2.32 ns), with a legalized HPWL of 4,452,258 um (run v
+4,171,585). The tree matched run v's (core_clk 1.269 to 2.403 ns at placement
+parasitics; ctrl_clk 9 pads). The first global route overflowed by 160 (Metal5 120,
+Metal3 38, Metal4 2) with 6,770,649 um of wire and read -1.80 ns (TNS -143.04 ns), hold
+-0.55 ns, where run v's first route had no overflow with 6,073,380 um at -0.49 ns: the flights now leave each engine
+for all four banks. The run was stopped in the repair after that route at the close of
+this work, so whether the repair and the second route bring it back is not known.

@@ -118,3 +118,6 @@ profiler_handoff_vh,2026-12-26,c0cf3c4,profiler,make handoff-profiler NUM_CORES=
 profiler_vh_drc,2026-12-26,c0cf3c4,profiler,signoff run --only drc -j 8 on run vh (the kit's extra rules left out as sign-off's release bar does),,,,,0,,3 of 3 decks pass in 832 s
 profiler_antenna_vh,2026-12-26,c0cf3c4,profiler,the kit's antenna deck made stricter at run time on run vh's GDS with the lanes in it; klayout at 3 threads,,,,,,,24 min; 12 items over 200 and none over 220; worst 206.09 inside lane0 (74.57 126.5 um)
 profiler_w,2026-12-26,a52c62c,profiler,trial on run v's floorplan: each engine's flight and launch registers with their gates (84 cells) moved to the centre of its control registers after global placement (ENGINE_ANCHOR=1); 8 threads; stopped in the tree stage,-2.91,-42.14,,,,,placement repair -2.91 ns TNS -42.14 (run v -0.52 and -2.32); engine 0's row start -1.76 ns after the repair (-5.65 before); legalized HPWL 4749699 um against 4171585 (+14%); not taken: the send logic stays by the arbiters where the placer had put it
+ci_d0e4680,2026-12-26,d0e4680,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 on 4 cores beside other runs),,,,,,,5 of 5 in 9 min 7 s
+ci_045cbbd,2026-12-26,045cbbd,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 on 4 cores beside a top placement),,,,,,,5 of 5 in 10 min 23 s
+profiler_wf,2026-12-26,045cbbd,profiler,trial: each engine's 44 flight registers fixed above its lane before global placement (ENGINE_FLIGHT_ANCHOR=1) from run u's synthesis; 8 threads; stopped in the repair after the first global route,-1.80,-143.04,-0.55,160,,,placement repair -0.05 ns TNS -0.08 (run v -0.52 and -2.32); HPWL 4452258 um (+6.7%); first global route overflow 160 (Metal5 120 Metal3 38 Metal4 2) and 6770649 um against run v's 0 and 6073380; stopped at the close

@@ -110,3 +110,65 @@ foreach bank [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist] {
 }
 
 puts "window cutter: $fixed registers fixed"
+
+# ENGINE_FLIGHT_ANCHOR=1 (a trial, off by default): each engine's flight registers (permit,
+# row start and the launch addresses to the four banks) are fixed before global placement
+# in the band above its own lane's centre, as the specification's cutter floorplan puts the
+# engine above its lane's link, so that the placer pulls the engine's send logic to them.
+# Moved there after global placement instead (trial w), they left that logic by the
+# arbiters and the placement repair read -2.91 ns. Fixed here (trial wf) the placement
+# repair read -0.05 ns (run v -0.52 ns), but the first global route overflowed by 160
+# (Metal5 120, Metal3 38) at -1.80 ns (run v: no overflow, -0.49 ns), the flights of 44
+# bits an engine now crossing the band from four points; the trial was stopped in the
+# repair after that route.
+if {[info exists ::env(ENGINE_FLIGHT_ANCHOR)] && $::env(ENGINE_FLIGHT_ANCHOR)} {
+    set flight_fixed 0
+    set band_bottom 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "lane"} {
+            set band_bottom [expr {max($band_bottom, [microns [[$inst getBBox] yMax]])}]
+        }
+    }
+    for {set e 0} {$e < 4} {incr e} {
+        set lane [$block findInst u_lane$e]
+        if {$lane eq "NULL"} {
+            error "engine flight anchor: no u_lane$e"
+        }
+        set lane_box [$lane getBBox]
+        set centre_x [expr {([microns [$lane_box xMin]] + [microns [$lane_box xMax]]) / 2}]
+        set prefix "u_window_cutter/engine\\\[$e\\\]."
+        set flights {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[string range $name 0 [expr {[string length $prefix] - 1}]] ne $prefix} {
+                continue
+            }
+            set rest [string range $name [string length $prefix] end]
+            if {[regexp {^(launch|permit|row_start)} $rest] && [regexp {_DFF[A-Z0-9_]*_$} $rest]} {
+                lappend flights $inst
+            }
+        }
+        if {![llength $flights]} {
+            error "engine flight anchor: engine $e has no flight registers"
+        }
+        set width [microns [[[lindex $flights 0] getMaster] getWidth]]
+        set pitch [snap_up [expr {1.5 * $width}] 0.48]
+        set per_row 12
+        set x0 [snap_down [expr {$centre_x - $per_row * $pitch / 2}] 0.48]
+        set rows [rows_over $x0 [expr {$x0 + $per_row * $pitch}]]
+        set band_rows {}
+        foreach item $rows {
+            if {[lindex $item 0] >= $band_bottom + $halo} {
+                lappend band_rows $item
+            }
+        }
+        set i 0
+        foreach inst $flights {
+            lassign [lindex $band_rows [expr {2 * ($i / $per_row)}]] y row
+            fix_at $inst $row [expr {$x0 + ($i % $per_row) * $pitch}] $y
+            incr i
+            incr flight_fixed
+        }
+        puts [format "engine flight anchor: engine %d, %d registers above lane %d at x %.1f um" $e [llength $flights] $e $centre_x]
+    }
+}
