@@ -14,8 +14,8 @@ drc passes on eco3 in a run of its own: 3 of 3 decks in 832 s at -j 8 (build/sig
 The project's own checks on eco3: the clock tree passes (insertion 2.779 ns late-derated against 5.1 ns, skew across both levels 0.563 ns against 0.7 ns, worst clock transition 0.262 ns against 0.4 ns), hold buffers take 0.80% of the cell area, all 12 scan chains shift (20,167 flops), flat timing passes hold in both modes at both corners (+0.028 ns fast) and misses setup only at func slow (-0.376 ns, 62 endpoints, one of them -0.019 ns out of lane0), and the trunk rule is missed (9,538 pieces on 715 of 716 trunk nets). The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on eco3's GDS with the lanes in it: 12 items over 200, the worst 206.09 inside lane0, as on the first two rounds'.
 A round with the setup repair on (profiler_ve3, ECO_SETUP=1, on ve2) stopped in the repair: OpenROAD's RSZ-0074, a net in the spine whose global route reached 1 of its 2 pins; sizing alone then stopped with segmentation faults (runs/profiler_fifo_spread.rst).
 A clean `make signoff` builds base, eco, eco2 and eco3 with the current flow, which differs from these runs in two small ways: the scan_in ports get their buffer at the tree (run v got it in its first round), and the first round balances ctrl_clk by the u_csr registers' own regions and can take buffers out (ve2's form of the step, not ve's). No clean run of it has been made.
-Of the checks run on eco3, only slack misses; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit 045cbbd).
-Each figure below names its run and commit; the newest come from runs v, ve, ve2 and vh with their sign-off runs at commits 2df5eae, e32f892, 49fec3f and c0cf3c4 and their own checks, the lane's sign-off at commit 24835fa, and CI from a fresh clone at commit 045cbbd (5 of 5 in 10 min 23 s).
+Of the checks run on eco3, only slack misses; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit 5f395d5).
+Each figure below names its run and commit; the newest come from runs v, ve, ve2 and vh with their sign-off runs at commits 2df5eae, e32f892, 49fec3f and c0cf3c4 and their own checks, the lane's sign-off at commit 24835fa, and CI from a fresh clone at commit 5f395d5 (5 of 5 in 10 min 38 s).
 
 ![The routed top (run profiler_v, the base of the signed eco3 variant), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_v.png)
 
@@ -39,7 +39,7 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench workload, cycles a lead) | at most 175 | 168, with the engines' beat registers as without them (159 before the cutter's band registers and the solver split) | sign-off's bench at commit 8d5803e; CI at commit 045cbbd |
+| Throughput (bench workload, cycles a lead) | at most 175 | 168, with the engines' beat registers as without them (159 before the cutter's band registers and the solver split) | sign-off's bench at commit 8d5803e; CI at commit 5f395d5 |
 | Start-up to first result (cycles) | recorded | 2,510 (2,509 before the beat registers) | sign-off's bench at commit 8d5803e |
 | Bench runs passing | all | 11 of 11 (16 of 16 items) | bench, commit 92a5ca1 |
 | Line and branch coverage | 90% | top 97.4% of lines, 94.7% of branches; lane 96.5% and 92.9% | coverage, commit 92a5ca1 |
@@ -103,8 +103,8 @@ Outlines, fixed since RTL freeze:
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
 - the top's setup: -0.376 ns on 52 endpoints of the signed eco3 (run vh). The misses are the window cutter's engine control (engines 0 and 1: a word index into its launch registers' clock gates and flags, through logic and repeater chains that cross the band, since the placer, not timing-driven, spreads each engine's registers from x = 1,100 to 5,400 um), the tile FIFO's read pointer (-0.25 ns) and the dispatcher into the result collector's gates (-0.23 ns). Launch and capture in different quarters share only core_clk's root, so the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on such paths. Attempts: the beat register (run u), the capture registers fixed under their banks, a closing round's repeaters on the slew nets (run ve, -0.490 to -0.456 ns) and its quarter balance (run ve2, -0.376 ns), and a third round with the setup repair on (profiler_ve3), which stopped with OpenROAD's RSZ-0074 on a spine net whose global route reaches 1 of its 2 pins; sizing alone, before the incremental global route, then stopped with a segmentation fault in the repair's pin swap and, without pin swaps, in its sizing move (two trials on ve2 in a session that wrote nothing); earlier ones are in runs/profiler_spine_tree.rst and runs/profiler_cutter.rst (fixing every crossing register as the specification's cutter floorplan places it overflowed the first global route by 90,754). Read from the RTL and the paths: an engine's send decision, from its word index and credit counts, loads its flight registers (permit, row start) and, through their clock gates, its launch registers, which are there to give each flight across the band a cycle of its own; the placer puts those registers beside the banks' arbiters (run v: every engine's launch registers at x = 4,490 to 5,390 um), so the decision itself crosses the band. Moved beside their engine after global placement (trial profiler_w, ENGINE_ANCHOR=1, off by default), those registers left the send logic by the arbiters, and the placement repair read -2.91 ns against run v's -0.52 ns, so the trial stopped at the tree; fixed above their lanes before global placement (trial profiler_wf, ENGINE_FLIGHT_ANCHOR=1, off by default), so that the placer pulls the send logic along, they gave -0.05 ns at the placement repair, but the first global route overflowed by 160 at -1.80 ns (run v: 0 and -0.49 ns), and the trial was stopped in the repair after it at the close of this work;
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,538 pieces on run vh);
-- a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them). No clean run of it has been made. From this pass's stage logs at 8 threads: the top from floorplan to GDS 1 h 45 min (run v, 1 h 12 min of it detailed routing), its closing rounds 27 and 6 minutes, its sign-off without drc about 15 minutes, the lane's full sign-off 42 minutes at -j 6;
-- the figures of doc/integration.rst that are not yet of the signed eco3 (run vh): the per-corner insertion table is the previous eco2's (run IE), its supplies table the first pass's (with a sentence giving ve2's drop), and several pin and floorplan figures are of run F or G as marked there. Its views are vh's (run HVH, `make handoff-profiler`);
+- a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them). No clean run of it has been made. From this pass's stage logs at 8 threads: the top from floorplan to GDS 1 h 45 min (run v, 1 h 12 min of it detailed routing), its closing rounds 27, 6 and 12 minutes, its sign-off without drc about 15 minutes and its drc about 14 minutes, the lane's full sign-off 42 minutes at -j 6;
+- the figures of doc/integration.rst that are not yet of the signed eco3 (run vh): the per-corner insertion table is the previous eco2's (run IE), its supplies table the first pass's (with a sentence giving vh's drop), and several pin and floorplan figures are of run F or G as marked there. Its views are vh's (run HVH, `make handoff-profiler`);
 - closing rounds that are not taken: profiler_e5 on the previous eco2 and profiler_uf on run u (runs/profiler_beat_register.rst), eco3 and eco4 on the previous eco2 (runs/profiler_cutter.rst), and profiler_ve3 on ve2 (above); ve and ve2 are the signed variant's first two rounds;
 - release 1.0, which waits for a signed top.
 
@@ -172,7 +172,7 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `scripts/flat_timing.tcl` | flat timing of the top with the lanes' netlists and parasitics, in both modes at the slow and fast corners, run by `sta`; it fails on any driver or load left without parasitics |
 | `flow/check_opens.tcl` | run by the route stage of each level: extracts the routed database and stops on any net that a pin is not reached on |
 
-`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 10 min 23 s at commit 045cbbd (`.ci/run`, NUM_CORES=4 on 4 cores, beside a top placement on the machine): 5 passed, 0 failed.
+`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 10 min 38 s at commit 5f395d5 (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed.
 Build results go to `build/`, which is never committed.
 The own checks are not in CI, since they need routed databases. Their bad inputs (tests/cases/trunk_span_on_metal3.tcl, trunk_span_single_width.tcl, scan_shift_lost_enable.tcl, opens_unrouted_net.tcl and flat_timing_lane_spef_left_out.tcl) were each seen to fail their check once (runs/clock_tree_designed.rst for the first, second and fourth).
 
