@@ -257,8 +257,8 @@ and -2.32 ns), with engine 0's row start at -1.76 ns, and the legalized HPWL ros
 4,171,585 to 4,749,699 um. The trial was stopped in its tree stage; the step stays in the
 flow, off by default.
 
-Trial wf: the engines' flight registers fixed above their lanes (stopped after the first global route)
------------------------------------------------------------------------------------------------------
+Trial wf: the engines' flight registers fixed above their lanes (not taken)
+--------------------------------------------------------------------------
 
 From run u's synthesis with ENGINE_FLIGHT_ANCHOR=1 (flow/profiler/cutter.tcl), 8 threads:
 before global placement each engine's 44 flight registers (permit, row start, the launch
@@ -270,4 +270,19 @@ parasitics; ctrl_clk 9 pads). The first global route overflowed by 160 (Metal5 1
 Metal3 38, Metal4 2) with 6,770,649 um of wire and read -1.80 ns (TNS -143.04 ns), hold
 -0.55 ns, where run v's first route had no overflow with 6,073,380 um at -0.49 ns: the flights now leave each engine
 for all four banks. The run was stopped in the repair after that route at the close of
-this work, so whether the repair and the second route bring it back is not known.
+that work.
+
+Continued (run profiler_wf2, at commit 6480b15): the global-route stage was run again
+from wf's tree, at 8 threads (at lowered priority once the clean make signoff shared the
+cores, which changes no result). The first route came out as before (overflow 160,
+-1.80 ns), and the repair on it reached -0.076 ns. The second route then overflowed by
+488 (Metal5 326, Metal3 134, Metal4 17, Metal2 8, TopMetal1 3) with 7,115,832 um of wire
+and read -3.96 ns, and -3.15 ns (TNS -114.49 ns, hold -0.42 ns) after its antenna
+repair, with 215 pins over the slew limit (up to 5.74 ns). The worst path is no longer
+the cutter's: the result collector's phase register into its output data, through a
+repair buffer driving a 1.29 pF net, launched at 3.64 ns of clock against 1.54 ns at
+capture, so the detours of the overflowing route reach clock and data nets alike. The
+overflow lies on Metal5 and Metal3, as the first route's did; no congestion map of the
+second route was drawn, so where in the band it lies was not read. Not taken: fixing the flight registers above their lanes trades the
+placement's setup for routing demand across the band that the second route cannot
+meet. ENGINE_FLIGHT_ANCHOR stays in the flow, off by default.

@@ -121,4 +121,5 @@ profiler_w,2026-12-26,a52c62c,profiler,trial on run v's floorplan: each engine's
 ci_d0e4680,2026-12-26,d0e4680,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 on 4 cores beside other runs),,,,,,,5 of 5 in 9 min 7 s
 ci_045cbbd,2026-12-26,045cbbd,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 on 4 cores beside a top placement),,,,,,,5 of 5 in 10 min 23 s
 profiler_wf,2026-12-26,045cbbd,profiler,trial: each engine's 44 flight registers fixed above its lane before global placement (ENGINE_FLIGHT_ANCHOR=1) from run u's synthesis; 8 threads; stopped in the repair after the first global route,-1.80,-143.04,-0.55,160,,,placement repair -0.05 ns TNS -0.08 (run v -0.52 and -2.32); HPWL 4452258 um (+6.7%); first global route overflow 160 (Metal5 120 Metal3 38 Metal4 2) and 6770649 um against run v's 0 and 6073380; stopped at the close
+profiler_wf2,2026-12-26,6480b15,profiler,trial wf continued: its global-route stage run again from its tree (flow/profiler/global_route.tcl; 8 threads; lowered priority once make signoff shared the cores),-3.15,-114.49,-0.42,488,,,first route as before (overflow 160 at -1.80 ns); the repair on it reached -0.076 ns; the second route overflowed by 488 (Metal5 326 Metal3 134 Metal4 17 Metal2 8 TopMetal1 3) with 7115832 um and read -3.96 ns before and -3.15 ns after antenna repair; worst path the result collector's phase into its output data through a 1.29 pF net; launch clock 3.64 ns against 1.54 at capture; 215 pins over the slew limit up to 5.74 ns; not taken
 ci_5f395d5,2026-12-26,5f395d5,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 on 4 cores),,,,,,,5 of 5 in 10 min 38 s

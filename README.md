@@ -101,7 +101,7 @@ Outlines, fixed since RTL freeze:
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top's setup: -0.376 ns on 52 endpoints of the signed eco3 (run vh). The misses are the window cutter's engine control (engines 0 and 1: a word index into its launch registers' clock gates and flags, through logic and repeater chains that cross the band, since the placer, not timing-driven, spreads each engine's registers from x = 1,100 to 5,400 um), the tile FIFO's read pointer (-0.25 ns) and the dispatcher into the result collector's gates (-0.23 ns). Launch and capture in different quarters share only core_clk's root, so the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on such paths. Attempts: the beat register (run u), the capture registers fixed under their banks, a closing round's repeaters on the slew nets (run ve, -0.490 to -0.456 ns) and its quarter balance (run ve2, -0.376 ns), and a third round with the setup repair on (profiler_ve3), which stopped with OpenROAD's RSZ-0074 on a spine net whose global route reaches 1 of its 2 pins; sizing alone, before the incremental global route, then stopped with a segmentation fault in the repair's pin swap and, without pin swaps, in its sizing move (two trials on ve2 in a session that wrote nothing); earlier ones are in runs/profiler_spine_tree.rst and runs/profiler_cutter.rst (fixing every crossing register as the specification's cutter floorplan places it overflowed the first global route by 90,754). Read from the RTL and the paths: an engine's send decision, from its word index and credit counts, loads its flight registers (permit, row start) and, through their clock gates, its launch registers, which are there to give each flight across the band a cycle of its own; the placer puts those registers beside the banks' arbiters (run v: every engine's launch registers at x = 4,490 to 5,390 um), so the decision itself crosses the band. Moved beside their engine after global placement (trial profiler_w, ENGINE_ANCHOR=1, off by default), those registers left the send logic by the arbiters, and the placement repair read -2.91 ns against run v's -0.52 ns, so the trial stopped at the tree; fixed above their lanes before global placement (trial profiler_wf, ENGINE_FLIGHT_ANCHOR=1, off by default), so that the placer pulls the send logic along, they gave -0.05 ns at the placement repair, but the first global route overflowed by 160 at -1.80 ns (run v: 0 and -0.49 ns), and the trial was stopped in the repair after it at the close of this work;
+- the top's setup: -0.376 ns on 52 endpoints of the signed eco3 (run vh). The misses are the window cutter's engine control (engines 0 and 1: a word index into its launch registers' clock gates and flags, through logic and repeater chains that cross the band, since the placer, not timing-driven, spreads each engine's registers from x = 1,100 to 5,400 um), the tile FIFO's read pointer (-0.25 ns) and the dispatcher into the result collector's gates (-0.23 ns). Launch and capture in different quarters share only core_clk's root, so the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on such paths. Attempts: the beat register (run u), the capture registers fixed under their banks, a closing round's repeaters on the slew nets (run ve, -0.490 to -0.456 ns) and its quarter balance (run ve2, -0.376 ns), and a third round with the setup repair on (profiler_ve3), which stopped with OpenROAD's RSZ-0074 on a spine net whose global route reaches 1 of its 2 pins; sizing alone, before the incremental global route, then stopped with a segmentation fault in the repair's pin swap and, without pin swaps, in its sizing move (two trials on ve2 in a session that wrote nothing); earlier ones are in runs/profiler_spine_tree.rst and runs/profiler_cutter.rst (fixing every crossing register as the specification's cutter floorplan places it overflowed the first global route by 90,754). Read from the RTL and the paths: an engine's send decision, from its word index and credit counts, loads its flight registers (permit, row start) and, through their clock gates, its launch registers, which are there to give each flight across the band a cycle of its own; the placer puts those registers beside the banks' arbiters (run v: every engine's launch registers at x = 4,490 to 5,390 um), so the decision itself crosses the band. Moved beside their engine after global placement (trial profiler_w, ENGINE_ANCHOR=1, off by default), those registers left the send logic by the arbiters, and the placement repair read -2.91 ns against run v's -0.52 ns, so the trial stopped at the tree; fixed above their lanes before global placement (trial profiler_wf, ENGINE_FLIGHT_ANCHOR=1, off by default), so that the placer pulls the send logic along, they gave -0.05 ns at the placement repair, but the first global route overflowed by 160 at -1.80 ns (run v: 0 and -0.49 ns), and, continued (run profiler_wf2), the repair on it reached -0.076 ns but the second route overflowed by 488 and read -3.15 ns with 215 slew pins, so it was not taken;
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,538 pieces on run vh);
 - a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them). No clean run of it has been made. From this pass's stage logs at 8 threads: the top from floorplan to GDS 1 h 45 min (run v, 1 h 12 min of it detailed routing), its closing rounds 27, 6 and 12 minutes, its sign-off without drc about 15 minutes and its drc about 14 minutes, the lane's full sign-off 42 minutes at -j 6;
 - the figures of doc/integration.rst that are not yet of the signed eco3 (run vh): the per-corner insertion table is the previous eco2's (run IE), its supplies table the first pass's (with a sentence giving vh's drop), and several pin and floorplan figures are of run F or G as marked there. Its views are vh's (run HVH, `make handoff-profiler`);
