@@ -200,6 +200,16 @@ if {[eco_flag ECO_QUARTER_BALANCE] || [eco_flag ECO_SPINE_BALANCE] || [eco_flag 
         balance_ctrl_clock $ctrl_gap [csr_core_shift $quarter_shifts $spine_shift]
     }
 }
+# Useful skew for the setup misses that the routed top keeps (ECO_USEFUL_SKEW=1,
+# procs.tcl useful_skew), after the balance, whose means it leaves as they were, and
+# before the hold repair, which then sees the new arrivals. The repair's own setup step
+# stops on the routed top (RSZ-0074 in the incremental global route, segmentation
+# faults when sizing alone, run profiler_ve3), and the misses' capturing registers and
+# clock gates are clocked early: on run vh engine 0's row start in quarter 3 is clocked
+# 0.38 ns before its word index in quarter 2.
+if {[eco_flag ECO_USEFUL_SKEW]} {
+    puts "useful skew: [useful_skew] buffers"
+}
 # A margin of 0.03 ns left a memory address pin 0.05 ns short of hold at sign-off. At
 # the top 0.1 ns took 2,013 buffers, after which the incremental global route had not
 # ended in 70 minutes, so a level can set its own (ECO_HOLD_MARGIN).

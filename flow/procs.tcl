@@ -1241,3 +1241,230 @@ proc rebalance_fanout {limit {prefix eco_fanout} {reach 60.0}} {
     return $mended
 }
 
+
+# Useful skew on sign-off's extraction (eco.tcl, ECO_USEFUL_SKEW). Each setup miss's
+# capturing cell, a register or a clock gate, takes a chain of sg13g2_buf_4 (the tree's
+# leaf type) on its clock pin, long enough to give the miss margin more than it lacks,
+# where what the cell and the cells behind a gate launch has the time to give. No
+# register is pushed more than over (ns) past the latest core_clk register that no
+# earlier round has shifted, so that skew stays within its target of 0.7 ns: on run vh
+# that register stood at 2.662 ns in the round's session (late, slow, the flow's mode),
+# and scripts/clock_tree.tcl read skew across both levels at 0.563 ns derated, before
+# and after a round that shifted registers by up to 0.2 ns past it (run profiler_us).
+# The hold repair that follows sees the new arrivals.
+# The cells clocked through a clock gate's output (through the tree's buffers); for a
+# register, the register itself.
+proc skew_loads {inst} {
+    if {![regexp {^sg13g2_(s?lgcp)_} [[$inst getMaster] getName]]} {
+        return [list $inst]
+    }
+    set found {}
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[is_clock_cell $load]} {
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            } else {
+                lappend found $load
+            }
+        }
+    }
+    return $found
+}
+
+# the worst setup slack of what a cell launches, over its outputs
+proc launch_spare {inst} {
+    set spare 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $spare} {
+            set spare $slack
+        }
+    }
+    return $spare
+}
+
+# the cell that drives pin pin_name of instance inst_name
+proc pin_driver {inst_name pin_name} {
+    set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [[$other getInst] getName]
+        }
+    }
+    error "useful skew: nothing drives $inst_name/$pin_name"
+}
+
+# whether a register's clock pin comes through a buffer named prefix_*, anywhere on its
+# clock path up through the tree's buffers and gates
+proc skewed_clock {inst pin_name prefix} {
+    for {set level 0} {$level < 16} {incr level} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            return 0
+        }
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        # the tool puts a new buffer in its load's module and numbers its name
+        if {[string match ${prefix}_* [lindex [split [$driver getName] /] end]]} {
+            return 1
+        }
+        if {![is_clock_cell $driver]} {
+            return 0
+        }
+        set inst $driver
+        set pin_name [expr {[regexp {^sg13g2_(s?lgcp)_} [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    }
+    return 0
+}
+
+# takes out the buffer that drives pin pin_name of instance inst_name, which drives
+# nothing else, and joins the pin to the buffer's input net
+proc unbuffer_pin {inst_name pin_name} {
+    set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    set buffer [[ord::get_db_block] findInst [pin_driver $inst_name $pin_name]]
+    if {[llength [$net getITerms]] != 2} {
+        error "useful skew: the buffer in front of $inst_name/$pin_name drives more than that pin"
+    }
+    set input [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $iterm connect $input
+}
+
+# Returns the number of buffers put in. margin: slack left above the miss; keep: slack
+# left to what the shifted cells launch; over: how far past the latest unshifted
+# register a cell may go; limit: the largest shift (ns).
+proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix useful_skew}} {
+    set block [ord::get_db_block]
+    # the latest core_clk register that no earlier round shifted, late arrival
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival <= $latest} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[skewed_clock [sta::sta_to_db_inst $cell] [get_property $pin lib_pin_name] $prefix]} {
+            continue
+        }
+        set latest $arrival
+    }
+    set bound [expr {$latest + $over}]
+    # the misses, read out first: any later query or edit invalidates the path objects
+    set need {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {[get_property $endpoint is_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set short [expr {-[get_property $path slack] + $margin}]
+        set name [$inst getName]
+        if {![dict exists $need $name] || [dict get $need $name] < $short} {
+            dict set need $name $short
+        }
+    }
+    puts [format "useful skew: %d capturing cells; the latest unshifted core_clk register at %.3f ns, none to go past %.3f ns" \
+        [dict size $need] $latest $bound]
+    # what each can take, on the arrivals before any edit
+    set plan {}
+    dict for {name short} $need {
+        set inst [$block findInst $name]
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {[llength $clock_pin] != 1} {
+            puts "useful skew: $name has no CLK pin, left"
+            continue
+        }
+        set spare 1e9
+        set last 0.0
+        foreach load [skew_loads $inst] {
+            set spare [expr {min($spare, [launch_spare $load])}]
+            set load_clock [get_pins -quiet [$load getName]/CLK]
+            if {[llength $load_clock] == 1} {
+                set last [expr {max($last, [get_property $load_clock arrival_max_rise])}]
+            }
+        }
+        set room [expr {min($spare - $keep, $bound - $last, $limit)}]
+        set shift [expr {min($short, $room)}]
+        puts [format "useful skew: %s short %.3f, launches with %.3f spare, clocked %.3f before the bound: shift %.3f" \
+            $name $short $spare [expr {$bound - $last}] $shift]
+        if {$shift >= 0.03} {
+            lappend plan [list $name $shift $room]
+        }
+    }
+    set serial 0
+    set total 0
+    foreach item $plan {
+        lassign $item name shift room
+        set clock_pin [get_pins $name/CLK]
+        lassign [[$block findInst $name] getLocation] x y
+        set location [list [microns $x] [microns $y]]
+        set first ""
+        set delay 0.0
+        set count 0
+        # a buffer's delay, about 0.14 ns at the slow corner on run vh, is measured as it goes;
+        # no buffer goes in that would take the cell past its room
+        set step 0.13
+        while {$delay < $shift && $count < 12 && $delay + $step <= $room} {
+            incr serial
+            incr count
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+                -location $location -buffer_name ${prefix}_$serial -net_name ${prefix}_net_$serial
+            # the tool may number the name that it is given, so the buffer is found by its pin
+            if {$first eq ""} {
+                set first [pin_driver $name CLK]
+            }
+            set delay [expr {[get_property $clock_pin arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
+            set step [expr {$delay / $count}]
+        }
+        # where a whole step would pass the room, one sg13g2_buf_1 (the kit's smallest
+        # buffer) is tried, and taken out again if it does too
+        if {$delay < $shift && $count < 12} {
+            incr serial
+            insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+                -location $location -buffer_name ${prefix}_$serial -net_name ${prefix}_net_$serial
+            set small [pin_driver $name CLK]
+            if {$first eq ""} {
+                set first $small
+            }
+            set trial [expr {[get_property $clock_pin arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
+            if {$trial <= $room} {
+                incr count
+                set delay $trial
+            } else {
+                unbuffer_pin $name CLK
+                if {$first eq $small} {
+                    set first ""
+                }
+                puts [format "useful skew: a sg13g2_buf_1 on %s/CLK would give %.3f ns, past its room of %.3f; taken out" \
+                    $name $trial $room]
+            }
+        }
+        puts [format "useful skew: %d buffers on %s/CLK, %.3f ns for %.3f" $count $name $delay $shift]
+        incr total $count
+    }
+    return $total
+}
