@@ -9,7 +9,7 @@ LEVELS = lane profiler
 STAGES = netlist synth floorplan globalplace place cts route final gds views
 VIEW_CORNERS = slow typ fast
 
-.PHONY: all tech ci-flow signoff drc-extra handoff clean $(STAGES) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) eco eco2 eco3 placeroute views-placed))
+.PHONY: all tech ci-flow signoff drc-extra handoff clean $(STAGES) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) eco eco2 eco3 eco4 eco5 placeroute views-placed))
 all: final
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -38,10 +38,11 @@ profiler_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 LANE_VIEWS ?= build/lane/views
 profiler_BLOCKS = $(LANE_VIEWS)/lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lane_$(corner).lib)
 
-# the variant that each level signs off: the lane as routed, and the top after its three
-# closing ECO rounds (eco from base, eco2 from eco, eco3 from eco2)
+# the variant that each level signs off: the lane as routed, and the top after its five
+# closing ECO rounds (eco from base, eco2 from eco, eco3 from eco2, then eco4 and eco5
+# with the useful skew)
 lane_variant = base
-profiler_variant = eco3
+profiler_variant = eco5
 
 # The top's band still overflows after the tree, so its own global-route script keeps
 # the overflow for the detailed router, repairs on the first routes, routes again and
@@ -84,6 +85,13 @@ profiler_final_settings = SKIP_REPORT_METRICS=1
 # at 9 loads, 35 of them on eco2.
 profiler_eco_settings = ECO_ROUTE_ITERATIONS=15 ECO_ANTENNA_ROUNDS=2 ECO_HOLD_MARGIN=0.05 ECO_DESIGN=0 ECO_SETUP=0 \
 	ECO_CTRL_BALANCE=1 ECO_FANOUT=1 ECO_SPINE_BALANCE=1 ECO_QUARTER_BALANCE=1 ECO_ELECTRICAL=1
+# The fourth and fifth rounds add useful skew (ECO_USEFUL_SKEW, flow/procs.tcl): the setup
+# misses that three rounds leave, an engine's word index into its launch gates and flags
+# across the band (-0.376 ns on 52 endpoints on run vh), are captured by registers and
+# gates that are clocked early. On run vh one such round took setup to -0.011 ns on 3
+# endpoints (run profiler_vs), and a second, which lengthens a chain within its room,
+# is run profiler_vs3.
+profiler_skew_settings = ECO_USEFUL_SKEW=1
 
 # inputs of each stage, by level
 define level_inputs
@@ -181,7 +189,8 @@ build/$(1)/views_placed/$(1).lef: $$($(1)_results)/3_place.odb
 $(1)-views-placed: build/$(1)/views_placed/$(1).lef
 $(1)-netlist: $$($(1)_results)/1_synth.v
 # closing rounds on the final database, each timed with sign-off's extraction of the
-# variant before it: eco from base, eco2 from eco, eco3 from eco2
+# variant before it: eco from base, eco2 from eco, eco3 from eco2, eco4 from eco3, eco5
+# from eco4
 $$($(1)_eco)/6_final.gds: $$($(1)_results)/6_final.gds build/$(1)/stamps/eco.sum
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=base --only parasitics --out build/signoff/$(1)_base
@@ -200,9 +209,23 @@ $$($(1)_eco)3/6_final.gds: $$($(1)_eco)2/6_final.gds build/$(1)/stamps/eco.sum
 	$(call orfs,$(1),eco3) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco2 $($(1)_eco_settings)
 	$(call orfs,$(1),eco3) do-6_report do-gds
 
+$$($(1)_eco)4/6_final.gds: $$($(1)_eco)3/6_final.gds build/$(1)/stamps/eco.sum
+	mkdir -p $$(@D)
+	signoff run signoff/$(1).toml -D variant=eco3 --only parasitics --out build/signoff/$(1)_eco3
+	$(call orfs,$(1),eco4) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco3 $($(1)_eco_settings) $($(1)_skew_settings)
+	$(call orfs,$(1),eco4) do-6_report do-gds
+
+$$($(1)_eco)5/6_final.gds: $$($(1)_eco)4/6_final.gds build/$(1)/stamps/eco.sum
+	mkdir -p $$(@D)
+	signoff run signoff/$(1).toml -D variant=eco4 --only parasitics --out build/signoff/$(1)_eco4
+	$(call orfs,$(1),eco5) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco4 $($(1)_eco_settings) $($(1)_skew_settings)
+	$(call orfs,$(1),eco5) do-6_report do-gds
+
 $(1)-eco: $$($(1)_eco)/6_final.gds
 $(1)-eco2: $$($(1)_eco)2/6_final.gds
 $(1)-eco3: $$($(1)_eco)3/6_final.gds
+$(1)-eco4: $$($(1)_eco)4/6_final.gds
+$(1)-eco5: $$($(1)_eco)5/6_final.gds
 $(1)-synth: $$($(1)_results)/1_synth.odb
 $(1)-floorplan: $$($(1)_results)/2_floorplan.odb
 $(1)-globalplace: $$($(1)_results)/3_3_place_gp.odb

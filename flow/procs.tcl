@@ -1335,6 +1335,25 @@ proc skewed_clock {inst pin_name prefix} {
     return 0
 }
 
+# an earlier round's chain in front of a cell's clock pin: {count delay}
+proc skew_chain {name prefix} {
+    set block [ord::get_db_block]
+    set count 0
+    set first ""
+    set driver [pin_driver $name CLK]
+    while {[string match ${prefix}_* [lindex [split $driver /] end]] &&
+           [llength [[[[$block findInst $driver] findITerm X] getNet] getITerms]] == 2} {
+        set first $driver
+        incr count
+        set driver [pin_driver $driver A]
+    }
+    if {!$count} {
+        return {0 0.0}
+    }
+    return [list $count [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - \
+        [get_property [get_pins $first/A] arrival_max_rise]}]]
+}
+
 # takes out the buffer that drives pin pin_name of instance inst_name, which drives
 # nothing else, and joins the pin to the buffer's input net
 proc unbuffer_pin {inst_name pin_name} {
@@ -1351,7 +1370,7 @@ proc unbuffer_pin {inst_name pin_name} {
     $iterm connect $input
 }
 
-# Returns the number of buffers put in. margin: slack left above the miss; keep: slack
+# Returns the number of buffers added. margin: slack left above the miss; keep: slack
 # left to what the shifted cells launch; over: how far past the latest unshifted
 # register a cell may go; limit: the largest shift (ns).
 proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix useful_skew}} {
@@ -1411,60 +1430,83 @@ proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix usef
         set shift [expr {min($short, $room)}]
         puts [format "useful skew: %s short %.3f, launches with %.3f spare, clocked %.3f before the bound: shift %.3f" \
             $name $short $spare [expr {$bound - $last}] $shift]
-        if {$shift >= 0.03} {
-            lappend plan [list $name $shift $room]
+        # an earlier round's chain on the pin counts into the new one, which replaces it
+        lassign [skew_chain $name $prefix] old old_delay
+        if {$old} {
+            set short [expr {$short + $old_delay}]
+            set room [expr {$room + $old_delay}]
+            set shift [expr {min($short, $room)}]
+            puts [format "useful skew: %s has %d buffers of an earlier round (%.3f ns): shift %.3f within %.3f" \
+                $name $old $old_delay $shift $room]
+        }
+        if {$shift - $old_delay >= 0.03 || ($old && $room > $old_delay)} {
+            lappend plan [list $name $shift $room $old $old_delay]
         }
     }
     set serial 0
     set total 0
     foreach item $plan {
-        lassign $item name shift room
+        lassign $item name shift room old old_delay
         set clock_pin [get_pins $name/CLK]
         lassign [[$block findInst $name] getLocation] x y
         set location [list [microns $x] [microns $y]]
+        # The chain is planned from the buffers' delays at the slow corner, about 0.137 ns
+        # for sg13g2_buf_4 (the tree's leaf type) and 0.101 ns for sg13g2_buf_1 (run
+        # profiler_vs): the fewest buffers that reach the shift within the room, else the
+        # most delay within it. It is then measured, and buffers come out from the pin's
+        # end while it passes the room.
+        set plan_delay 0.0
+        set chain {0 0}
+        set reached 0
+        for {set big 0} {$big <= 6} {incr big} {
+            for {set small 0} {$small <= 4} {incr small} {
+                set sum [expr {$big * 0.137 + $small * 0.101}]
+                if {$sum > $room} {
+                    continue
+                }
+                set fits [expr {$sum >= $shift}]
+                if {($fits && !$reached) ||
+                    ($fits && $big + $small < [tcl::mathop::+ {*}$chain]) ||
+                    (!$fits && !$reached && $sum > $plan_delay)} {
+                    set chain [list $big $small]
+                    set plan_delay $sum
+                    set reached $fits
+                }
+            }
+        }
+        # a chain no longer than the earlier one leaves that in place
+        if {$old && $plan_delay <= $old_delay + 0.005} {
+            puts [format "useful skew: nothing longer than the %d buffers on %s/CLK within its room" $old $name]
+            continue
+        }
+        for {set i 0} {$i < $old} {incr i} {
+            unbuffer_pin $name CLK
+        }
         set first ""
-        set delay 0.0
         set count 0
-        # a buffer's delay, about 0.14 ns at the slow corner on run vh, is measured as it goes;
-        # no buffer goes in that would take the cell past its room
-        set step 0.13
-        while {$delay < $shift && $count < 12 && $delay + $step <= $room} {
+        foreach cell [concat [lrepeat [lindex $chain 0] sg13g2_buf_4] [lrepeat [lindex $chain 1] sg13g2_buf_1]] {
             incr serial
             incr count
-            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
                 -location $location -buffer_name ${prefix}_$serial -net_name ${prefix}_net_$serial
             # the tool may number the name that it is given, so the buffer is found by its pin
             if {$first eq ""} {
                 set first [pin_driver $name CLK]
             }
-            set delay [expr {[get_property $clock_pin arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
-            set step [expr {$delay / $count}]
         }
-        # where a whole step would pass the room, one sg13g2_buf_1 (the kit's smallest
-        # buffer) is tried, and taken out again if it does too
-        if {$delay < $shift && $count < 12} {
-            incr serial
-            insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-                -location $location -buffer_name ${prefix}_$serial -net_name ${prefix}_net_$serial
-            set small [pin_driver $name CLK]
-            if {$first eq ""} {
-                set first $small
+        set delay 0.0
+        while {$count > 0} {
+            set delay [expr {[get_property $clock_pin arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
+            if {$delay <= $room} {
+                break
             }
-            set trial [expr {[get_property $clock_pin arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
-            if {$trial <= $room} {
-                incr count
-                set delay $trial
-            } else {
-                unbuffer_pin $name CLK
-                if {$first eq $small} {
-                    set first ""
-                }
-                puts [format "useful skew: a sg13g2_buf_1 on %s/CLK would give %.3f ns, past its room of %.3f; taken out" \
-                    $name $trial $room]
-            }
+            puts [format "useful skew: %d buffers on %s/CLK give %.3f ns, past its room of %.3f; one out" $count $name $delay $room]
+            unbuffer_pin $name CLK
+            incr count -1
+            set delay 0.0
         }
         puts [format "useful skew: %d buffers on %s/CLK, %.3f ns for %.3f" $count $name $delay $shift]
-        incr total $count
+        incr total [expr {$count - $old}]
     }
     return $total
 }

@@ -123,3 +123,8 @@ ci_045cbbd,2026-12-26,045cbbd,both,CI from a fresh clone with an empty HOME (.ci
 profiler_wf,2026-12-26,045cbbd,profiler,trial: each engine's 44 flight registers fixed above its lane before global placement (ENGINE_FLIGHT_ANCHOR=1) from run u's synthesis; 8 threads; stopped in the repair after the first global route,-1.80,-143.04,-0.55,160,,,placement repair -0.05 ns TNS -0.08 (run v -0.52 and -2.32); HPWL 4452258 um (+6.7%); first global route overflow 160 (Metal5 120 Metal3 38 Metal4 2) and 6770649 um against run v's 0 and 6073380; stopped at the close
 profiler_wf2,2026-12-26,6480b15,profiler,trial wf continued: its global-route stage run again from its tree (flow/profiler/global_route.tcl; 8 threads; lowered priority once make signoff shared the cores),-3.15,-114.49,-0.42,488,,,first route as before (overflow 160 at -1.80 ns); the repair on it reached -0.076 ns; the second route overflowed by 488 (Metal5 326 Metal3 134 Metal4 17 Metal2 8 TopMetal1 3) with 7115832 um and read -3.96 ns before and -3.15 ns after antenna repair; worst path the result collector's phase into its output data through a 1.29 pF net; launch clock 3.64 ns against 1.54 at capture; 215 pins over the slew limit up to 5.74 ns; not taken
 ci_5f395d5,2026-12-26,5f395d5,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 on 4 cores),,,,,,,5 of 5 in 10 min 38 s
+profiler_us,2026-12-26,6480b15,profiler,closing round on vh with useful skew (first form: sg13g2_buf_4 only; no cell past the latest register by more than 0.2 ns); 6 threads; sign-off layout and timing,-0.114,-0.417,0.027,,0,,78 skew buffers; 5 hold buffers; 122 nets routed again to 0 violations; 7 endpoints miss; clock check insertion 2.779 ns and skew 0.563 ns late derated as on vh; runs/profiler_useful_skew.rst
+profiler_us2,2026-12-26,6480b15,profiler,second round on us (0.25 ns past the latest unshifted register); 6 threads; sign-off layout and timing,-0.010,-0.027,0.052,,0,,4 skew buffers; 6 hold buffers; 20 nets; 3 endpoints miss; runs/profiler_useful_skew.rst
+profiler_vs,2026-12-26,1d07a57,profiler,closing round on vh with useful skew as committed at 1d07a57; 8 threads; sign-off layout and timing,-0.011,-0.022,0.027,,0,,84 skew buffers; 10 hold buffers; 138 nets; 3 endpoints miss (engine 1 producing; engine 0 row_start[2]; engine 2 pushed[38]); clock check insertion 2.849 ns and skew 0.633 ns late derated; power 155.2 mW; runs/profiler_useful_skew.rst
+profiler_vs2,2026-12-26,1d07a57,profiler,second round on vs at the same flow; 8 threads,,,,,0,,no cell had room within the bound; 1 hold buffer; 2 nets; not judged; runs/profiler_useful_skew.rst
+profiler_vs3,2026-12-26,1d07a57+local changes,profiler,second round on vs with chains planned from sg13g2_buf_4 and sg13g2_buf_1 and an earlier chain replaced; 8 threads; sign-off layout and timing,-0.011,-0.018,0.052,,0,,row_start[2]'s 3 buffers replaced by 4; 1 hold buffer; 7 nets; 2 endpoints miss (engine 1 producing -0.0107 at its bound; engine 2 pushed[38] -0.0078); clock check 2.849 ns and 0.633 ns; runs/profiler_useful_skew.rst

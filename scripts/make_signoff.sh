@@ -104,12 +104,14 @@ wait $netlist || failed=1
 if [ $lane_built -eq 0 ]; then
     lane_checks &
     lane_branch=$!
-    # the closing rounds up to the signed variant: none for base, else eco, eco2 and eco3 in turn
+    # the closing rounds up to the signed variant: none for base, else eco to eco5 in turn
     case $PROFILER_VARIANT in
         base) rounds="" ;;
         eco) rounds="profiler-eco" ;;
         eco2) rounds="profiler-eco profiler-eco2" ;;
         eco3) rounds="profiler-eco profiler-eco2 profiler-eco3" ;;
+        eco4) rounds="profiler-eco profiler-eco2 profiler-eco3 profiler-eco4" ;;
+        eco5) rounds="profiler-eco profiler-eco2 profiler-eco3 profiler-eco4 profiler-eco5" ;;
         *) echo "make_signoff: no rule for the top's variant $PROFILER_VARIANT" >&2; rounds=unknown ;;
     esac
     if [ "$rounds" = unknown ]; then

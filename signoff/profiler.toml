@@ -6,9 +6,9 @@ patience = 4
 # the clock unit outside the block derives ctrl_clk from core_clk by two, rising together
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# the routed top after its three closing ECO rounds (-D variant=base for the top as routed)
+# the routed top after its five closing ECO rounds (-D variant=base for the top as routed)
 [vars]
-variant = "eco3"
+variant = "eco5"
 # the variant whose synthesized netlist the layout is compared with (-D netlist=u for a
 # run built from its own synthesis)
 netlist = "base"
