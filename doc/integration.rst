@@ -97,6 +97,18 @@ Every figure below names one of these runs.
      - this
      - ``make handoff-profiler NUM_CORES=6 HANDOFF_DIR=build/handoff_ve2`` at commit 49fec3f with local changes, on VE2's database (the Makefile's eco2 folder holding run ve2's files), while VE2 was the signed variant
      - build/handoff_ve2/profiler/MANIFEST (build output, not committed)
+   * - R1
+     - this
+     - release 1.0: ``make signoff`` from a fresh clone of commit 6480b15 with an empty build folder, 15 cores, 3 h 43 min (runs/release_1_0.rst); its top is eco3 built anew (base at 8 threads and three closing rounds), signed off with SIGNOFF FAIL (29 checks pass; slack open on setup, -0.182 ns on 26 endpoints; record failed on figures of the first pass, recorded since); its lane SIGNOFF PASS
+     - runs/release_1_0.rst, runs/runs.csv, runs/signoff.csv
+   * - HR1
+     - this
+     - the hand-off views that R1's make signoff wrote with ``make handoff`` (build/handoff of that clone: 12 files a level, trunk check FAIL at both levels, so the target fails)
+     - build/handoff/LEVEL/MANIFEST of that run (build output, not committed)
+   * - IR1
+     - this
+     - clock insertion of R1 measured for this manual by /tmp/ho/insertion_rel.tcl, a script outside the repository and not a project check: OpenROAD at one thread with one corner's libraries loaded a session (slow, typ, fast in turn), on R1's sign-off export (final.odb) and sign-off's extraction of that corner, with R1's lane views and constraints/profiler.sdc in func mode, clocks propagated, 2026-12-26
+     - this manual
    * - VH
      - this
      - eco3: a third closing round on VE2 (profiler_vh, flow of commit c0cf3c4), and ``signoff run signoff/profiler.toml -D variant=vh -D netlist=v --only logic,layout,timing,lvs,levels,goals`` (drc left out) at commit c0cf3c4, which passed 21 checks with slack open on setup alone
@@ -432,12 +444,12 @@ The parasitics of run J annotate every driver but the 128 unconnected A_DOUT out
 scripts/clock_tree.tcl, with its own extraction, read an insertion of 1.081 ns (1.190 ns derated), a skew of 0.168 ns (0.185 ns derated) and a worst clock transition of 0.174 ns on the same database (run K).
 The first pass's lane (eco2) reached its registers in 2.22 to 2.54 ns at slow (run I), so the current lane is clocked about 1.3 ns earlier and a top built around eco2 is not balanced for it.
 
-The previous eco2 variant (run E), from each clock pin to the top's own registers and tile banks, with the constraints' sg13g2_buf_2 on the pin (run IE); the lanes' registers add the lane's own insertion above to the lane pin's figure:
+The signed top of release 1.0 (eco3 of the clean make signoff, run R1), from each clock pin to the top's own registers and tile banks, with the constraints' sg13g2_buf_2 on the pin (run IR1); the lanes' registers add the lane's own insertion above to the lane pin's figure:
 
 .. list-table::
    :header-rows: 1
 
-   * - Sinks (eco2, run IE)
+   * - Sinks (eco3, release 1.0, run R1)
      - Corner
      - Sinks
      - Min, mean, max (ns)
@@ -445,78 +457,78 @@ The previous eco2 variant (run E), from each clock pin to the top's own register
      - Early min (ns)
    * - profiler core_clk, top registers and tile banks
      - slow
-     - 6,704
-     - 2.070, 2.383, 2.714
-     - 2.965
-     - 1.967
+     - 6,968
+     - 2.130, 2.253, 2.461
+     - 2.700
+     - 2.024
    * -
      - typ
      -
-     - 1.362, 1.597, 1.857
-     - 2.020
-     - 1.294
+     - 1.373, 1.491, 1.645
+     - 1.798
+     - 1.304
    * -
      - fast
      -
-     - 0.948, 1.132, 1.353
-     - 1.466
-     - 0.901
+     - 0.954, 1.051, 1.168
+     - 1.272
+     - 0.906
    * - profiler core_clk, the four lanes' clock pins (lane0 to lane3)
      - slow
      - 4
-     - 1.434, 1.548, 1.759, 1.529
-     - 1.912
+     - 1.534, 1.424, 1.466, 1.510
+     - 1.681
      -
    * -
      - typ
      -
-     - 0.962, 1.054, 1.216, 1.045
-     - 1.315
+     - 1.035, 0.966, 0.999, 1.002
+     - 1.130
      -
    * -
      - fast
      -
-     - 0.680, 0.756, 0.891, 0.755
-     - 0.961
+     - 0.744, 0.696, 0.723, 0.712
+     - 0.810
      -
    * - profiler sensor_clk
      - slow
      - 1,167
-     - 0.902, 0.956, 1.020
-     - 1.120
-     - 0.857
+     - 0.728, 0.810, 0.872
+     - 0.961
+     - 0.691
    * -
      - typ
      -
-     - 0.567, 0.607, 0.654
-     - 0.717
-     - 0.539
+     - 0.462, 0.519, 0.561
+     - 0.617
+     - 0.439
    * -
      - fast
      -
-     - 0.373, 0.403, 0.440
-     - 0.481
-     - 0.354
+     - 0.310, 0.350, 0.380
+     - 0.416
+     - 0.295
    * - profiler ctrl_clk
      - slow
      - 132
-     - 1.997, 2.111, 2.185
-     - 2.412
-     - 1.897
+     - 2.126, 2.254, 2.331
+     - 2.577
+     - 2.020
    * -
      - typ
      -
-     - 1.275, 1.360, 1.416
-     - 1.560
-     - 1.211
+     - 1.350, 1.446, 1.502
+     - 1.658
+     - 1.283
    * -
      - fast
      -
-     - 0.884, 0.951, 0.995
-     - 1.094
-     - 0.840
+     - 0.937, 1.008, 1.049
+     - 1.157
+     - 0.890
 
-The lane pins are given underated, one figure a lane, with the latest lane's late figure; they are read with the top's own buffer driving each lane pin, where scripts/clock_tree.tcl drives it with the lane's own driving cell (hence 1.639 ns there against 1.759 ns here for lane2).
+The lane pins are given underated, one figure a lane, with the latest lane's late figure; they are read with the top's own buffer driving each lane pin and sign-off's extraction, where scripts/clock_tree.tcl drives it with the lane's own driving cell and its own extraction. The table of the previous eco2 (run IE) stood here before: its core_clk registers reached 2.070 to 2.714 ns at slow and its lane pins 1.434 to 1.759 ns.
 
 The first pass's top, which does not match the current RTL and holds eco2 lanes (run I):
 

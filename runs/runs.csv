@@ -128,3 +128,6 @@ profiler_us2,2026-12-26,6480b15,profiler,second round on us (0.25 ns past the la
 profiler_vs,2026-12-26,1d07a57,profiler,closing round on vh with useful skew as committed at 1d07a57; 8 threads; sign-off layout and timing,-0.011,-0.022,0.027,,0,,84 skew buffers; 10 hold buffers; 138 nets; 3 endpoints miss (engine 1 producing; engine 0 row_start[2]; engine 2 pushed[38]); clock check insertion 2.849 ns and skew 0.633 ns late derated; power 155.2 mW; runs/profiler_useful_skew.rst
 profiler_vs2,2026-12-26,1d07a57,profiler,second round on vs at the same flow; 8 threads,,,,,0,,no cell had room within the bound; 1 hold buffer; 2 nets; not judged; runs/profiler_useful_skew.rst
 profiler_vs3,2026-12-26,1d07a57+local changes,profiler,second round on vs with chains planned from sg13g2_buf_4 and sg13g2_buf_1 and an earlier chain replaced; 8 threads; sign-off layout and timing,-0.011,-0.018,0.052,,0,,row_start[2]'s 3 buffers replaced by 4; 1 hold buffer; 7 nets; 2 endpoints miss (engine 1 producing -0.0107 at its bound; engine 2 pushed[38] -0.0078); clock check 2.849 ns and 0.633 ns; runs/profiler_useful_skew.rst
+profiler_vs3_full,2026-12-26,2f5d1f6,profiler,full sign-off of vs3 (signoff run signoff/profiler.toml -D variant=vs3 -D netlist=v -j 4; flow of 2f5d1f6 in the working tree),-0.011,-0.018,0.052,,0,1079200,29 checks pass (drc 3 of 3; lvs; bench; coverage; mutants; gatesim; rtl; equiv); slack open; record failed on the first pass's figures; 31 min at -j 4; own checks: clock tree PASS (2.849 ns; skew 0.633 ns late derated); hold buffers 0.81%; flat timing FAIL func slow -0.109 ns on 15 ends (12 from m_result_tready)
+release_1_0,2026-12-26,6480b15,both,make signoff from a fresh clone with an empty build folder; 15 cores; stage threads pinned by scripts/make_signoff.sh,-0.182,-2.321,0.044,,0,1076278,3 h 43 min; lane SIGNOFF PASS (30 checks); top eco3 SIGNOFF FAIL (29 pass; slack open on setup 26 ends; record failed on the first pass's figures and recorded afterwards with --only ... --record); own checks: scan shift clock tree hold buffers four-state floorplan PASS; trunk FAIL at both levels; flat timing FAIL func slow -0.182 ns 37 ends; make handoff wrote both levels' views and failed on the trunk check; runs/release_1_0.rst
+ci_2f5d1f6,2026-12-26,2f5d1f6,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,5 of 5 in 10 min 37 s

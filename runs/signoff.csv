@@ -15,19 +15,19 @@ lane,setup_slack_ns,0.299266
 lane,synth_cells,27701
 lane,timed_endpoints,16017
 lane,wire_length_um,1.57923e+06
-profiler,bench_cycles,28084
-profiler,bench_cycles_per_lead,159
-profiler,bench_first_result_cycles,2477
-profiler,cell_area_um2,824521
+profiler,bench_cycles,28950
+profiler,bench_cycles_per_lead,168
+profiler,bench_first_result_cycles,2510
+profiler,cell_area_um2,1.07628e+06
 profiler,core_area_um2,9.21839e+06
 profiler,die_area_um2,9.28274e+06
-profiler,excepted_endpoints,1450
+profiler,excepted_endpoints,2230
 profiler,exceptions,11
-profiler,hold_slack_ns,-0.500822
+profiler,hold_slack_ns,0.043544
 profiler,max_delays_ns,8.4
 profiler,period_ns,8.474
-profiler,power_mw,150.405
-profiler,setup_slack_ns,-2.08269
-profiler,synth_cells,21474
-profiler,timed_endpoints,28189
-profiler,wire_length_um,4.43517e+06
+profiler,power_mw,154.713
+profiler,setup_slack_ns,-0.181958
+profiler,synth_cells,24637
+profiler,timed_endpoints,44501
+profiler,wire_length_um,5.18966e+06

@@ -5,19 +5,18 @@ It takes height-map tiles from the sensor front end and lead descriptors from th
 The top level `profiler` holds four 512x64 tile banks, and each lane holds four 256x32 window banks.
 
 The design is **not signed off**.
-The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst). The window cutter's beat register leaves the lane's RTL and layout as they were, but its bench runs inside the top, so the bench's cycles (28,950) and the lane's power with the workload's activity (21.195 mW) moved with the top's RTL; runs/signoff.csv holds the renewed figures, and that run's record check passed 18 of 18 on them.
-The top's signed variant, eco3, is now run profiler_v with its three closing rounds profiler_ve, profiler_ve2 and profiler_vh (runs/profiler_fifo_spread.rst): the current RTL routed from its floorplan at the flow of commit a1f370b, with the tile FIFO's storage spread over all rows of the gap between the inner tile banks, and closing rounds at the flows of commits 3507d4a, bdaa7e4 and c0cf3c4 that balance core_clk's quarters, its spine branch and ctrl_clk on sign-off's extraction, mend slew with repeaters and fanout with nearby buffers, and repair hold.
-Run v's detailed route reached 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min, in one full spot of the FIFO's storage); the three rounds took 27, 6 and 12 minutes.
-Sign-off of eco3 without drc (build/signoff/profiler_vh_nodrc, at commit c0cf3c4) passes 21 checks: hold at every corner (+0.026 ns fast), electrical (no slew, fanout or capacitance miss, every port buffered), clocks (core_clk port skew 0.192 ns), routing, lvs, antenna, rtl, equiv, crossings, ir (0.188%) and power (154.72 mW) among them; goals fails only because a run without the bench measures no bench figure.
-Slack stays open on setup alone: -0.376 ns on 52 endpoints (TNS -7.07 ns; the previous eco2, on run n, read -1.406 ns on 338): engine 0's and engine 1's control through logic and repeater chains that cross the band, the tile FIFO's read pointer and the dispatcher into the result collector's gates.
-drc passes on eco3 in a run of its own: 3 of 3 decks in 832 s at -j 8 (build/signoff/profiler_vh_drc, started at commit c0cf3c4), without the kit's extra rules, which sign-off's release bar leaves out over 10,000 cells and which have not been run on it.
-The project's own checks on eco3: the clock tree passes (insertion 2.779 ns late-derated against 5.1 ns, skew across both levels 0.563 ns against 0.7 ns, worst clock transition 0.262 ns against 0.4 ns), hold buffers take 0.80% of the cell area, all 12 scan chains shift (20,167 flops), flat timing passes hold in both modes at both corners (+0.028 ns fast) and misses setup only at func slow (-0.376 ns, 62 endpoints, one of them -0.019 ns out of lane0), and the trunk rule is missed (9,538 pieces on 715 of 716 trunk nets). The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on eco3's GDS with the lanes in it: 12 items over 200, the worst 206.09 inside lane0, as on the first two rounds'.
-A round with the setup repair on (profiler_ve3, ECO_SETUP=1, on ve2) stopped in the repair: OpenROAD's RSZ-0074, a net in the spine whose global route reached 1 of its 2 pins; sizing alone then stopped with segmentation faults (runs/profiler_fifo_spread.rst).
-A clean `make signoff` builds base, eco, eco2 and eco3 with the current flow, which differs from these runs in two small ways: the scan_in ports get their buffer at the tree (run v got it in its first round), and the first round balances ctrl_clk by the u_csr registers' own regions and can take buffers out (ve2's form of the step, not ve's). No clean run of it has been made.
-Of the checks run on eco3, only slack misses; lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were not run on it (CI runs lock, design, bench, coverage and mutants on every change, last at commit 5f395d5).
-Each figure below names its run and commit; the newest come from runs v, ve, ve2 and vh with their sign-off runs at commits 2df5eae, e32f892, 49fec3f and c0cf3c4 and their own checks, the lane's sign-off at commit 24835fa, and CI from a fresh clone at commit 5f395d5 (5 of 5 in 10 min 38 s).
 
-![The routed top (run profiler_v, the base of the signed eco3 variant), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_v.png)
+**Release 1.0 is commit 6480b15.** `make signoff` from a fresh clone of it, with an empty build folder on this machine's 15 cores, ran in **3 h 43 min** (run R1, runs/release_1_0.rst, with each stage's time): the lane says **SIGNOFF PASS** (30 checks), and the top, eco3 built anew, says **SIGNOFF FAIL** with 29 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv, electrical, clocks, antenna, ir and power among them), slack open on setup alone (-0.182 ns at the slow corner, func, 26 of 21,466 endpoints, TNS -2.321 ns; hold +0.044 ns fast) and record failed because runs/signoff.csv still held the first pass's figures; R1's figures are recorded there now. Its own checks: scan shift, clock tree (insertion 2.798 ns and skew across both levels 0.551 ns, late derated; clock transition 0.264 ns), hold buffers (0.70%), the four-state reset check and the lane's floorplan check pass; the trunk rule fails at both levels (lane 2,357 pieces on 224 of 227 trunk nets, top 9,558 on 715 of 716) and flat timing fails at func slow only (-0.182 ns, 37 ends, with -0.078 ns out of lane0). `make handoff` wrote every view of both levels and fails, as it is built to, on the trunk check. Every miss is in signoff/pending with its figure and cause.
+
+**Since the release** the flow adds two closing rounds of useful skew (eco4 and eco5, ECO_USEFUL_SKEW; the Makefile's signed variant is now eco5, runs/profiler_useful_skew.rst). Each setup miss's capturing register or clock gate takes a short chain of sg13g2_buf_4 and sg13g2_buf_1 on its clock pin, where what it launches has the time to give and within a bound that keeps skew across both levels under 0.7 ns. The same two rounds on run vh (eco3 built before the release, -0.376 ns on 52 endpoints) gave run profiler_vs3: its full sign-off (at commit 1d07a57 with the planner of the next commit, build/signoff/profiler_vs3_full) passes 29 checks, drc, lvs, bench and mutants among them, with slack open on setup alone at **-0.011 ns on 2 endpoints** (TNS -0.018 ns; hold +0.052 ns) and record failing on the first pass's figures; the clock check reads skew 0.633 ns and insertion 2.849 ns late derated, hold buffers 0.81%; flat timing reads -0.109 ns on 15 ends at func slow, 12 of them from the m_result_tready port into the result collector, which sign-off's own timing passes. The remaining 11 ps are engine 1's producing flag, whose chain stands at the skew bound. **No clean `make signoff` of eco5 has been run**: its base and first three rounds are built as R1's, so it is expected to start from R1's -0.182 ns, not vh's.
+
+The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst), and R1 rebuilt it from a clean checkout to the same figures (setup 0.299 ns, hold 0.028 ns, 21.195 mW).
+Before the release the top's eco3 was run profiler_v with its rounds profiler_ve, profiler_ve2 and profiler_vh (runs/profiler_fifo_spread.rst): the tile FIFO's storage spread over all rows of the gap between the inner tile banks took the detailed route to 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min), and vh's sign-off without drc passed 21 checks with setup at -0.376 ns on 52 endpoints. The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on vh's GDS with the lanes in it (12 items over 200, the worst 206.09 inside lane0); it has not been run on R1's GDS.
+A round with the setup repair on (profiler_ve3) stopped with OpenROAD's RSZ-0074 and, as sizing alone, with segmentation faults, and two placement trials for the engines' flight registers (w, wf and its continuation wf2) did not route or time better; useful skew replaced them.
+CI passed from a fresh clone with an empty HOME at commit 2f5d1f6 (5 of 5 in 10 min 37 s).
+Each figure below names its run and commit; the newest come from R1 (commit 6480b15), the useful-skew rounds vs and vs3 (commits 1d07a57 and 2f5d1f6), runs v, ve, ve2 and vh with their sign-off runs at commits 2df5eae, e32f892, 49fec3f and c0cf3c4, and the lane's sign-off at commit 24835fa.
+
+![The routed top of release 1.0 (eco3 of run R1, written by flow/layout_image.tcl), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_release_1_0.png)
 
 The closure pass changes the design at the causes of the first pass's misses, each change after freeze with the sign-off report as its reason:
 - the RTL: the lane solver's zero test has its own compare and its normalization chain is split (the lane had closed its solver paths only by useful skew, with 0.008 ns of setup slack); the solver's term reads its low bit from the step counter, since synthesis merged the two equal registers under the wrong name and the comparison of the RTL with the layout failed on 802 registers; each tile's first beat is marked by s_tile_tuser[4], so the first tile after a reset is kept; and the window cutter has register stages on every flight across the band (the top's worst paths, -0.68 and -0.53 ns);
@@ -52,20 +51,20 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 | Global-route overflow, top | 0 | **0** at both passes of this pass's top with fifty router rounds (71 and 86 with ten); the first pass's top 96, left to the detailed router | runs/profiler_tile_fifo.rst (runs profiler_fifo_g and profiler_fifo_f, commit 20c6ff8); runs/profiler_clock_trim.rst |
 | Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654) at commit 24835fa (lane_s12) |
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns (slack 39 of 39 items); electrical 19 of 19 (first pass: 0.008 and 0.099 ns) | as above |
-| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, at the current RTL (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654) at commit 24835fa (lane_s12) |
-| Top setup and hold at sign-off, both modes | 0 ns | signed variant eco3 (run v with rounds ve, ve2 and vh): setup -0.376 ns (func, slow; 52 of 21,466 ends, TNS -7.07 ns), engine 0's and 1's control across the band, the tile FIFO's read pointer (-0.25 ns) and the dispatcher into the result collector's gates (-0.23 ns); **hold passes at every corner** (+0.026 ns fast, +0.087 ns typical, +0.123 ns slow); flat with the lanes, every load annotated: setup -0.376 ns (62 ends) and -0.019 ns out of lane0 into result slice 0, hold passing in both modes at both corners (+0.028 ns fast); setup not met (previous eco2 on run n: -1.406 ns, 338 ends; run v before its rounds -0.490 ns) | sign-off without drc of run vh at commit c0cf3c4; scripts/flat_timing.tcl on it |
-| Top electrical, antennas and port skew | none over | **0 slew, 0 fanout, 0 capacitance misses**, every port buffered (the previous eco2: 83 slew and 35 fanout pins); antenna passes; port skew passes, core_clk 0.192 ns, ctrl_clk 0.127 ns, sensor_clk 0.080 ns against 0.5 ns | as above |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, at the current RTL, and again from a clean checkout with the same figures (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant at commit 24835fa (lane_s12); release run R1 at commit 6480b15 |
+| Top setup and hold at sign-off, both modes | 0 ns | release 1.0 (eco3 of R1): setup -0.182 ns (func, slow; 26 of 21,466 ends, TNS -2.321 ns), engine 1's word index into its producing flag the worst; **hold passes at every corner** (+0.044 ns fast, +0.137 ns typical, +0.224 ns slow); flat with the lanes: setup -0.182 ns (37 ends) with -0.078 ns out of lane0, hold passing in both modes at both corners (+0.028 ns fast). With the useful-skew rounds of the current flow on run vh (run vs3): setup **-0.011 ns on 2 ends**, hold +0.052 ns; flat -0.109 ns on 15 ends (12 from the m_result_tready port). Setup not met (eco3 on run vh -0.376 ns; previous eco2 -1.406 ns) | R1 at commit 6480b15 and its flat timing; full sign-off of vs3 at commit 2f5d1f6's flow |
+| Top electrical, antennas and port skew | none over | **0 slew, 0 fanout, 0 capacitance misses**, every port buffered; antenna passes; port skew 0.131 ns against 0.5 ns (the previous eco2: 83 slew and 35 fanout pins) | R1 at commit 6480b15 |
 | Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns derated; skew 0.185 ns derated (eco2 of the first pass: 2.50 ns, skew 0.32 ns) | scripts/clock_tree.tcl on the signed lane (flow e471654) |
-| Core insertion delay across the hierarchy | under 5.1 ns | **2.530 ns, 2.779 ns derated**, met (lane pins 1.311 to 1.449 ns against the plan's 1.4 ns, lane0 and lane3 over it; previous eco2 2.720 and 2.972 ns; first pass 5.23 and 5.77 ns) | scripts/clock_tree.tcl on run vh (run ve2 reads the same; vh added no clock cell) |
-| Skew across the hierarchy | within 0.7 ns | **0.514 ns, 0.563 ns derated**, met (run ve 0.622 and 0.686 ns; previous eco2 0.752 and 0.815 ns; first pass 1.02 and 1.12 ns) | as above |
-| Clock-net transition | 0.4 ns | **lane 0.174 ns; top 0.262 ns** at core_clock_west/A, none of 18,953 clock-net pins over (previous eco2: 2 pins over, worst 0.467 ns); every register clock pin within 150 ps at typical (sign-off's clocks check); met | scripts/clock_tree.tcl on the signed lane and on run vh |
-| Hold buffers | under 10% of cell area | lane 0.51%; top 0.80% (previous eco2 0.74%, first pass 1.82%) | scripts/hold_buffers.tcl on the signed lane and on run vh |
+| Core insertion delay across the hierarchy | under 5.1 ns | **2.547 ns, 2.798 ns derated**, met (vs3 2.849 ns derated, its latest sink a useful-skew register; vh 2.779 ns; first pass 5.77 ns) | scripts/clock_tree.tcl in R1 at commit 6480b15 |
+| Skew across the hierarchy | within 0.7 ns | **0.502 ns, 0.551 ns derated**, met (vs3 0.577 and 0.633 ns; vh 0.514 and 0.563 ns; first pass 1.02 and 1.12 ns) | as above |
+| Clock-net transition | 0.4 ns | **lane 0.174 ns; top 0.264 ns**, none of 18,953 clock-net pins over; every register clock pin within 150 ps at typical (sign-off's clocks check); met | scripts/clock_tree.tcl in R1 |
+| Hold buffers | under 10% of cell area | lane 0.51%; top 0.70% (vs3 0.81%, first pass 1.82%) | scripts/hold_buffers.tcl in R1 |
 | Static IR drop, lane | 1.5% | VDD 0.066%, VSS 0.063% with the workload's activity (the vectorless 2.07% of an earlier lane is an observation in runs/lane_ir_vectorless.rst) | the signed lane's sign-off run |
-| Static IR drop, top | 1.5% | 0.188% on VDD, 0.104% on VSS, with the workload's activity (154.72 mW) | sign-off without drc of run vh |
-| Clock trunks on Metal5 or TopMetal1 at double width | every segment | signed lane 2,357 pieces off the rule on 224 of 227 trunk nets (short hops on Metal2 to Metal4 near pins); top 9,538 pieces on 715 of 716, whose clock nets are held to Metal4 to TopMetal1 at single width (previous eco2 9,611 on 679); not met | scripts/trunk_layers.tcl on the signed lane and on run vh |
-| Scan shift through every chain | every chain | lane 2 of 2 chains, 2,976 flops; top 12 of 12 chains, 20,167 flops | scripts/scan_shift.sh on the signed lane and on run vh |
-| Top sign-off run | SIGNOFF PASS | not signed off. eco3 (run vh) without drc: 21 checks pass (hold, electrical, clocks, routing, lvs, rtl, equiv, ir, power, antenna, crossings, structure and more), slack is open on setup alone, and goals fails only because a run without the bench measures no bench figure. drc passes on eco3 (3 of 3 decks, 832 s) in a run of its own. The last complete run is the first pass's (**SIGNOFF OPEN** at the frozen RTL, drc 4.5 h, runs/signoff.csv) | sign-off without drc of run vh, commit c0cf3c4; drc on run vh alone, started at commit c0cf3c4; the first pass's complete run of the base variant (flow of commit 2f7bfb8), run at commit 6d902c8 |
-| Top detailed routing | clean | run v: 0 router violations in the 11th round, and 0 after each closing round; sign-off's routing check (0 violations, 0 shorts, 0 opens) and lvs (11 of 11) pass on vh | runs profiler_v, ve, ve2 and vh (5_2_route.log, 6_eco.log) |
+| Static IR drop, top | 1.5% | 0.165% with the workload's activity (154.71 mW) | R1's sign-off |
+| Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,357 pieces off the rule on 224 of 227 trunk nets (short hops on Metal2 to Metal4 near pins); top 9,558 pieces on 715 of 716, whose clock nets are held to Metal4 to TopMetal1 at single width; not met | scripts/trunk_layers.tcl in R1 and in its make handoff |
+| Scan shift through every chain | every chain | lane 2 of 2 chains, 2,976 flops; top 12 of 12 chains, 20,167 flops | scripts/scan_shift.sh in R1 |
+| Top sign-off run | SIGNOFF PASS | **not signed off**: release 1.0 says SIGNOFF FAIL, 29 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv and the rest), slack open on setup and record failed on the first pass's figures (recorded since); vs3 (the current flow's rounds on vh) the same with setup at -0.011 ns | R1 at commit 6480b15; full sign-off of vs3 |
+| Top detailed routing | clean | R1: 0 router violations after the route and after each closing round; sign-off's routing check and lvs (11 of 11) pass | R1 |
 
 ## Status
 
@@ -92,6 +91,9 @@ Closed:
 - antennas across the lane boundary, which sign-off does not see: the kit's antenna deck made stricter at run time (signoff help closing; not committed) reads nothing over 220 on the GDS of the first and second rounds with the lanes in it, 12 items over 200, the worst 206.09 inside lane0 (runs profiler_antenna_ve and profiler_antenna_ve2) and on the signed eco3's (run profiler_antenna_vh), the same; on the previous eco2 it had read 249.81 at tile bank 0's tied A_BIST_ADDR[5], an input that the flow now gives a diode;
 - the top's hold at sign-off at every corner (+0.026 ns fast) and in flat timing in both modes, on the signed eco3 (run vh), whose round, with no clock cell to add, timed its hold repair on unbroken clock parasitics;
 - the top's electrical checks (slew, fanout and port buffers) and clocks check (port skew 0.192 ns), and the project's clock checks at the top (insertion 2.779 ns, skew across both levels 0.563 ns, clock transition 0.262 ns, all late-derated), on the signed eco3 (runs ve2 and vh): closing rounds that put repeaters on sign-off's slew nets, move fanout loads to buffers beside them and balance core_clk's quarters, its spine branch and ctrl_clk with buffers of the tree's own type, each gap taken on sign-off's extraction before any buffer goes in.
+- a clean `make signoff` within 7 hours: 3 h 43 min from a fresh clone of commit 6480b15 on 15 cores (run R1, runs/release_1_0.rst), with each stage's time; the lane signs off again from it with the same figures;
+- **release 1.0**, commit 6480b15, from R1's make signoff and make handoff, whose verdicts are given above; the design is not signed off, and every miss is in signoff/pending;
+- useful skew in the closing rounds (ECO_USEFUL_SKEW), which took run vh's setup from -0.376 ns to -0.011 ns with hold and skew across both levels still passing (runs/profiler_useful_skew.rst); setup itself stays open.
 
 Outlines, fixed since RTL freeze:
 
@@ -101,12 +103,12 @@ Outlines, fixed since RTL freeze:
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top's setup: -0.376 ns on 52 endpoints of the signed eco3 (run vh). The misses are the window cutter's engine control (engines 0 and 1: a word index into its launch registers' clock gates and flags, through logic and repeater chains that cross the band, since the placer, not timing-driven, spreads each engine's registers from x = 1,100 to 5,400 um), the tile FIFO's read pointer (-0.25 ns) and the dispatcher into the result collector's gates (-0.23 ns). Launch and capture in different quarters share only core_clk's root, so the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on such paths. Attempts: the beat register (run u), the capture registers fixed under their banks, a closing round's repeaters on the slew nets (run ve, -0.490 to -0.456 ns) and its quarter balance (run ve2, -0.376 ns), and a third round with the setup repair on (profiler_ve3), which stopped with OpenROAD's RSZ-0074 on a spine net whose global route reaches 1 of its 2 pins; sizing alone, before the incremental global route, then stopped with a segmentation fault in the repair's pin swap and, without pin swaps, in its sizing move (two trials on ve2 in a session that wrote nothing); earlier ones are in runs/profiler_spine_tree.rst and runs/profiler_cutter.rst (fixing every crossing register as the specification's cutter floorplan places it overflowed the first global route by 90,754). Read from the RTL and the paths: an engine's send decision, from its word index and credit counts, loads its flight registers (permit, row start) and, through their clock gates, its launch registers, which are there to give each flight across the band a cycle of its own; the placer puts those registers beside the banks' arbiters (run v: every engine's launch registers at x = 4,490 to 5,390 um), so the decision itself crosses the band. Moved beside their engine after global placement (trial profiler_w, ENGINE_ANCHOR=1, off by default), those registers left the send logic by the arbiters, and the placement repair read -2.91 ns against run v's -0.52 ns, so the trial stopped at the tree; fixed above their lanes before global placement (trial profiler_wf, ENGINE_FLIGHT_ANCHOR=1, off by default), so that the placer pulls the send logic along, they gave -0.05 ns at the placement repair, but the first global route overflowed by 160 at -1.80 ns (run v: 0 and -0.49 ns), and, continued (run profiler_wf2), the repair on it reached -0.076 ns but the second route overflowed by 488 and read -3.15 ns with 215 slew pins, so it was not taken;
-- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,538 pieces on run vh);
-- a clean `make signoff` within 7 hours, with its stage times recorded. `make signoff` (scripts/make_signoff.sh) builds the lane beside the top's netlist, signs the lane off beside the top's build, and runs the top's sign-off beside its own checks, with threads pinned for each stage and each stage's time written to build/signoff/stage_times.tsv; the top's drc leaves out the kit's extra rules as sign-off's release bar does over 10,000 cells (`make drc-extra` runs them). No clean run of it has been made. From this pass's stage logs at 8 threads: the top from floorplan to GDS 1 h 45 min (run v, 1 h 12 min of it detailed routing), its closing rounds 27, 6 and 12 minutes, its sign-off without drc about 15 minutes and its drc about 14 minutes, the lane's full sign-off 42 minutes at -j 6;
-- the figures of doc/integration.rst that are not yet of the signed eco3 (run vh): the per-corner insertion table is the previous eco2's (run IE), its supplies table the first pass's (with a sentence giving vh's drop), and several pin and floorplan figures are of run F or G as marked there. Its views are vh's (run HVH, `make handoff-profiler`);
-- closing rounds that are not taken: profiler_e5 on the previous eco2 and profiler_uf on run u (runs/profiler_beat_register.rst), eco3 and eco4 on the previous eco2 (runs/profiler_cutter.rst), and profiler_ve3 on ve2 (above); ve and ve2 are the signed variant's first two rounds;
-- release 1.0, which waits for a signed top.
+- the top's setup. Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
+- flat timing at func slow: R1 -0.182 ns on 37 ends with -0.078 ns out of lane0 into result slice 0; on vs3 -0.109 ns on 15 ends, 12 of them from the m_result_tready port into the result collector's head and order gates, which sign-off's own timing of the top passes (the cause of the difference was not read);
+- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to;
+- the kit's antenna deck made stricter has not been run on R1's GDS or on vs3's (it read nothing over 220 on vh's);
+- the figures of doc/integration.rst that are not of release 1.0: the per-corner insertion table is R1's (run IR1), but its supplies table is the first pass's (with a sentence giving vh's drop), its views section names vh's views (run HVH; R1's are run HR1), and several pin and floorplan figures are of run F or G as marked there;
+- closing rounds that are not taken: profiler_e5 on the previous eco2 and profiler_uf on run u (runs/profiler_beat_register.rst), eco3 and eco4 on the previous eco2 (runs/profiler_cutter.rst), profiler_ve3 on ve2, and the trial rounds us, us2 and vs2 (runs/profiler_useful_skew.rst).
 
 ## Choices
 
@@ -151,6 +153,8 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - The top's drc leaves out the kit's extra rules, as sign-off's release bar does over 10,000 cells; they passed on the previous eco2 and on run n in runs of their own, and `make drc-extra` runs them on the signed top. They have not been run on run v or its rounds.
 - The closing round's clock balance edits clock nets whose parasitics OpenSTA then drops, and its route replaces the nets that it touched, so its own figures are estimates: on run ve ctrl_clk ended 0.79 ns after core_clk in u_csr and the spine 0.23 ns after the band, against the round's aim of zero; the second round (ve2), timed on ve's extraction, took 7 of ctrl_clk's buffers and one of the spine's out again. The hold repair of a round reads those nets the same way.
 - The placer is not timing-driven at the top (GPL_TIMING_DRIVEN = 0), so registers meant to cut a long path (the engines' beat registers) can land at either end of it.
+- The useful-skew bound is read in the closing round's session (flow mode, sign-off's extraction of the variant before, new nets without parasitics), which stood up to 0.13 ns off the clock check's own reading on the same register (u_tile_fifo/read_gray[3] on run vs); the clock check after the round, not the round, holds skew to 0.7 ns. A useful-skew chain also delays the scan shift into its register, which the rounds' hold repair sees in the flow's own mode.
+- Flat timing reads the m_result_tready port into the result collector 0.1 ns worse than sign-off's timing of the top on run vs3; why the two differ there was not read.
 
 ## Using it
 
@@ -160,7 +164,7 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 |---|---|
 | `scripts/ci_check.sh` | the test command that CI runs: bench, coverage and mutants, the four-state reset check, the lane through global placement with its floorplan checks, and the early sign-off of both levels |
 | `make lane-place`, `make profiler-place` | one level through detailed placement |
-| `make lane-eco2`, `make profiler-eco3` | the closing ECO rounds on a level's routed database: `eco` from the flow's result, `eco2` from `eco`, `eco3` from `eco2`, each timed with sign-off's extraction of the variant before it |
+| `make lane-eco2`, `make profiler-eco5` | the closing ECO rounds on a level's routed database: `eco` from the flow's result, `eco2` from `eco`, and so on to the top's `eco5`, each timed with sign-off's extraction of the variant before it; the top's `eco4` and `eco5` add useful skew |
 | `make views` | the lane's views for the top (LEF, GDS, Liberty at slow, typical and fast) from its signed variant, one corner a session |
 | `make handoff`, `make handoff-lane` | the hand-off views of both levels' signed variants (or of the lane alone) (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF for each corner, SDC for each mode) under build/handoff, each level with a MANIFEST of sources and commands, and the trunk check on both |
 | `make signoff` | every level to GDS, then `signoff run` on both levels, the project's own checks and `make handoff`, with the lane's sign-off beside the top's build and each stage's time in build/signoff/stage_times.tsv (scripts/make_signoff.sh); outside CI |
@@ -172,7 +176,7 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `scripts/flat_timing.tcl` | flat timing of the top with the lanes' netlists and parasitics, in both modes at the slow and fast corners, run by `sta`; it fails on any driver or load left without parasitics |
 | `flow/check_opens.tcl` | run by the route stage of each level: extracts the routed database and stops on any net that a pin is not reached on |
 
-`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 10 min 38 s at commit 5f395d5 (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed.
+`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 10 min 37 s at commit 2f5d1f6 (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed.
 Build results go to `build/`, which is never committed.
 The own checks are not in CI, since they need routed databases. Their bad inputs (tests/cases/trunk_span_on_metal3.tcl, trunk_span_single_width.tcl, scan_shift_lost_enable.tcl, opens_unrouted_net.tcl and flat_timing_lane_spef_left_out.tcl) were each seen to fail their check once (runs/clock_tree_designed.rst for the first, second and fourth).
 
