@@ -88,9 +88,9 @@ profiler_eco_settings = ECO_ROUTE_ITERATIONS=15 ECO_ANTENNA_ROUNDS=2 ECO_HOLD_MA
 # The fourth and fifth rounds add useful skew (ECO_USEFUL_SKEW, flow/procs.tcl): the setup
 # misses that three rounds leave, an engine's word index into its launch gates and flags
 # across the band (-0.376 ns on 52 endpoints on run vh), are captured by registers and
-# gates that are clocked early. On run vh one such round took setup to -0.011 ns on 3
-# endpoints (run profiler_vs), and a second, which lengthens a chain within its room,
-# is run profiler_vs3.
+# gates that are clocked early. On release 1.0's eco3 (-0.182 ns on 26 endpoints) the
+# two rounds reached -0.005 ns on 1 endpoint with hold and clocks passing (runs
+# profiler_rt4 and profiler_rt5, runs/profiler_useful_skew.rst).
 profiler_skew_settings = ECO_USEFUL_SKEW=1
 
 # inputs of each stage, by level

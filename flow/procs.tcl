@@ -1454,11 +1454,14 @@ proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix usef
         # for sg13g2_buf_4 (the tree's leaf type) and 0.101 ns for sg13g2_buf_1 (run
         # profiler_vs): the fewest buffers that reach the shift within the room, else the
         # most delay within it. It is then measured, and buffers come out from the pin's
-        # end while it passes the room.
+        # end while it passes the room. A sg13g2_buf_4 drives the pin: legalized 49 um
+        # from its register, a sg13g2_buf_1 there gave the clock pin 235 ps of slew at
+        # the typical corner against sign-off's 150 ps (run profiler_rs5).
         set plan_delay 0.0
         set chain {0 0}
+        # nothing fits where even one sg13g2_buf_4 passes the room
         set reached 0
-        for {set big 0} {$big <= 6} {incr big} {
+        for {set big 1} {$big <= 6} {incr big} {
             for {set small 0} {$small <= 4} {incr small} {
                 set sum [expr {$big * 0.137 + $small * 0.101}]
                 if {$sum > $room} {
@@ -1484,7 +1487,8 @@ proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix usef
         }
         set first ""
         set count 0
-        foreach cell [concat [lrepeat [lindex $chain 0] sg13g2_buf_4] [lrepeat [lindex $chain 1] sg13g2_buf_1]] {
+        # each buffer goes in at the pin, so the last one put in drives it
+        foreach cell [concat [lrepeat [lindex $chain 1] sg13g2_buf_1] [lrepeat [lindex $chain 0] sg13g2_buf_4]] {
             incr serial
             incr count
             insert_buffer -buffer_cell $cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \

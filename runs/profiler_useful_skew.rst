@@ -103,5 +103,34 @@ What was not run on these rounds: lvs, drc, the bench and the other sign-off che
 layout and timing, flat timing, the scan shift and the trunk check. A full sign-off of vs3
 was started at commit 1d07a57 with local changes (build/signoff/profiler_vs3_full).
 
+On release 1.0's eco3
+---------------------
+
+Release 1.0's eco3 (run R1, runs/release_1_0.rst: -0.182 ns on 26 endpoints) was taken
+into this build as variant r1e3, with R1's own sign-off extraction, and given the
+Makefile's fourth and fifth rounds at 8 threads:
+
+- rs4 and rs5, with the flow of commit 2f5d1f6: 31 and 3 skew buffers, 3 hold buffers in
+  rs5, 60 and 20 nets routed again. rs5's sign-off (layout and timing) read setup -0.006 ns
+  on 1 endpoint (an arbiter's permit into a pending flag) and hold +0.030 ns, but clocks
+  failed: one register clock pin at 235 ps of slew at the typical corner against 150 ps,
+  u_window_cutter/arbiter[0].address[1], whose chain ended in a sg13g2_buf_1 that
+  legalization had put 49 um from it. Not taken.
+- rt4 and rt5, with a sg13g2_buf_4 always driving the pin (the commit that records
+  them): 31 and 3 skew buffers, 2 hold buffers in rt5, 60 and 18 nets routed again, each
+  round to 0 router violations. rt5's sign-off (layout and timing) passes 14 checks,
+  clocks among them, with slack open on setup alone at **-0.005 ns on 1 endpoint**
+  (u_window_cutter/arbiter[0].port[2].permit_landed into port[3].pending[2], TNS
+  -0.005 ns) and hold +0.053 ns; power 155.04 mW. scripts/clock_tree.tcl: insertion
+  2.739 ns (3.010 ns late derated) and skew 0.549 ns (0.604 ns) across both levels,
+  worst clock transition 0.264 ns; scripts/hold_buffers.tcl 0.71%. Not run on rt5: drc,
+  lvs, the bench and the other sign-off checks, flat timing, the scan shift and the
+  trunk check.
+
+Each round's quarter balance adds a sg13g2_buf_16 pad of about 0.10 ns in front of every
+quarter whose mean stands more than half a pad before the latest one; on rs4 and rs5 it
+added pads to three quarters each time (and to the spine in rs5), so insertion rises by
+about 0.1 ns a round. The useful-skew registers count in those means.
+
 The Makefile's fourth and fifth rounds (eco4 and eco5) run this step with the flow at the
 commit that records these runs; a clean make signoff of them has not been run.

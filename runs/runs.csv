@@ -131,3 +131,7 @@ profiler_vs3,2026-12-26,1d07a57+local changes,profiler,second round on vs with c
 profiler_vs3_full,2026-12-26,2f5d1f6,profiler,full sign-off of vs3 (signoff run signoff/profiler.toml -D variant=vs3 -D netlist=v -j 4; flow of 2f5d1f6 in the working tree),-0.011,-0.018,0.052,,0,1079200,29 checks pass (drc 3 of 3; lvs; bench; coverage; mutants; gatesim; rtl; equiv); slack open; record failed on the first pass's figures; 31 min at -j 4; own checks: clock tree PASS (2.849 ns; skew 0.633 ns late derated); hold buffers 0.81%; flat timing FAIL func slow -0.109 ns on 15 ends (12 from m_result_tready)
 release_1_0,2026-12-26,6480b15,both,make signoff from a fresh clone with an empty build folder; 15 cores; stage threads pinned by scripts/make_signoff.sh,-0.182,-2.321,0.044,,0,1076278,3 h 43 min; lane SIGNOFF PASS (30 checks); top eco3 SIGNOFF FAIL (29 pass; slack open on setup 26 ends; record failed on the first pass's figures and recorded afterwards with --only ... --record); own checks: scan shift clock tree hold buffers four-state floorplan PASS; trunk FAIL at both levels; flat timing FAIL func slow -0.182 ns 37 ends; make handoff wrote both levels' views and failed on the trunk check; runs/release_1_0.rst
 ci_2f5d1f6,2026-12-26,2f5d1f6,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,5 of 5 in 10 min 37 s
+profiler_rs4,2026-12-26,2f5d1f6,profiler,the Makefile's eco4 round on release 1.0's eco3 (r1e3; R1's sign-off extraction); 8 threads,,,,,0,,31 skew buffers; 60 nets routed again; not judged on its own; runs/profiler_useful_skew.rst
+profiler_rs5,2026-12-26,2f5d1f6,profiler,the Makefile's eco5 round on rs4; 8 threads; sign-off layout and timing,-0.006,-0.006,0.030,,0,1077000,3 skew buffers; 3 hold buffers; 20 nets; clocks FAIL: u_window_cutter/arbiter[0].address[1]/CLK 235 ps of slew at typical (a sg13g2_buf_1 at the end of its chain legalized 49 um away); not taken
+profiler_rt4,2026-12-26,d334ea7+local changes,profiler,eco4 on r1e3 with a sg13g2_buf_4 always at the pin; 8 threads,,,,,0,,31 skew buffers; 60 nets; not judged on its own
+profiler_rt5,2026-12-26,d334ea7+local changes,profiler,eco5 on rt4; 8 threads; sign-off layout and timing,-0.005,-0.005,0.053,,0,1077100,14 checks pass (clocks among them); 1 endpoint misses (arbiter[0] port[2] permit_landed into port[3] pending[2]); 3 skew buffers; 2 hold buffers; 18 nets; clock check insertion 3.010 ns and skew 0.604 ns late derated; hold buffers 0.71%; runs/profiler_useful_skew.rst
