@@ -135,3 +135,6 @@ profiler_rs4,2026-12-26,2f5d1f6,profiler,the Makefile's eco4 round on release 1.
 profiler_rs5,2026-12-26,2f5d1f6,profiler,the Makefile's eco5 round on rs4; 8 threads; sign-off layout and timing,-0.006,-0.006,0.030,,0,1077000,3 skew buffers; 3 hold buffers; 20 nets; clocks FAIL: u_window_cutter/arbiter[0].address[1]/CLK 235 ps of slew at typical (a sg13g2_buf_1 at the end of its chain legalized 49 um away); not taken
 profiler_rt4,2026-12-26,d334ea7+local changes,profiler,eco4 on r1e3 with a sg13g2_buf_4 always at the pin; 8 threads,,,,,0,,31 skew buffers; 60 nets; not judged on its own
 profiler_rt5,2026-12-26,d334ea7+local changes,profiler,eco5 on rt4; 8 threads; sign-off layout and timing,-0.005,-0.005,0.053,,0,1077100,14 checks pass (clocks among them); 1 endpoint misses (arbiter[0] port[2] permit_landed into port[3] pending[2]); 3 skew buffers; 2 hold buffers; 18 nets; clock check insertion 3.010 ns and skew 0.604 ns late derated; hold buffers 0.71%; runs/profiler_useful_skew.rst
+ci_d334ea7,2026-12-26,d334ea7,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,5 of 5 in 8 min 51 s
+ci_7c43037_1,2026-12-26,7c43037,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,4 of 5 in 5 min 36 s: the top's mutants check stopped with prlimit: failed to execute .../test=windows.sh: Text file busy (its bench did not start)
+ci_7c43037_2,2026-12-26,7c43037,both,CI again from a fresh clone at the same commit,,,,,,,5 of 5 in 13 min 7 s
