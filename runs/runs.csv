@@ -138,3 +138,4 @@ profiler_rt5,2026-12-26,d334ea7+local changes,profiler,eco5 on rt4; 8 threads; s
 ci_d334ea7,2026-12-26,d334ea7,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,5 of 5 in 8 min 51 s
 ci_7c43037_1,2026-12-26,7c43037,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,4 of 5 in 5 min 36 s: the top's mutants check stopped with prlimit: failed to execute .../test=windows.sh: Text file busy (its bench did not start)
 ci_7c43037_2,2026-12-26,7c43037,both,CI again from a fresh clone at the same commit,,,,,,,5 of 5 in 13 min 7 s
+profiler_antenna_r1,2026-12-26,ee8149c,profiler,the kit's antenna deck made stricter at run time (signoff help closing) on release 1.0's GDS (R1's eco3 with the lanes in it); klayout at 8 threads,,,,,,,24 min; 30 items over 200 and none over 220: the 12 inside lane0 as on vh (worst 206.09 at 74.57 126.5 um) and 18 at 200.72 at x 4373.34 um y 1032.7 to 1034.3 um on Metal2 to TopMetal2

@@ -11,7 +11,7 @@ The design is **not signed off**.
 **Since the release** the flow adds two closing rounds of useful skew (eco4 and eco5, ECO_USEFUL_SKEW; the Makefile's signed variant is now eco5, runs/profiler_useful_skew.rst). Each setup miss's capturing register or clock gate takes a short chain of sg13g2_buf_4 and sg13g2_buf_1 on its clock pin, where what it launches has the time to give and within a bound that keeps skew across both levels under 0.7 ns. The same two rounds on run vh (eco3 built before the release, -0.376 ns on 52 endpoints) gave run profiler_vs3: its full sign-off (at commit 1d07a57 with the planner of the next commit, build/signoff/profiler_vs3_full) passes 29 checks, drc, lvs, bench and mutants among them, with slack open on setup alone at **-0.011 ns on 2 endpoints** (TNS -0.018 ns; hold +0.052 ns) and record failing on the first pass's figures; the clock check reads skew 0.633 ns and insertion 2.849 ns late derated, hold buffers 0.81%; flat timing reads -0.109 ns on 15 ends at func slow, 12 of them from the m_result_tready port into the result collector, which sign-off's own timing passes. The remaining 11 ps are engine 1's producing flag, whose chain stands at the skew bound. On release 1.0's own eco3 the Makefile's eco4 and eco5 rounds (runs profiler_rt4 and profiler_rt5, at the flow of the commit that records them) reach **-0.005 ns on 1 endpoint** (an arbiter's permit into a pending flag), hold +0.053 ns, with 14 sign-off checks passing in layout and timing (clocks among them) and the clock check at insertion 3.010 ns and skew 0.604 ns late derated; drc, lvs and the bench were not run on it. **No clean `make signoff` of eco5 has been run.**
 
 The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst), and R1 rebuilt it from a clean checkout to the same figures (setup 0.299 ns, hold 0.028 ns, 21.195 mW).
-Before the release the top's eco3 was run profiler_v with its rounds profiler_ve, profiler_ve2 and profiler_vh (runs/profiler_fifo_spread.rst): the tile FIFO's storage spread over all rows of the gap between the inner tile banks took the detailed route to 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min), and vh's sign-off without drc passed 21 checks with setup at -0.376 ns on 52 endpoints. The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on vh's GDS with the lanes in it (12 items over 200, the worst 206.09 inside lane0); it has not been run on R1's GDS.
+Before the release the top's eco3 was run profiler_v with its rounds profiler_ve, profiler_ve2 and profiler_vh (runs/profiler_fifo_spread.rst): the tile FIFO's storage spread over all rows of the gap between the inner tile banks took the detailed route to 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min), and vh's sign-off without drc passed 21 checks with setup at -0.376 ns on 52 endpoints. The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on release 1.0's GDS with the lanes in it: 30 items over 200, the 12 inside lane0 that vh's GDS had too (worst 206.09) and 18 at 200.72 on one spot of the band (x 4,373 um, y 1,033 um), in 24 min at 8 threads (run profiler_antenna_r1); it has not been run on vs3's or rt5's.
 A round with the setup repair on (profiler_ve3) stopped with OpenROAD's RSZ-0074 and, as sizing alone, with segmentation faults, and two placement trials for the engines' flight registers (w, wf and its continuation wf2) did not route or time better; useful skew replaced them.
 CI from a fresh clone with an empty HOME at commit 7c43037 failed once (4 of 5: sign-off's mutants check of the top stopped with "prlimit: failed to execute ... test=windows.sh: Text file busy" when its bench did not start) and passed when run again from a fresh clone (5 of 5 in 13 min 7 s); it passed at commits 2f5d1f6 and d334ea7 as well.
 Each figure below names its run and commit; the newest come from R1 (commit 6480b15), the useful-skew rounds vs and vs3 (commits 1d07a57 and 2f5d1f6) and rt4 and rt5 (commit 7c43037), runs v, ve, ve2 and vh with their sign-off runs at commits 2df5eae, e32f892, 49fec3f and c0cf3c4, and the lane's sign-off at commit 24835fa.
@@ -106,7 +106,7 @@ Open (the sign-off and own-check misses each with its figure in signoff/pending)
 - the top's setup. Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
 - flat timing at func slow: R1 -0.182 ns on 37 ends with -0.078 ns out of lane0 into result slice 0; on vs3 -0.109 ns on 15 ends, 12 of them from the m_result_tready port into the result collector's head and order gates, which sign-off's own timing of the top passes (the cause of the difference was not read);
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to;
-- the kit's antenna deck made stricter has not been run on R1's GDS or on vs3's (it read nothing over 220 on vh's);
+- the kit's antenna deck made stricter has not been run on the useful-skew rounds' GDS (vs3, rt5); it read nothing over 220 on R1's and vh's;
 - the figures of doc/integration.rst that are not of release 1.0: the per-corner insertion table is R1's (run IR1), but its supplies table is the first pass's (with a sentence giving vh's drop), its views section names vh's views (run HVH; R1's are run HR1), and several pin and floorplan figures are of run F or G as marked there;
 - closing rounds that are not taken: profiler_e5 on the previous eco2 and profiler_uf on run u (runs/profiler_beat_register.rst), eco3 and eco4 on the previous eco2 (runs/profiler_cutter.rst), profiler_ve3 on ve2, the trial rounds us, us2 and vs2, and rs4 and rs5, whose last chain ended in a sg13g2_buf_1 legalized 49 um from its register and broke sign-off's clock-pin slew limit (235 ps against 150 ps at typical), which the flow now avoids (runs/profiler_useful_skew.rst);
 - the quarter balance of each closing round adds a pad of about 0.10 ns to every quarter more than half a pad early, so each round raises insertion (R1 2.798 ns, rt5 3.010 ns late derated, against 5.1 ns).
