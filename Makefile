@@ -8,6 +8,10 @@ PLATFORM = ihp-sg13g2
 LEVELS = lane profiler
 STAGES = netlist synth floorplan globalplace place cts route final gds views
 VIEW_CORNERS = slow typ fast
+# sign-off's extraction corner for each timing corner
+view_extraction_slow = slow_1p08V_125C
+view_extraction_typ = typ_1p20V_25C
+view_extraction_fast = fast_1p32V_m40C
 
 .PHONY: all tech ci-flow signoff drc-extra handoff clean $(STAGES) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) eco eco2 eco3 eco4 eco5 placeroute views-placed))
 all: final
@@ -92,6 +96,13 @@ profiler_eco_settings = ECO_ROUTE_ITERATIONS=15 ECO_ANTENNA_ROUNDS=2 ECO_HOLD_MA
 # two rounds reached -0.005 ns on 1 endpoint with hold and clocks passing (runs
 # profiler_rt4 and profiler_rt5, runs/profiler_useful_skew.rst).
 profiler_skew_settings = ECO_USEFUL_SKEW=1
+# The last round leaves the quarters and the spine as the rounds before it balanced
+# them: nothing after it mends what a whole quarter's move breaks. On release 1.0's eco3
+# the fifth round with the balance (run profiler_rt5) read quarter 1's mean 0.06 ns
+# later than the fourth had planned it, padded the three other quarters by 0.103 ns,
+# and a path from quarter 3 into quarter 1 missed setup by 0.005 ns at sign-off; the
+# same round without it (run profiler_ry5) left setup +0.006 ns and hold +0.053 ns.
+profiler_last_settings = ECO_QUARTER_BALANCE=0 ECO_SPINE_BALANCE=0
 
 # inputs of each stage, by level
 define level_inputs
@@ -170,14 +181,31 @@ build/$(1)/views/$(1).gds: $$($(1)_signed)/6_final.gds
 	cp $$($(1)_signed)/6_final.sdc build/$(1)/views/$(1).sdc
 	-cp $$($(1)_signed)/6_final.spef build/$(1)/views/$(1).spef
 
+# The timing views read sign-off's export of the signed database with sign-off's
+# extraction at the view's own corner (flow/handoff_views.tcl, as the top's hand-off
+# views do), in a work folder of their own. Written on the flow's 6_final.spef, which is
+# one extraction for all three corners, the lane's slow view gave res_data[11] 0.127 ns
+# less than sign-off's slow extraction does, and the fast view arcs up to 0.061 ns
+# slower than its fast extraction: flat timing of the top (run profiler_rt5) read the
+# path out of lane0 into result slice 0 at -0.193 ns where sign-off, on the views, read
+# +0.010 ns. The top's wire values (flow/LEVEL/rc.tcl) go unused beside a SPEF.
+$(1)_views_signoff = build/signoff/$(1)_views
+$(1)_views_results = build/$(1)/views_work/results/$(PLATFORM)/$(1)/$($(1)_variant)
 build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib) &: \
-		$$($(1)_signed)/6_final.gds flow/write_views.tcl constraints/view.sdc
-	mkdir -p build/$(1)/views
-	cp constraints/view.sdc $$($(1)_signed)/6_view.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(call orfs,$(1),$($(1)_variant)) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
-		RUN_LOG_NAME_STEM=7_views_$(corner) CORNERS=$(corner) && \
-		cp $$($(1)_signed)/$(1)_$(corner).lib build/$(1)/views/ &&) true
-	cp $$($(1)_signed)/$(1).lef build/$(1)/views/$(1).lef
+		$$($(1)_signed)/6_final.gds flow/write_views.tcl flow/handoff_views.tcl constraints/view.sdc signoff/$(1).toml
+	mkdir -p build/$(1)/views $$($(1)_views_results)
+	signoff run signoff/$(1).toml -D variant=$($(1)_variant) -j $(NUM_CORES) --only parasitics \
+		--out $$($(1)_views_signoff) > build/$(1)/views/signoff_parasitics.log 2>&1 || \
+		{ tail -20 build/$(1)/views/signoff_parasitics.log; exit 1; }
+	rm -f $$($(1)_views_results)/$(1)*.lib $$($(1)_views_results)/$(1).lef
+	ln -sf $(CURDIR)/$$($(1)_views_signoff)/layout/final.odb $$($(1)_views_results)/6_final.odb
+	cp constraints/view.sdc $$($(1)_views_results)/6_view.sdc
+	$(foreach corner,$(VIEW_CORNERS),ln -sf $(CURDIR)/$$($(1)_views_signoff)/parasitics/$(view_extraction_$(corner)).spef \
+		$$($(1)_views_results)/6_final.spef && \
+		$(call orfs,$(1),$($(1)_variant)) WORK_HOME=$(CURDIR)/build/$(1)/views_work LAYER_PARASITICS_FILE= \
+		run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) CORNERS=$(corner) && \
+		cp $$($(1)_views_results)/$(1)_$(corner).lib build/$(1)/views/ &&) true
+	cp $$($(1)_views_results)/$(1).lef build/$(1)/views/$(1).lef
 
 # an abstract of the placed block, so that the top can start before the block is routed
 build/$(1)/views_placed/$(1).lef: $$($(1)_results)/3_place.odb
@@ -218,7 +246,7 @@ $$($(1)_eco)4/6_final.gds: $$($(1)_eco)3/6_final.gds build/$(1)/stamps/eco.sum
 $$($(1)_eco)5/6_final.gds: $$($(1)_eco)4/6_final.gds build/$(1)/stamps/eco.sum
 	mkdir -p $$(@D)
 	signoff run signoff/$(1).toml -D variant=eco4 --only parasitics --out build/signoff/$(1)_eco4
-	$(call orfs,$(1),eco5) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco4 $($(1)_eco_settings) $($(1)_skew_settings)
+	$(call orfs,$(1),eco5) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FROM=eco4 $($(1)_eco_settings) $($(1)_skew_settings) $($(1)_last_settings)
 	$(call orfs,$(1),eco5) do-6_report do-gds
 
 $(1)-eco: $$($(1)_eco)/6_final.gds

@@ -867,7 +867,7 @@ Their LEF has 346 pins and the outline 6,783.84 x 1,368.36 um, as run HG's from 
 
 How each view is written:
 
-- The lane's GDS, LEF and Liberty are the files of build/lane/views, which the Makefile's own rule writes (flow/write_views.tcl, one corner a session) and which the top's sign-off reads; make handoff asks that rule again with the signed GDS held as it is, then copies them. Its Liberty reads the flow's own extraction (6_final.spef) at every corner.
+- The lane's GDS, LEF and Liberty are the files of build/lane/views, which the Makefile's own rule writes and which the top's sign-off reads; make handoff asks that rule again with the signed GDS held as it is, then copies them. From the commit after release 1.0 its LEF and Liberty are written as the profiler's are (flow/handoff_views.tcl, one corner a session), on sign-off's export of the lane with sign-off's extraction of each corner. Release 1.0's lane Liberty read the flow's own extraction (6_final.spef, the typical one) at every corner: against the views of sign-off's extraction, its slow view was up to 0.197 ns faster (0.127 ns on res_data[11]) and its fast view up to 0.061 ns slower, so that top's sign-off timing was optimistic at slow and hid up to 0.061 ns of hold at fast on paths through the lanes' arcs (compared on the lane of release 1.0, arcs of the three views table by table, outside the repository).
 - The profiler's LEF and Liberty are written by the same script through flow/handoff_views.tcl in a work folder of the hand-off, on sign-off's export of the database with sign-off's extraction of each corner, and with the lanes by their Liberty views; the profiler's Liberty therefore rests on the lanes' abstract for paths into the lanes.
 - Netlists and SPEF come from ``signoff run signoff/LEVEL.toml -D variant=V --only parasitics`` into the hand-off's work folder; the SDCs are written from that export and extraction by flow/handoff_sdc.tcl.
 - In the SDCs each port budget names the register nearest the mean clock arrival at all three corners (-reference_pin), a register of LEVEL.v; sign-off, with one corner a session, may name another register at each corner.

@@ -79,10 +79,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # them when build/lane/views is not the signed variant's (another lane_variant).
 lane_handoff_views = build/lane/views/lane.gds build/lane/views/lane.lef $(foreach corner,$(VIEW_CORNERS),build/lane/views/lane_$(corner).lib)
 lane_handoff_current = cmp -s $(lane_signed)/6_final.gds build/lane/views/lane.gds && \
-	cmp -s $(lane_signed)/lane.lef build/lane/views/lane.lef \
-	$(foreach corner,$(VIEW_CORNERS),&& cmp -s $(lane_signed)/lane_$(corner).lib build/lane/views/lane_$(corner).lib)
+	cmp -s $(lane_views_results)/lane.lef build/lane/views/lane.lef \
+	$(foreach corner,$(VIEW_CORNERS),&& cmp -s $(lane_views_results)/lane_$(corner).lib build/lane/views/lane_$(corner).lib)
 $(HANDOFF_DIR)/lane/lane.gds $(HANDOFF_DIR)/lane/lane.lef $(lane_handoff_libs) &: \
-		$(HANDOFF_DIR)/lane/logs/source.sum flow/write_views.tcl constraints/view.sdc constraints/lane.sdc
+		$(HANDOFF_DIR)/lane/logs/source.sum flow/write_views.tcl flow/handoff_views.tcl constraints/view.sdc constraints/lane.sdc
 	$(MAKE) --no-print-directory $$($(lane_handoff_current) || echo -B) -o $(lane_signed)/6_final.gds \
 		build/lane/views/lane.gds build/lane/views/lane.lef
 	$(lane_handoff_current) || { echo "build/lane/views is not the views of $(lane_signed)"; exit 1; }
@@ -90,9 +90,9 @@ $(HANDOFF_DIR)/lane/lane.gds $(HANDOFF_DIR)/lane/lane.lef $(lane_handoff_libs) &
 	{ $(handoff_record) lane.gds "$(lane_signed)/6_final.gds" \
 		"make -o $(lane_signed)/6_final.gds build/lane/views/lane.gds (cp $(lane_signed)/6_final.gds), then cp build/lane/views/lane.gds"; \
 	$(handoff_record) lane.lef "$(lane_signed)/6_final.odb" \
-		"make -o $(lane_signed)/6_final.gds build/lane/views/lane.lef (flow/write_views.tcl through ORFS, write_abstract_lef -bloat_occupied_layers), then cp build/lane/views/lane.lef"; \
-	$(foreach corner,$(VIEW_CORNERS),$(handoff_record) lane_$(corner).lib "$(lane_signed)/6_final.odb with $(lane_signed)/6_final.spef" \
-		"the same make: ORFS run RUN_SCRIPT=flow/write_views.tcl CORNERS=$(corner) FLOW_VARIANT=$(lane_variant) (one session, log build/lane/logs/$(PLATFORM)/lane/$(lane_variant)/7_views_$(corner).log, written $$(date -u -r build/lane/views/lane_$(corner).lib +%FT%TZ)), then cp build/lane/views/lane_$(corner).lib";) \
+		"make -o $(lane_signed)/6_final.gds build/lane/views/lane.lef (flow/handoff_views.tcl through ORFS on sign-off's export of the database, write_abstract_lef -bloat_occupied_layers), then cp build/lane/views/lane.lef"; \
+	$(foreach corner,$(VIEW_CORNERS),$(handoff_record) lane_$(corner).lib "$(lane_signed)/6_final.odb, as exported by sign-off, with sign-off's extraction $(view_extraction_$(corner)).spef" \
+		"the same make: signoff run signoff/lane.toml -D variant=$(lane_variant) --only parasitics --out $(lane_views_signoff), then ORFS run RUN_SCRIPT=flow/handoff_views.tcl CORNERS=$(corner) FLOW_VARIANT=$(lane_variant) WORK_HOME=build/lane/views_work (one session, log build/lane/views_work/logs/$(PLATFORM)/lane/$(lane_variant)/7_views_$(corner).log, written $$(date -u -r build/lane/views/lane_$(corner).lib +%FT%TZ)), then cp build/lane/views/lane_$(corner).lib";) \
 	} > $(HANDOFF_DIR)/lane/logs/views.rec
 
 # profiler: the Makefile's rule for build/profiler/views would write into the signed

@@ -1,7 +1,7 @@
-# make handoff: flow/write_views.tcl on sign-off's export of the top and sign-off's
-# extraction at the session's corner. That SPEF names the flat instances with its own
-# divider (|), as sign-off reads it, so read_spef reads with that divider and everything
-# else keeps /.
+# flow/write_views.tcl on sign-off's export of a level and sign-off's extraction at the
+# session's corner: the lane's views of the Makefile's rule for build/lane/views and the
+# top's of make handoff. That SPEF names the flat instances with its own divider (|), as
+# sign-off reads it, so read_spef reads with that divider and everything else keeps /.
 rename read_spef handoff_read_spef
 proc read_spef {args} {
     set spef [lindex $args end]
