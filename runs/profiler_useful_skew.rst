@@ -134,3 +134,33 @@ about 0.1 ns a round. The useful-skew registers count in those means.
 
 The Makefile's fourth and fifth rounds (eco4 and eco5) run this step with the flow at the
 commit that records these runs; a clean make signoff of them has not been run.
+
+The fifth round without the balance
+-----------------------------------
+
+On rt5 the fifth round's quarter balance read quarter 1's mean at 2.631 ns, 0.06 ns later
+than rt4 had planned it (2.570 ns), and padded quarters 0, 2 and 3 by 0.103 ns each, and
+the spine by 0.104 ns; quarters 0, 2 and 3 read within 0.005 ns of rt4's plan. The endpoint
+that rt5 leaves, u_window_cutter/arbiter[0].port[3].pending[2], is captured in quarter 1
+from port[2].permit_landed in quarter 3, so the pad of quarter 3 took 0.1 ns from it: in
+rt4's sign-off it read +0.100 ns.
+
+- rx5 (eco5 on rt4 with the useful-skew registers left out of the quarter means) read the
+  same means (quarter 1 at 2.631 ns) and planned the same pads, so those registers are not
+  the cause; it was stopped in its detailed route and that change was not kept.
+- ry5: eco5 on rt4 with ECO_QUARTER_BALANCE=0 and ECO_SPINE_BALANCE=0, flow of commit
+  93dbe91, 8 threads. Its useful skew took the 11 endpoints that rt4's sign-off leaves
+  (engine 2's and engine 3's pushed flags, -0.066 ns the worst) with one chain each.
+  Sign-off (layout and timing): **setup +0.006 ns, hold +0.053 ns** at func fast, every
+  other check of the two groups passing; slack reports "nothing fails under the pending row
+  profiler:slack". Not run on ry5: drc, lvs, the bench and the other sign-off checks, flat
+  timing, the clock tree, scan shift and trunk checks.
+
+The Makefile's fifth round (eco5) therefore leaves the quarter and spine balance out from
+commit 86058ce on. Flat timing of rt5 (scripts/flat_timing.tcl, func slow only) read
+-0.193 ns on 5 endpoints, out of lane0 into u_result_slice0/out_data[11] (sign-off +0.010
+ns): the path inside lane0 reads 0.2 ns longer flat than the lane's slow view gives it.
+The lane's views were then written from the flow's one extraction at every corner; from
+commit 86058ce they are written from sign-off's extraction at each corner (doc/integration
+.rst, How each view is written). ry5 was timed on the earlier views, so its slack does not
+hold for views of the new kind.

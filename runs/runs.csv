@@ -139,3 +139,9 @@ ci_d334ea7,2026-12-26,d334ea7,both,CI from a fresh clone with an empty HOME (.ci
 ci_7c43037_1,2026-12-26,7c43037,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,4 of 5 in 5 min 36 s: the top's mutants check stopped with prlimit: failed to execute .../test=windows.sh: Text file busy (its bench did not start)
 ci_7c43037_2,2026-12-26,7c43037,both,CI again from a fresh clone at the same commit,,,,,,,5 of 5 in 13 min 7 s
 profiler_antenna_r1,2026-12-26,ee8149c,profiler,the kit's antenna deck made stricter at run time (signoff help closing) on release 1.0's GDS (R1's eco3 with the lanes in it); klayout at 8 threads,,,,,,,24 min; 30 items over 200 and none over 220: the 12 inside lane0 as on vh (worst 206.09 at 74.57 126.5 um) and 18 at 200.72 at x 4373.34 um y 1032.7 to 1034.3 um on Metal2 to TopMetal2
+profiler_rx5,2026-12-26,93dbe91+local changes,profiler,eco5 on rt4 with the useful-skew registers left out of the quarter means; 8 threads,,,,,,,stopped in detailed route: the means read as on rt5 (quarter 1 at 2.631 ns) and the same pads were planned; change not kept
+profiler_ry5,2026-12-26,93dbe91,profiler,eco5 on rt4 with ECO_QUARTER_BALANCE=0 and ECO_SPINE_BALANCE=0; 8 threads; sign-off layout and timing,0.006,0.000,0.053,,0,,every check of layout and timing passes (slack: nothing fails under its pending row); 11 skew chains on engine 2 and 3 pushed flags; timed on the lane views of the flow's own extraction; runs/profiler_useful_skew.rst
+flat_rt5,2026-12-26,93dbe91,both,scripts/flat_timing.tcl on rt5 (func slow only; TOP_SIGNOFF=build/signoff/profiler_rt5_nodrc),-0.193,-0.437,0.092,,,,FAIL: 5 ends; out of lane0 res_last into u_result_slice0/out_data[11] -0.193 ns where sign-off on the lane views reads +0.010 ns
+lane_views_cmp,2026-12-26,93dbe91,lane,lane timing views written from sign-off's export and extraction at each corner (flow/handoff_views.tcl) against build/lane/views of the flow's 6_final.spef,,,,,,,slow arcs up to 0.197 ns slower (mean 0.040; res_data[11] 0.127 ns); typ identical; fast up to 0.061 ns faster
+profiler_ry5_nv,2026-12-26,86058ce,profiler,sign-off layout and timing of ry5 with the lane views of sign-off's extraction (written by hand from the lane's sign-off export into build/lane/views as the Makefile's new rule writes them),-0.124,-0.173,0.053,,0,,3 endpoints miss: out of lane0 res_data[11] (-0.124 ns) res_data[12] and res_data[2] into u_result_slice0/out_data; every other check of layout and timing passes; flat timing of rt5 read the first at -0.193 ns
+ci_86058ce,2026-12-26,86058ce,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,5 of 5 in 11 min 9 s

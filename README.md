@@ -10,6 +10,8 @@ The design is **not signed off**.
 
 **Since the release** the flow adds two closing rounds of useful skew (eco4 and eco5, ECO_USEFUL_SKEW; the Makefile's signed variant is now eco5, runs/profiler_useful_skew.rst). Each setup miss's capturing register or clock gate takes a short chain of sg13g2_buf_4 and sg13g2_buf_1 on its clock pin, where what it launches has the time to give and within a bound that keeps skew across both levels under 0.7 ns. The same two rounds on run vh (eco3 built before the release, -0.376 ns on 52 endpoints) gave run profiler_vs3: its full sign-off (at commit 1d07a57 with the planner of the next commit, build/signoff/profiler_vs3_full) passes 29 checks, drc, lvs, bench and mutants among them, with slack open on setup alone at **-0.011 ns on 2 endpoints** (TNS -0.018 ns; hold +0.052 ns) and record failing on the first pass's figures; the clock check reads skew 0.633 ns and insertion 2.849 ns late derated, hold buffers 0.81%; flat timing reads -0.109 ns on 15 ends at func slow, 12 of them from the m_result_tready port into the result collector, which sign-off's own timing passes. The remaining 11 ps are engine 1's producing flag, whose chain stands at the skew bound. On release 1.0's own eco3 the Makefile's eco4 and eco5 rounds (runs profiler_rt4 and profiler_rt5, at the flow of the commit that records them) reach **-0.005 ns on 1 endpoint** (an arbiter's permit into a pending flag), hold +0.053 ns, with 14 sign-off checks passing in layout and timing (clocks among them) and the clock check at insertion 3.010 ns and skew 0.604 ns late derated; drc, lvs and the bench were not run on it. **No clean `make signoff` of eco5 has been run.**
 
+**From commit 86058ce** the lane's timing views are written as the top's hand-off views are, on sign-off's export of the lane with sign-off's extraction at each view's corner: written on the flow's one extraction, the slow view was up to 0.197 ns faster than sign-off's extraction makes it and the fast view up to 0.061 ns slower, so the top's sign-off read the path out of lane0 into result slice 0 at +0.010 ns where flat timing read -0.193 ns (run rt5). With the new views sign-off reads that path at -0.124 ns on run ry5, and flat timing at -0.184 ns: the slow view is still 0.06 ns optimistic on it, for a cause not found. The last closing round (eco5) now leaves the quarter and spine balance out: on release 1.0's eco3 it then gave setup +0.006 ns and hold +0.053 ns on the earlier views (run ry5), where with the balance a pad of 0.103 ns on quarter 3 took 0.1 ns from a path into quarter 1 (rt5, -0.005 ns). A clean `make signoff` of commit 86058ce (run R2) was started for release 1.1; until its figures are recorded here, the figures above are the newest. CI passed at 86058ce (5 of 5 in 11 min 9 s).
+
 The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst), and R1 rebuilt it from a clean checkout to the same figures (setup 0.299 ns, hold 0.028 ns, 21.195 mW).
 Before the release the top's eco3 was run profiler_v with its rounds profiler_ve, profiler_ve2 and profiler_vh (runs/profiler_fifo_spread.rst): the tile FIFO's storage spread over all rows of the gap between the inner tile banks took the detailed route to 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min), and vh's sign-off without drc passed 21 checks with setup at -0.376 ns on 52 endpoints. The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on release 1.0's GDS with the lanes in it: 30 items over 200, the 12 inside lane0 that vh's GDS had too (worst 206.09) and 18 at 200.72 on one spot of the band (x 4,373 um, y 1,033 um), in 24 min at 8 threads (run profiler_antenna_r1); it has not been run on vs3's or rt5's.
 A round with the setup repair on (profiler_ve3) stopped with OpenROAD's RSZ-0074 and, as sizing alone, with segmentation faults, and two placement trials for the engines' flight registers (w, wf and its continuation wf2) did not route or time better; useful skew replaced them.
