@@ -867,7 +867,7 @@ Their LEF has 346 pins and the outline 6,783.84 x 1,368.36 um, as run HG's from 
 
 How each view is written:
 
-- The lane's GDS, LEF and Liberty are the files of build/lane/views, which the Makefile's own rule writes and which the top's sign-off reads; make handoff asks that rule again with the signed GDS held as it is, then copies them. From the commit after release 1.0 its LEF and Liberty are written as the profiler's are (flow/handoff_views.tcl, one corner a session), on sign-off's export of the lane with sign-off's extraction of each corner. Release 1.0's lane Liberty read the flow's own extraction (6_final.spef, the typical one) at every corner: against the views of sign-off's extraction, its slow view was up to 0.197 ns faster (0.127 ns on res_data[11]) and its fast view up to 0.061 ns slower, so that top's sign-off timing was optimistic at slow and hid up to 0.061 ns of hold at fast on paths through the lanes' arcs (compared on the lane of release 1.0, arcs of the three views table by table, outside the repository).
+- The lane's GDS, LEF and Liberty are the files of build/lane/views, which the Makefile's own rule writes and which the top's sign-off reads; make handoff asks that rule again with the signed GDS held as it is, then copies them. From the commit after release 1.0 its LEF and Liberty are written as the profiler's are (flow/handoff_views.tcl, one corner a session), on sign-off's export of the lane with sign-off's extraction of each corner, and with a transition on the lane's core_clk port of 0.18 ns at slow, 0.11 ns at typical and 0.08 ns at fast (constraints/view.sdc): the model's arcs are tables of the output load alone at one clock transition, so a chip that gives a lane's clock pin a slower edge than these must time the lanes flat. On release 1.0's top the tree gave the four lane pins 0.102 to 0.174 ns at slow, 0.069 to 0.103 ns at typical and 0.048 to 0.073 ns at fast (sign-off's extraction of R1, read outside the repository); at 0 ns, as release 1.0's views were taken, res_data[11] read 0.06 ns shorter than at lane0's 0.106 ns. Release 1.0's lane Liberty read the flow's own extraction (6_final.spef, the typical one) at every corner: against the views of sign-off's extraction, its slow view was up to 0.197 ns faster (0.127 ns on res_data[11]) and its fast view up to 0.061 ns slower, so that top's sign-off timing was optimistic at slow and hid up to 0.061 ns of hold at fast on paths through the lanes' arcs (compared on the lane of release 1.0, arcs of the three views table by table, outside the repository).
 - The profiler's LEF and Liberty are written by the same script through flow/handoff_views.tcl in a work folder of the hand-off, on sign-off's export of the database with sign-off's extraction of each corner, and with the lanes by their Liberty views; the profiler's Liberty therefore rests on the lanes' abstract for paths into the lanes.
 - Netlists and SPEF come from ``signoff run signoff/LEVEL.toml -D variant=V --only parasitics`` into the hand-off's work folder; the SDCs are written from that export and extraction by flow/handoff_sdc.tcl.
 - In the SDCs each port budget names the register nearest the mean clock arrival at all three corners (-reference_pin), a register of LEVEL.v; sign-off, with one corner a session, may name another register at each corner.
