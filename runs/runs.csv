@@ -145,3 +145,4 @@ flat_rt5,2026-12-26,93dbe91,both,scripts/flat_timing.tcl on rt5 (func slow only;
 lane_views_cmp,2026-12-26,93dbe91,lane,lane timing views written from sign-off's export and extraction at each corner (flow/handoff_views.tcl) against build/lane/views of the flow's 6_final.spef,,,,,,,slow arcs up to 0.197 ns slower (mean 0.040; res_data[11] 0.127 ns); typ identical; fast up to 0.061 ns faster
 profiler_ry5_nv,2026-12-26,86058ce,profiler,sign-off layout and timing of ry5 with the lane views of sign-off's extraction (written by hand from the lane's sign-off export into build/lane/views as the Makefile's new rule writes them),-0.124,-0.173,0.053,,0,,3 endpoints miss: out of lane0 res_data[11] (-0.124 ns) res_data[12] and res_data[2] into u_result_slice0/out_data; every other check of layout and timing passes; flat timing of rt5 read the first at -0.193 ns
 ci_86058ce,2026-12-26,86058ce,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,5 of 5 in 11 min 9 s
+profiler_ry5_nv2,2026-12-26,9143a1e,profiler,sign-off layout and timing of ry5 with the Makefile's lane views of commit 9143a1e (sign-off's extraction and the clock transition of 0.18/0.11/0.08 ns),-0.227,-0.684,0.053,,0,,7 endpoints miss out of lane0 into u_result_slice0/out_data (res_data[11] worst); flat timing reads that path at -0.184 ns: the views now read it 0.043 ns longer (lane0's pin sees 0.106 ns at slow against the views' 0.18 ns)

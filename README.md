@@ -10,7 +10,7 @@ The design is **not signed off**.
 
 **Since the release** the flow adds two closing rounds of useful skew (eco4 and eco5, ECO_USEFUL_SKEW; the Makefile's signed variant is now eco5, runs/profiler_useful_skew.rst). Each setup miss's capturing register or clock gate takes a short chain of sg13g2_buf_4 and sg13g2_buf_1 on its clock pin, where what it launches has the time to give and within a bound that keeps skew across both levels under 0.7 ns. The same two rounds on run vh (eco3 built before the release, -0.376 ns on 52 endpoints) gave run profiler_vs3: its full sign-off (at commit 1d07a57 with the planner of the next commit, build/signoff/profiler_vs3_full) passes 29 checks, drc, lvs, bench and mutants among them, with slack open on setup alone at **-0.011 ns on 2 endpoints** (TNS -0.018 ns; hold +0.052 ns) and record failing on the first pass's figures; the clock check reads skew 0.633 ns and insertion 2.849 ns late derated, hold buffers 0.81%; flat timing reads -0.109 ns on 15 ends at func slow, 12 of them from the m_result_tready port into the result collector, which sign-off's own timing passes. The remaining 11 ps are engine 1's producing flag, whose chain stands at the skew bound. On release 1.0's own eco3 the Makefile's eco4 and eco5 rounds (runs profiler_rt4 and profiler_rt5, at the flow of the commit that records them) reach **-0.005 ns on 1 endpoint** (an arbiter's permit into a pending flag), hold +0.053 ns, with 14 sign-off checks passing in layout and timing (clocks among them) and the clock check at insertion 3.010 ns and skew 0.604 ns late derated; drc, lvs and the bench were not run on it. **No clean `make signoff` of eco5 has been run.**
 
-**From commit 86058ce** the lane's timing views are written as the top's hand-off views are, on sign-off's export of the lane with sign-off's extraction at each view's corner: written on the flow's one extraction, the slow view was up to 0.197 ns faster than sign-off's extraction makes it and the fast view up to 0.061 ns slower, so the top's sign-off read the path out of lane0 into result slice 0 at +0.010 ns where flat timing read -0.193 ns (run rt5). With the new views sign-off reads that path at -0.124 ns on run ry5, and flat timing at -0.184 ns: the slow view is still 0.06 ns optimistic on it, for a cause not found. The last closing round (eco5) now leaves the quarter and spine balance out: on release 1.0's eco3 it then gave setup +0.006 ns and hold +0.053 ns on the earlier views (run ry5), where with the balance a pad of 0.103 ns on quarter 3 took 0.1 ns from a path into quarter 1 (rt5, -0.005 ns). A clean `make signoff` of commit 86058ce (run R2) was started for release 1.1; until its figures are recorded here, the figures above are the newest. CI passed at 86058ce (5 of 5 in 11 min 9 s).
+**From commit 86058ce** the lane's timing views are written as the top's hand-off views are, on sign-off's export of the lane with sign-off's extraction at each view's corner: written on the flow's one extraction, the slow view was up to 0.197 ns faster than sign-off's extraction makes it and the fast view up to 0.061 ns slower, so the top's sign-off read the path out of lane0 into result slice 0 at +0.010 ns where flat timing read -0.193 ns (run rt5). With those views sign-off read that path at -0.124 ns on run ry5, and flat timing at -0.184 ns: the model's arcs are tables of the output load alone, taken at a clock transition of 0, and lane0's pin sees 0.106 ns at slow. **From commit 9143a1e** the lane's views are taken at 0.18, 0.11 and 0.08 ns at slow, typical and fast (the largest that release 1.0's tree gives any lane pin, rounded up), and sign-off reads the path at -0.227 ns on ry5 (run profiler_ry5_nv2), 0.043 ns longer than flat. The last closing round (eco5) now leaves the quarter and spine balance out: on release 1.0's eco3 it then gave setup +0.006 ns and hold +0.053 ns on the earlier views (run ry5), where with the balance a pad of 0.103 ns on quarter 3 took 0.1 ns from a path into quarter 1 (rt5, -0.005 ns). A clean `make signoff` of commit 86058ce was started and stopped in its lane's route when the clock transition was found; run R2, a clean `make signoff` of commit 9143a1e, was started at 18:04 UTC for release 1.1. Until its figures are recorded here, the figures above are the newest. CI passed at 86058ce (5 of 5 in 11 min 9 s).
 
 The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst), and R1 rebuilt it from a clean checkout to the same figures (setup 0.299 ns, hold 0.028 ns, 21.195 mW).
 Before the release the top's eco3 was run profiler_v with its rounds profiler_ve, profiler_ve2 and profiler_vh (runs/profiler_fifo_spread.rst): the tile FIFO's storage spread over all rows of the gap between the inner tile banks took the detailed route to 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min), and vh's sign-off without drc passed 21 checks with setup at -0.376 ns on 52 endpoints. The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on release 1.0's GDS with the lanes in it: 30 items over 200, the 12 inside lane0 that vh's GDS had too (worst 206.09) and 18 at 200.72 on one spot of the band (x 4,373 um, y 1,033 um), in 24 min at 8 threads (run profiler_antenna_r1); it has not been run on vs3's or rt5's.
@@ -142,6 +142,7 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - A top register lies eight cells from the core_clk port and a lane register nine (four below the quarter buffer and the lane's root and levels); the lane's shorter wires keep them within about 0.3 ns at placement, but the routed figure is not measured.
 - ctrl_clk is padded with buffers of the tree's type until its mean arrival meets core_clk's in u_csr at the slow corner; on run ve2 the two meet there (2.494 and 2.500 ns) and stand 0.047 ns apart at the fast corner (1.109 and 1.156 ns), from flat timing. Its root carries 16 sg13g2_buf_16 in a chain (11 from the tree, 5 left of the closing rounds' after ve2 took 7 out), and the spine's branch 9.
 - The lane's and the top's timing views carry no derate; the SDCs of the hand-off carry it.
+- The lane's timing views are taken at one clock transition a corner (0.18, 0.11 and 0.08 ns), the largest of release 1.0's tree rounded up, since write_timing_model's arcs are tables of the output load alone. Against the edge that lane0 really gets, paths out of a lane read longer at slow (0.043 ns on res_data[11], run profiler_ry5_nv2) and its clock-to-output at fast 0.013 ns longer (lane alone, res_data[11], 0.048 against 0.08 ns), so hold out of the lanes at the top reads up to that much optimistic; flat timing's hold check has no such model.
 - The diodes beside the lanes' pins at the top answer a rule that sign-off does not judge. A copy of the kit's antenna deck that credits no diode was run once on the first pass's routed top: it marked 242 to 489 items a layer under the cumulative rule Ant.b, from Metal3 to TopMetal2. Which of them the diodes protect was not analysed.
 - The flow's setup repair strings buffers on paths it gives up on. They are taken out after the clock tree, after the top's global-route repair and in the ECO rounds, by odb, since OpenROAD's remove_buffers with bracketed names strips every buffer.
 - The wire values fitted to sign-off's extraction come from the first pass's routes (the top's base variant and the lane's eco2 variant); they leave a mean absolute error of 12.5% and 13.7% of the total capacitance, and they are not refitted for each run. The lane has too little TopMetal1 to fit, so it takes the top's values for that layer.
