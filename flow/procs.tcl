@@ -1373,6 +1373,12 @@ proc unbuffer_pin {inst_name pin_name} {
 # Returns the number of buffers added. margin: slack left above the miss; keep: slack
 # left to what the shifted cells launch; over: how far past the latest unshifted
 # register a cell may go; limit: the largest shift (ns).
+# Only core_clk's captures are shifted, since the bound is read from core_clk's
+# registers, and none whose worst path comes from a port: a port register's clock is
+# held by sign-off's port skew (0.5 ns). On release 1.1's candidate (run R2) the two
+# rounds gave sensor_clk's s_tile_tready register 1.30 ns of chain, past that limit
+# (port skew 1.34 ns), and the hold repair that followed put two delay cells on the
+# path from the s_tile_tvalid port into it (setup -0.635 ns).
 proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix useful_skew}} {
     set block [ord::get_db_block]
     # the latest core_clk register that no earlier round shifted, late arrival
@@ -1394,6 +1400,13 @@ proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix usef
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
         set endpoint [get_property $path endpoint]
         if {[get_property $endpoint is_port]} {
+            continue
+        }
+        set endpoint_clock [get_property $path endpoint_clock]
+        if {$endpoint_clock eq "" || [get_name $endpoint_clock] ne "core_clk"} {
+            continue
+        }
+        if {[get_property [get_property $path startpoint] is_port]} {
             continue
         }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
