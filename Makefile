@@ -48,6 +48,16 @@ profiler_BLOCKS = $(LANE_VIEWS)/lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE
 lane_variant = base
 profiler_variant = eco5
 
+# The levels whose clock trunks are routed ahead of the signals (flow/trunk_route.tcl),
+# so that they keep to the trunk rule: routed with the signals, the signed lane leaves
+# 224 of 227 trunk nets with pieces on Metal2 to Metal4. None yet: on the lane the trunk
+# passes leave 7 of 227 and the signals' route keeps them, but the route of the whole
+# lane after it, which the fixed trunks need, stopped on unrouted nets
+# (runs/lane_trunk_first.rst). TRUNK_FIRST_LEVELS=lane runs the trials.
+TRUNK_FIRST_LEVELS ?=
+# and there the antenna repair follows the trunks' release (flow/post_detail_route.tcl)
+lane_route_settings = $(if $(filter lane,$(TRUNK_FIRST_LEVELS)),SKIP_ANTENNA_REPAIR_POST_DRT=1 TRUNK_ANTENNA_ROUNDS=5)
+
 # The top's band still overflows after the tree, so its own global-route script keeps
 # the overflow for the detailed router, repairs on the first routes, routes again and
 # repairs antennas there; detailed routing is bounded.
@@ -113,7 +123,7 @@ $(1)_floorplan_inputs = flow/procs.tcl flow/make_tracks.tcl flow/keep_out.tcl $$
 $(1)_globalplace_inputs = flow/$(1)/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/post_global_place.tcl)
 $(1)_place_inputs = flow/$(1)/place.mk flow/place_repair.tcl
 $(1)_cts_inputs = flow/$(1)/clock.tcl flow/post_cts.tcl flow/clock_build.tcl $$(wildcard flow/$(1)/post_cts.tcl)
-$(1)_route_inputs = flow/$(1)/setup.tcl flow/pre_detail_route.tcl flow/check_opens.tcl $$(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/global_route.tcl)
+$(1)_route_inputs = flow/$(1)/setup.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl flow/trunk_route.tcl flow/check_opens.tcl $$(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/global_route.tcl)
 $(1)_final_inputs = flow/$(1)/config.mk
 $(1)_eco_inputs = flow/$(1)/eco.tcl flow/eco.tcl flow/procs.tcl flow/pre_detail_route.tcl
 endef
@@ -161,9 +171,12 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb build/$(1)/stamps/cts.s
 
 $$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb build/$(1)/stamps/route.sum
 	$(if $(wildcard flow/$(1)/global_route.tcl),\
-		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
-		$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
-		$(call orfs,$(1)) do-route) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl $($(1)_route_settings)
+		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,\
+		$(call orfs,$(1)) do-5_1_grt) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl $($(1)_route_settings)
+	$(if $(filter $(1),$(TRUNK_FIRST_LEVELS)),\
+		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks)
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/post_detail_route.tcl $($(1)_route_settings)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_opens.tcl RUN_LOG_NAME_STEM=5_4_opens || \
 		{ mv $$@ $$(@D)/5_route_open.odb; exit 1; }
 

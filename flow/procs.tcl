@@ -113,7 +113,9 @@ proc is_clock_cell {inst} {
 
 # The trunks: nets driven by a clock port, clock buffer or clock gate whose loads are
 # all clock buffers, clock gates or a hardened partition's pins. A net that also clocks
-# a register or a memory is a leaf net of the tree, routed with the signals.
+# a register or a memory is a leaf net of the tree, routed with the signals. An antenna
+# diode is no load here: the route's antenna repair puts them on trunks too, and a
+# trunk with one would otherwise drop out of the trunk check.
 proc clock_trunk_nets {} {
     set block [ord::get_db_block]
     set pending {}
@@ -138,6 +140,9 @@ proc clock_trunk_nets {} {
                 continue
             }
             set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                continue
+            }
             if {[is_clock_cell $inst]} {
                 set feeds_tree 1
                 foreach output [$inst getITerms] {

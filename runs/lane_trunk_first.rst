@@ -1,0 +1,123 @@
+The lane's clock trunks routed ahead of the signals
+===================================================
+
+The trunk rule (specification, Clocking: every trunk segment on Metal5 or TopMetal1 at
+twice the layer's minimum width, apart from the via stacks at its pins) is missed by the
+signed lane on 224 of its 227 trunk nets (2,357 pieces, scripts/trunk_layers.tcl on run
+R2's lane, the same as release 1.0's): routed with the signals, a trunk reaches its pins
+through Metal2 to Metal4 for several um. These trials route the trunks first, alone, by
+the detailed router, and then keep them while the signals are routed. They ran on the
+lane of the flow of commit 4aba6cd (the same placement and tree as R2's lane) from its
+global route, at 6 threads, in a clone of their own; the scripts are flow/trunk_route.tcl,
+flow/wire_type.tcl and flow/post_detail_route.tcl, and the Makefile's TRUNK_FIRST_LEVELS
+turns them on for a level. **They are off in the flow** (TRUNK_FIRST_LEVELS is empty):
+no trial has yet come through the whole route stage, so no lane built with them has
+been signed off.
+
+The trunk passes
+----------------
+
+Each pass blocks Metal2 to Metal4 everywhere but in a window of 0.8 um around each pin of
+the nets it routes, makes Metal5 and TopMetal1 one-way, and gives only those nets their
+guides. The other nets' instance pins are disconnected for the pass and connected again
+after it, so that the router neither routes those nets nor asks their pins for access
+points; the earlier trunk-first pass (runs/clock_tree_designed.rst) had stopped on a pin
+of another net without an access point (DRT-1231).
+
++-----------------------------------------------------+----------------------------------------+
+| trial                                               | trunk nets off the rule after it       |
++=====================================================+========================================+
+| other nets made special instead of disconnected     | the router routed the trunks to 0      |
+|                                                     | violations (80 um of Metal2, 239 of    |
+|                                                     | Metal3, 201 of Metal4 in all) and then |
+|                                                     | stopped with a segmentation fault in   |
+|                                                     | dbITerm::setAccessPoint as it wrote    |
+|                                                     | back access points of the pins it had  |
+|                                                     | skipped                                |
++-----------------------------------------------------+----------------------------------------+
+| first pass (other nets disconnected)                | 16 of 227, 38 pieces; 0 router         |
+|                                                     | violations in 14 rounds                |
++-----------------------------------------------------+----------------------------------------+
+| second pass of the 16 alone, the other trunks       | some 3,900 violations: their via       |
+| disconnected as well                                | stacks stood on pins of no net; stopped|
++-----------------------------------------------------+----------------------------------------+
+| second pass of the 16 alone, the other trunks kept  | 15 of 227, 38 pieces                   |
+| routed (without guides)                             |                                        |
++-----------------------------------------------------+----------------------------------------+
+| rounds: each failing trunk again, ahead of the      | 16, then 9, 12 and 7 of 227 (15        |
+| trunks that share an instance with it               | pieces) after three rounds             |
++-----------------------------------------------------+----------------------------------------+
+
+Every remaining piece is a jog of 1 to 6 um on Metal3 and Metal4 from a buffer's input
+pin to a via stack a little way off. On lane_clock_level1_9 (sg13g2_buf_8) the input A
+(x 168.57 to 169.51 um) and the output X (x 170.20 to 173.95 um) stand 0.69 um apart, both
+on trunks, and the input's trunk ran 3.6 um east on Metal3 into the output's window before
+it went up: the output's trunk holds Metal5 above the input. The rounds' groups were
+bounded to ten router rounds and left 150 to 180 violations between trunks; a last pass
+of every trunk (11 of 227 off the rule, 24 pieces) still ended at 151.
+
+The signals' route
+------------------
+
++-----------------------------------------------------+----------------------------------------+
+| trial                                               | result                                 |
++=====================================================+========================================+
+| in the detailed route's own session, after the      | the first router round reached 10% in  |
+| trunk passes                                        | 10 min 44 s against 11 s in a session  |
+|                                                     | of its own; stopped. The trunks are    |
+|                                                     | therefore routed in a step of their own|
++-----------------------------------------------------+----------------------------------------+
+| trunks left as routed nets                          | 0 violations in 662 s; the trunk check |
+|                                                     | read 74 of 223 nets off the rule (426  |
+|                                                     | pieces): the router routed many trunks |
+|                                                     | again among the signals                |
++-----------------------------------------------------+----------------------------------------+
+| trunks with the net's wire type FIXED               | 80 of 227 off the rule (450 pieces);   |
+|                                                     | with the antenna round after it, 81    |
+|                                                     | (484): the net's type does not hold    |
+|                                                     | them                                   |
++-----------------------------------------------------+----------------------------------------+
+| trunks special, their wires' paths FIXED            | 0 violations; the trunk check read 7   |
+| (flow/wire_type.tcl), their pins' access points     | of 227 off the rule (15 pieces), the   |
+| cleared                                             | trunk passes' own figure: the signals' |
+|                                                     | route kept every trunk                 |
++-----------------------------------------------------+----------------------------------------+
+| the same, then the trunks regular again and one     | the full route began at 3,460          |
+| more route of the whole lane                        | violations, which the router did not   |
+|                                                     | report while the trunks were fixed     |
+|                                                     | (the last trunk pass's 151 and others  |
+|                                                     | between trunks and signals), and       |
+|                                                     | reached 0 in five rounds; the stage    |
+|                                                     | then stopped: "Design has unrouted     |
+|                                                     | nets" (the nets were not yet read)     |
++-----------------------------------------------------+----------------------------------------+
+
+flow/wire_type.tcl encodes a wire again with every path of a given type. Its round trip
+(FIXED, then ROUTED) was compared shape for shape on all 36,111 routed nets of a routed
+lane, and every wire came back the same.
+
+With the trunks special while the signals route, the router checks signals against them
+as fixed shapes only, so a clean signals' route is not a clean lane: the route of the whole
+lane after it is what shows the layout clean, and it moves trunks again.
+
+Antenna diodes and the trunk check
+----------------------------------
+
+The route's antenna repair put diodes on 4 trunk nets of the trial that left the trunks as
+routed nets, and a trunk with a diode had dropped out of the trunk list (223 of 227): the
+definition counted the diode as a load that is neither a clock buffer nor a gate. The
+definition in flow/procs.tcl (clock_trunk_nets) now passes over antenna diodes; on the
+same database the check reads 78 of 227 nets off the rule (456 pieces) where it had read
+74 of 223 (426).
+
+Next
+----
+
+- Find the nets that the route stage read as unrouted after the last full route, and
+  whether the full route after the signals' can keep the trunks (for instance with the
+  trunks fixed through its first rounds as well).
+- Give the trunk passes' groups the router's full rounds, or mend the violations between
+  trunks before they are fixed.
+- The jogs at buffers whose input and output are both trunks: a window for the input that
+  keeps the output's trunk off the Metal5 track above it, or the trunk buffers placed with
+  their inputs clear of their own outputs' trunks.
