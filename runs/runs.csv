@@ -146,3 +146,9 @@ lane_views_cmp,2026-12-26,93dbe91,lane,lane timing views written from sign-off's
 profiler_ry5_nv,2026-12-26,86058ce,profiler,sign-off layout and timing of ry5 with the lane views of sign-off's extraction (written by hand from the lane's sign-off export into build/lane/views as the Makefile's new rule writes them),-0.124,-0.173,0.053,,0,,3 endpoints miss: out of lane0 res_data[11] (-0.124 ns) res_data[12] and res_data[2] into u_result_slice0/out_data; every other check of layout and timing passes; flat timing of rt5 read the first at -0.193 ns
 ci_86058ce,2026-12-26,86058ce,both,CI from a fresh clone with an empty HOME (.ci/run; NUM_CORES=4 pinned to 4 cores),,,,,,,5 of 5 in 11 min 9 s
 profiler_ry5_nv2,2026-12-26,9143a1e,profiler,sign-off layout and timing of ry5 with the Makefile's lane views of commit 9143a1e (sign-off's extraction and the clock transition of 0.18/0.11/0.08 ns),-0.227,-0.684,0.053,,0,,7 endpoints miss out of lane0 into u_result_slice0/out_data (res_data[11] worst); flat timing reads that path at -0.184 ns: the views now read it 0.043 ns longer (lane0's pin sees 0.106 ns at slow against the views' 0.18 ns)
+release_1_1_candidate,2026-12-26,4aba6cd,both,make signoff from a fresh clone (run R2; 3 h 27 min on 15 cores),-0.635,-0.818,0.031,,0,1078600,lane SIGNOFF PASS (30 checks; setup 0.299 hold 0.028); top eco5 SIGNOFF FAIL (27 passed; clocks electrical record failed; slack open): s_tile_tvalid into u_tile_input/s_tile_tready (two hold delay cells on the path; 1.30 ns of useful-skew chain on the sensor_clk port register; port skew 1.341 ns); 5 slew pins; flat func slow -0.632 (34 ends) with out of lane0 +0.055; own clock check skew 0.734 derated and 0.574 ns transition; no release declared; runs/release_1_1_candidate.rst
+lane_trunk_t1,2026-12-26,4aba6cd,lane,trunk pass in the detailed route's session with the other nets special,,,,,0,,trunks routed to 0 violations; the router then stopped with a segmentation fault in dbITerm::setAccessPoint writing back access points of skipped pins; runs/lane_trunk_first.rst
+lane_trunk_t2,2026-12-26,4aba6cd,lane,trunk passes with the other nets disconnected then the signals (trunks routed nets),,,,,0,,first pass 16 of 227 trunks off the rule (38 pieces); signals in the same session 60 times slower and stopped; in a session of their own 0 violations in 662 s but 74 of 223 trunks off the rule (426 pieces; 78 of 227 with diodes passed over)
+lane_trunk_t3,2026-12-26,4aba6cd,lane,trunk rounds then the signals with the nets' wire type FIXED,,,,,0,,rounds 16 then 9 then 12 then 7 of 227 (15 pieces); after the signals 80 of 227 (450 pieces) and 81 (484) with an antenna round: the net's type does not hold them
+lane_trunk_t5,2026-12-26,4aba6cd,lane,signals with the trunks special and their wires' paths FIXED,,,,,0,,0 router violations and 7 of 227 trunks off the rule (15 pieces); the router did not check signals against the fixed trunks in full
+lane_trunk_t6,2026-12-26,4aba6cd,lane,as t5 then a route of the whole lane in the same session,,,,,0,,route of the whole lane 3460 then 0 violations; every trunk written back without its wire (227 unrouted) since the session still held them as special nets; the stage stopped

@@ -10,13 +10,19 @@ The design is **not signed off**.
 
 **Since the release** the flow adds two closing rounds of useful skew (eco4 and eco5, ECO_USEFUL_SKEW; the Makefile's signed variant is now eco5, runs/profiler_useful_skew.rst). Each setup miss's capturing register or clock gate takes a short chain of sg13g2_buf_4 and sg13g2_buf_1 on its clock pin, where what it launches has the time to give and within a bound that keeps skew across both levels under 0.7 ns. The same two rounds on run vh (eco3 built before the release, -0.376 ns on 52 endpoints) gave run profiler_vs3: its full sign-off (at commit 1d07a57 with the planner of the next commit, build/signoff/profiler_vs3_full) passes 29 checks, drc, lvs, bench and mutants among them, with slack open on setup alone at **-0.011 ns on 2 endpoints** (TNS -0.018 ns; hold +0.052 ns) and record failing on the first pass's figures; the clock check reads skew 0.633 ns and insertion 2.849 ns late derated, hold buffers 0.81%; flat timing reads -0.109 ns on 15 ends at func slow, 12 of them from the m_result_tready port into the result collector, which sign-off's own timing passes. The remaining 11 ps are engine 1's producing flag, whose chain stands at the skew bound. On release 1.0's own eco3 the Makefile's eco4 and eco5 rounds (runs profiler_rt4 and profiler_rt5, at the flow of the commit that records them) reach **-0.005 ns on 1 endpoint** (an arbiter's permit into a pending flag), hold +0.053 ns, with 14 sign-off checks passing in layout and timing (clocks among them) and the clock check at insertion 3.010 ns and skew 0.604 ns late derated; drc, lvs and the bench were not run on it. **No clean `make signoff` of eco5 has been run.**
 
-**From commit 86058ce** the lane's timing views are written as the top's hand-off views are, on sign-off's export of the lane with sign-off's extraction at each view's corner: written on the flow's one extraction, the slow view was up to 0.197 ns faster than sign-off's extraction makes it and the fast view up to 0.061 ns slower, so the top's sign-off read the path out of lane0 into result slice 0 at +0.010 ns where flat timing read -0.193 ns (run rt5). With those views sign-off read that path at -0.124 ns on run ry5, and flat timing at -0.184 ns: the model's arcs are tables of the output load alone, taken at a clock transition of 0, and lane0's pin sees 0.106 ns at slow. **From commit 9143a1e** the lane's views are taken at 0.18, 0.11 and 0.08 ns at slow, typical and fast (the largest that release 1.0's tree gives any lane pin, rounded up), and sign-off reads the path at -0.227 ns on ry5 (run profiler_ry5_nv2), 0.043 ns longer than flat. The last closing round (eco5) now leaves the quarter and spine balance out: on release 1.0's eco3 it then gave setup +0.006 ns and hold +0.053 ns on the earlier views (run ry5), where with the balance a pad of 0.103 ns on quarter 3 took 0.1 ns from a path into quarter 1 (rt5, -0.005 ns). A clean `make signoff` of commit 86058ce was started and stopped in its lane's route when the clock transition was found; run R2, a clean `make signoff` of commit 9143a1e, was started at 18:04 UTC for release 1.1. Until its figures are recorded here, the figures above are the newest. CI passed at 86058ce (5 of 5 in 11 min 9 s).
+**From commit 86058ce** the lane's timing views are written as the top's hand-off views are, on sign-off's export of the lane with sign-off's extraction at each view's corner: written on the flow's one extraction, the slow view was up to 0.197 ns faster than sign-off's extraction makes it and the fast view up to 0.061 ns slower, so the top's sign-off read the path out of lane0 into result slice 0 at +0.010 ns where flat timing read -0.193 ns (run rt5). With those views sign-off read that path at -0.124 ns on run ry5, and flat timing at -0.184 ns: the model's arcs are tables of the output load alone, taken at a clock transition of 0, and lane0's pin sees 0.106 ns at slow. **From commit 9143a1e** the lane's views are taken at 0.18, 0.11 and 0.08 ns at slow, typical and fast (the largest that release 1.0's tree gives any lane pin, rounded up), and sign-off reads the path at -0.227 ns on ry5 (run profiler_ry5_nv2), 0.043 ns longer than flat. The last closing round (eco5) now leaves the quarter and spine balance out: on release 1.0's eco3 it then gave setup +0.006 ns and hold +0.053 ns on the earlier views (run ry5), where with the balance a pad of 0.103 ns on quarter 3 took 0.1 ns from a path into quarter 1 (rt5, -0.005 ns). A clean `make signoff` of commit 86058ce was started and stopped in its lane's route when the clock transition was found.
+
+**Run R2**, a clean `make signoff` of commit 4aba6cd (the flow of 9143a1e) from a fresh clone with an empty build folder, ran in **3 h 27 min** (runs/release_1_1_candidate.rst, with each stage's time): the lane says **SIGNOFF PASS** again with release 1.0's figures, and the top (eco5) says **SIGNOFF FAIL** with 27 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv, antenna, routing, ir and power among them), setup open at **-0.635 ns** on 13 endpoints (hold +0.031 ns), and clocks, electrical and record failing: sensor_clk's port skew 1.341 ns against 0.5 ns, 5 window-cutter slew pins at 1.056 ns against 0.9 ns. **No release was declared from it**; release 1.0 stands. Its top, placed anew around the new lane views, came out of its third round at -0.71 ns at the tile input's s_tile_tready register, whose path from the s_tile_tvalid port carries two hold delay cells of an earlier round (2.05 ns between them); the useful-skew rounds then gave that sensor_clk port register 1.30 ns of clock chain, since their bound is read from core_clk's registers and they did not leave port registers out. From commit 67440fd the rounds shift core_clk captures only, and none whose worst path starts at a port; the delay cells on the port's path are not mended. The views' change did what it was for: flat timing of R2 reads the path out of lane0 at +0.055 ns, and fails at func slow on -0.632 ns (34 ends) from the same tile-input path.
+The changed rounds have not yet been run on R2's eco3.
+
+**From commit 9259fbe** the flow holds a route of the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst), **off by default** (TRUNK_FIRST_LEVELS): the trunk passes leave 7 of 227 trunk nets off the rule (15 pieces) where the signed lane has 224 (2,357 pieces), and with the trunks fixed the signals' route keeps them. The route of the whole lane that must follow, to check the signals against the trunks in full, stopped on unrouted nets in the one trial so far, which ran it in the signals' session; no lane built with the trunks first has been signed off.
+CI passed at 86058ce (5 of 5 in 11 min 9 s).
 
 The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst), and R1 rebuilt it from a clean checkout to the same figures (setup 0.299 ns, hold 0.028 ns, 21.195 mW).
 Before the release the top's eco3 was run profiler_v with its rounds profiler_ve, profiler_ve2 and profiler_vh (runs/profiler_fifo_spread.rst): the tile FIFO's storage spread over all rows of the gap between the inner tile banks took the detailed route to 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min), and vh's sign-off without drc passed 21 checks with setup at -0.376 ns on 52 endpoints. The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on release 1.0's GDS with the lanes in it: 30 items over 200, the 12 inside lane0 that vh's GDS had too (worst 206.09) and 18 at 200.72 on one spot of the band (x 4,373 um, y 1,033 um), in 24 min at 8 threads (run profiler_antenna_r1); it has not been run on vs3's or rt5's.
 A round with the setup repair on (profiler_ve3) stopped with OpenROAD's RSZ-0074 and, as sizing alone, with segmentation faults, and two placement trials for the engines' flight registers (w, wf and its continuation wf2) did not route or time better; useful skew replaced them.
 CI from a fresh clone with an empty HOME at commit 7c43037 failed once (4 of 5: sign-off's mutants check of the top stopped with "prlimit: failed to execute ... test=windows.sh: Text file busy" when its bench did not start) and passed when run again from a fresh clone (5 of 5 in 13 min 7 s); it passed at commits 2f5d1f6 and d334ea7 as well.
-Each figure below names its run and commit; the newest come from R1 (commit 6480b15), the useful-skew rounds vs and vs3 (commits 1d07a57 and 2f5d1f6) and rt4 and rt5 (commit 7c43037), runs v, ve, ve2 and vh with their sign-off runs at commits 2df5eae, e32f892, 49fec3f and c0cf3c4, and the lane's sign-off at commit 24835fa.
+Each figure below names its run and commit; the newest come from R2 (a clean make signoff of commit 4aba6cd, runs/release_1_1_candidate.rst), R1 (commit 6480b15), the useful-skew rounds vs and vs3 (commits 1d07a57 and 2f5d1f6) and rt4 and rt5 (commit 7c43037), runs v, ve, ve2 and vh with their sign-off runs at commits 2df5eae, e32f892, 49fec3f and c0cf3c4, and the lane's sign-off at commit 24835fa.
 
 ![The routed top of release 1.0 (eco3 of run R1, written by flow/layout_image.tcl), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_release_1_0.png)
 
@@ -54,18 +60,18 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 | Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654) at commit 24835fa (lane_s12) |
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns (slack 39 of 39 items); electrical 19 of 19 (first pass: 0.008 and 0.099 ns) | as above |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, at the current RTL, and again from a clean checkout with the same figures (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant at commit 24835fa (lane_s12); release run R1 at commit 6480b15 |
-| Top setup and hold at sign-off, both modes | 0 ns | release 1.0 (eco3 of R1): setup -0.182 ns (func, slow; 26 of 21,466 ends, TNS -2.321 ns), engine 1's word index into its producing flag the worst; **hold passes at every corner** (+0.044 ns fast, +0.137 ns typical, +0.224 ns slow); flat with the lanes: setup -0.182 ns (37 ends) with -0.078 ns out of lane0, hold passing in both modes at both corners (+0.028 ns fast). With the useful-skew rounds of the current flow on run vh (run vs3): setup **-0.011 ns on 2 ends**, hold +0.052 ns; flat -0.109 ns on 15 ends (12 from the m_result_tready port). Setup not met (eco3 on run vh -0.376 ns; previous eco2 -1.406 ns) | R1 at commit 6480b15 and its flat timing; full sign-off of vs3 at commit 2f5d1f6's flow |
-| Top electrical, antennas and port skew | none over | **0 slew, 0 fanout, 0 capacitance misses**, every port buffered; antenna passes; port skew 0.131 ns against 0.5 ns (the previous eco2: 83 slew and 35 fanout pins) | R1 at commit 6480b15 |
+| Top setup and hold at sign-off, both modes | 0 ns | run R2 (clean make signoff of 4aba6cd, not a release): setup -0.635 ns (func, slow; 13 ends, TNS -0.818 ns) at the tile input, hold +0.031 ns; release 1.0 (eco3 of R1): setup -0.182 ns (func, slow; 26 of 21,466 ends, TNS -2.321 ns), engine 1's word index into its producing flag the worst; **hold passes at every corner** (+0.044 ns fast, +0.137 ns typical, +0.224 ns slow); flat with the lanes: setup -0.182 ns (37 ends) with -0.078 ns out of lane0, hold passing in both modes at both corners (+0.028 ns fast). With the useful-skew rounds of the current flow on run vh (run vs3): setup **-0.011 ns on 2 ends**, hold +0.052 ns; flat -0.109 ns on 15 ends (12 from the m_result_tready port). Setup not met (eco3 on run vh -0.376 ns; previous eco2 -1.406 ns) | R2 at commit 4aba6cd; R1 at commit 6480b15 and its flat timing; full sign-off of vs3 at commit 2f5d1f6's flow |
+| Top electrical, antennas and port skew | none over | R2: **5 slew pins over** (1.056 ns) and sensor_clk port skew **1.341 ns**, not met; **0 slew, 0 fanout, 0 capacitance misses**, every port buffered; antenna passes; port skew 0.131 ns against 0.5 ns (the previous eco2: 83 slew and 35 fanout pins) | R2 at commit 4aba6cd; R1 at commit 6480b15 |
 | Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns derated; skew 0.185 ns derated (eco2 of the first pass: 2.50 ns, skew 0.32 ns) | scripts/clock_tree.tcl on the signed lane (flow e471654) |
-| Core insertion delay across the hierarchy | under 5.1 ns | **2.547 ns, 2.798 ns derated**, met (vs3 2.849 ns derated, its latest sink a useful-skew register; vh 2.779 ns; first pass 5.77 ns) | scripts/clock_tree.tcl in R1 at commit 6480b15 |
-| Skew across the hierarchy | within 0.7 ns | **0.502 ns, 0.551 ns derated**, met (vs3 0.577 and 0.633 ns; vh 0.514 and 0.563 ns; first pass 1.02 and 1.12 ns) | as above |
-| Clock-net transition | 0.4 ns | **lane 0.174 ns; top 0.264 ns**, none of 18,953 clock-net pins over; every register clock pin within 150 ps at typical (sign-off's clocks check); met | scripts/clock_tree.tcl in R1 |
-| Hold buffers | under 10% of cell area | lane 0.51%; top 0.70% (vs3 0.81%, first pass 1.82%) | scripts/hold_buffers.tcl in R1 |
+| Core insertion delay across the hierarchy | under 5.1 ns | **2.547 ns, 2.798 ns derated**, met (vs3 2.849 ns derated, its latest sink a useful-skew register; vh 2.779 ns; first pass 5.77 ns); R2 3.178 ns derated | scripts/clock_tree.tcl in R1 at commit 6480b15 |; R2
+| Skew across the hierarchy | within 0.7 ns | R2 0.652 ns, **0.734 ns derated, not met**; **0.502 ns, 0.551 ns derated**, met (vs3 0.577 and 0.633 ns; vh 0.514 and 0.563 ns; first pass 1.02 and 1.12 ns) | R2; as above |
+| Clock-net transition | 0.4 ns | R2: top **0.574 ns** at core_clock_west_feed/A, 2 pins over, not met; **lane 0.174 ns; top 0.264 ns**, none of 18,953 clock-net pins over; every register clock pin within 150 ps at typical (sign-off's clocks check); met | R2; scripts/clock_tree.tcl in R1 |
+| Hold buffers | under 10% of cell area | lane 0.51%; top 0.70% (R2 0.84%) (vs3 0.81%, first pass 1.82%) | scripts/hold_buffers.tcl in R1 |
 | Static IR drop, lane | 1.5% | VDD 0.066%, VSS 0.063% with the workload's activity (the vectorless 2.07% of an earlier lane is an observation in runs/lane_ir_vectorless.rst) | the signed lane's sign-off run |
 | Static IR drop, top | 1.5% | 0.165% with the workload's activity (154.71 mW) | R1's sign-off |
-| Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,357 pieces off the rule on 224 of 227 trunk nets (short hops on Metal2 to Metal4 near pins); top 9,558 pieces on 715 of 716, whose clock nets are held to Metal4 to TopMetal1 at single width; not met | scripts/trunk_layers.tcl in R1 and in its make handoff |
+| Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,357 pieces off the rule on 224 of 227 trunk nets (short hops on Metal2 to Metal4 near pins); top 9,558 pieces on 715 of 716, whose clock nets are held to Metal4 to TopMetal1 at single width; not met; R2: lane the same, top 9,871 pieces on 811 of 815; the lane with its trunks routed first (off in the flow) 7 of 227 after the trunk passes | scripts/trunk_layers.tcl in R1 and in its make handoff |; R2; runs/lane_trunk_first.rst
 | Scan shift through every chain | every chain | lane 2 of 2 chains, 2,976 flops; top 12 of 12 chains, 20,167 flops | scripts/scan_shift.sh in R1 |
-| Top sign-off run | SIGNOFF PASS | **not signed off**: release 1.0 says SIGNOFF FAIL, 29 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv and the rest), slack open on setup and record failed on the first pass's figures (recorded since); vs3 (the current flow's rounds on vh) the same with setup at -0.011 ns | R1 at commit 6480b15; full sign-off of vs3 |
+| Top sign-off run | SIGNOFF PASS | R2: SIGNOFF FAIL, 27 checks passing, slack open, clocks, electrical and record failing; **not signed off**: release 1.0 says SIGNOFF FAIL, 29 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv and the rest), slack open on setup and record failed on the first pass's figures (recorded since); vs3 (the current flow's rounds on vh) the same with setup at -0.011 ns | R2 at commit 4aba6cd; R1 at commit 6480b15; full sign-off of vs3 |
 | Top detailed routing | clean | R1: 0 router violations after the route and after each closing round; sign-off's routing check and lvs (11 of 11) pass | R1 |
 
 ## Status
@@ -105,9 +111,10 @@ Outlines, fixed since RTL freeze:
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top's setup. Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
-- flat timing at func slow: R1 -0.182 ns on 37 ends with -0.078 ns out of lane0 into result slice 0; on vs3 -0.109 ns on 15 ends, 12 of them from the m_result_tready port into the result collector's head and order gates, which sign-off's own timing of the top passes (the cause of the difference was not read);
-- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to;
+- the top's setup. Run R2 (a clean make signoff of 4aba6cd) reads -0.635 ns on 13 endpoints, at the tile input's s_tile_tready register, with sensor_clk's port skew at 1.341 ns and 5 slew pins over (runs/release_1_1_candidate.rst; cause above). Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
+- flat timing at func slow: R2 -0.632 ns on 34 ends, from the tile input's path, with the path out of lane0 now passing (+0.055 ns); R1 -0.182 ns on 37 ends with -0.078 ns out of lane0 into result slice 0; on vs3 -0.109 ns on 15 ends, 12 of them from the m_result_tready port into the result collector's head and order gates, which sign-off's own timing of the top passes (the cause of the difference was not read);
+- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to. A route of the lane's trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst) leaves 7 of 227 off the rule and the signals' route keeps them, but it is off in the flow until a lane built with it comes through the whole route stage and signs off; R2's top misses the rule on 811 of 815 trunk nets (9,871 pieces);
+- the top's own clock check on R2: skew across both levels 0.734 ns late derated against 0.7 ns (0.652 ns underated), and 2 of 19,153 clock-net pins over 0.4 ns, the worst core_clock_west_feed/A at 0.574 ns, the far end of the clock root's net (R1's worst was 0.264 ns; sign-off's report shows 0.171 ns at the root's output, and why the far end reads so much more on R2 was not read);
 - the kit's antenna deck made stricter has not been run on the useful-skew rounds' GDS (vs3, rt5); it read nothing over 220 on R1's and vh's;
 - the figures of doc/integration.rst that are not of release 1.0: the per-corner insertion table is R1's (run IR1), but its supplies table is the first pass's (with a sentence giving vh's drop), its views section names vh's views (run HVH; R1's are run HR1), and several pin and floorplan figures are of run F or G as marked there;
 - closing rounds that are not taken: profiler_e5 on the previous eco2 and profiler_uf on run u (runs/profiler_beat_register.rst), eco3 and eco4 on the previous eco2 (runs/profiler_cutter.rst), profiler_ve3 on ve2, the trial rounds us, us2 and vs2, and rs4 and rs5, whose last chain ended in a sg13g2_buf_1 legalized 49 um from its register and broke sign-off's clock-pin slew limit (235 ps against 150 ps at typical), which the flow now avoids (runs/profiler_useful_skew.rst);
@@ -159,6 +166,9 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - The placer is not timing-driven at the top (GPL_TIMING_DRIVEN = 0), so registers meant to cut a long path (the engines' beat registers) can land at either end of it.
 - The useful-skew bound is read in the closing round's session (flow mode, sign-off's extraction of the variant before, new nets without parasitics), which stood up to 0.13 ns off the clock check's own reading on the same register (u_tile_fifo/read_gray[3] on run vs); the clock check after the round, not the round, holds skew to 0.7 ns. A useful-skew chain also delays the scan shift into its register, which the rounds' hold repair sees in the flow's own mode.
 - Flat timing reads the m_result_tready port into the result collector 0.1 ns worse than sign-off's timing of the top on run vs3; why the two differ there was not read.
+- The useful-skew rounds of release 1.1's candidate (run R2) shifted a sensor_clk port register by 1.30 ns, past sign-off's port skew; from commit 67440fd they shift core_clk captures only and none whose worst path starts at a port, but a core_clk register whose worst path is internal and that also takes a port's path can still be shifted, within the round's core_clk bound, not within the port skew limit.
+- The hold repair of a closing round puts delay cells wherever a net's hold miss is, also on paths that are close to their setup limit: on R2 two of them (2.05 ns) stand on the path from the s_tile_tvalid port, which then missed setup by 0.635 ns.
+- With the lane's trunks routed first, the signals' route checks signals against the fixed trunks as fixed shapes only, so its clean result is not a clean layout; the route of the whole lane after it (flow/trunk_release.tcl) is what shows it clean, and it can move trunks again.
 - CI failed once at commit 7c43037 in sign-off's mutants check of the top: "the bench did not start: prlimit: failed to execute .../mutants/bench0/test=windows.sh: Text file busy". A second run from a fresh clone passed; the cause inside the sign-off command was not read, and it has not been seen before in this project's CI runs.
 
 ## Using it
@@ -179,6 +189,8 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `scripts/scan_shift.sh [--bad] LEVEL [STAGE]` | flushes a pattern through every scan chain of a level's netlist; `--bad` breaks one chain and expects the failure |
 | `scripts/clock_tree.tcl`, `hold_buffers.tcl`, `trunk_layers.tcl` | the project's clock, hold-buffer and trunk checks, run by `openroad` with LEVEL and DB in the environment |
 | `scripts/flat_timing.tcl` | flat timing of the top with the lanes' netlists and parasitics, in both modes at the slow and fast corners, run by `sta`; it fails on any driver or load left without parasitics |
+| `scripts/stage_table.py STAGE_TIMES_TSV` | writes build/signoff/stage_times.tsv as the stage time table of a release record in runs/; stops on any line that is not a stage time |
+| `make TRUNK_FIRST_LEVELS=lane ...` | routes the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, flow/post_detail_route.tcl, flow/trunk_release.tcl); off by default, runs/lane_trunk_first.rst |
 | `flow/check_opens.tcl` | run by the route stage of each level: extracts the routed database and stops on any net that a pin is not reached on |
 
 `scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 13 min 7 s at commit 7c43037 (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed. The run before it, at the same commit, failed once in sign-off's mutants check (Text file busy when its bench was started), which is listed under Known weaknesses.
