@@ -53,6 +53,15 @@ port skew of 1.341 ns, and the setup miss stays. From commit 67440fd the round s
 core_clk captures only, and none whose worst path starts at a port; the two delay cells on
 the port's path, the cause of the miss itself, are not mended.
 
+The two useful-skew rounds of commit 67440fd's flow were run again on R2's eco3 (runs
+profiler_rv4 and profiler_rv5, 8 threads, with sign-off's layout and timing checks on
+rv5; drc, lvs and the bench were not run on it). They shifted 19 and 23 captures (38 in
+R2's fourth round) with 36 and 26 buffers. Sign-off's clocks check passes (22 of 22:
+sensor_clk's port skew back within 0.5 ns), hold +0.031 ns, and setup reads -0.724 ns on
+19 endpoints (TNS -4.562 ns), every one of them on a path from the s_tile_tvalid port
+(-0.724 ns into s_tile_tready, about -0.22 ns into sensor_clk's gates), with the same 5
+slew pins as R2. The top's remaining setup miss on this build is that port's path.
+
 Own checks
 ----------
 

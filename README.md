@@ -13,7 +13,7 @@ The design is **not signed off**.
 **From commit 86058ce** the lane's timing views are written as the top's hand-off views are, on sign-off's export of the lane with sign-off's extraction at each view's corner: written on the flow's one extraction, the slow view was up to 0.197 ns faster than sign-off's extraction makes it and the fast view up to 0.061 ns slower, so the top's sign-off read the path out of lane0 into result slice 0 at +0.010 ns where flat timing read -0.193 ns (run rt5). With those views sign-off read that path at -0.124 ns on run ry5, and flat timing at -0.184 ns: the model's arcs are tables of the output load alone, taken at a clock transition of 0, and lane0's pin sees 0.106 ns at slow. **From commit 9143a1e** the lane's views are taken at 0.18, 0.11 and 0.08 ns at slow, typical and fast (the largest that release 1.0's tree gives any lane pin, rounded up), and sign-off reads the path at -0.227 ns on ry5 (run profiler_ry5_nv2), 0.043 ns longer than flat. The last closing round (eco5) now leaves the quarter and spine balance out: on release 1.0's eco3 it then gave setup +0.006 ns and hold +0.053 ns on the earlier views (run ry5), where with the balance a pad of 0.103 ns on quarter 3 took 0.1 ns from a path into quarter 1 (rt5, -0.005 ns). A clean `make signoff` of commit 86058ce was started and stopped in its lane's route when the clock transition was found.
 
 **Run R2**, a clean `make signoff` of commit 4aba6cd (the flow of 9143a1e) from a fresh clone with an empty build folder, ran in **3 h 27 min** (runs/release_1_1_candidate.rst, with each stage's time): the lane says **SIGNOFF PASS** again with release 1.0's figures, and the top (eco5) says **SIGNOFF FAIL** with 27 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv, antenna, routing, ir and power among them), setup open at **-0.635 ns** on 13 endpoints (hold +0.031 ns), and clocks, electrical and record failing: sensor_clk's port skew 1.341 ns against 0.5 ns, 5 window-cutter slew pins at 1.056 ns against 0.9 ns. **No release was declared from it**; release 1.0 stands. Its top, placed anew around the new lane views, came out of its third round at -0.71 ns at the tile input's s_tile_tready register, whose path from the s_tile_tvalid port carries two hold delay cells of an earlier round (2.05 ns between them); the useful-skew rounds then gave that sensor_clk port register 1.30 ns of clock chain, since their bound is read from core_clk's registers and they did not leave port registers out. From commit 67440fd the rounds shift core_clk captures only, and none whose worst path starts at a port; the delay cells on the port's path are not mended. The views' change did what it was for: flat timing of R2 reads the path out of lane0 at +0.055 ns, and fails at func slow on -0.632 ns (34 ends) from the same tile-input path.
-The changed rounds have not yet been run on R2's eco3.
+The changed rounds on R2's eco3 (runs profiler_rv4 and profiler_rv5, at commit 67440fd's flow, sign-off's layout and timing checks only) bring sensor_clk's port skew back within its limit (clocks 22 of 22) and leave setup at -0.724 ns on 19 endpoints, every one of them on the s_tile_tvalid port's path, hold +0.031 ns, and the same 5 slew pins: the top's remaining setup miss is that path and its two delay cells.
 
 **From commit 9259fbe** the flow holds a route of the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst), **off by default** (TRUNK_FIRST_LEVELS): the trunk passes leave 7 of 227 trunk nets off the rule (15 pieces) where the signed lane has 224 (2,357 pieces), and with the trunks fixed the signals' route keeps them. The route of the whole lane that must follow, to check the signals against the trunks in full, stopped on unrouted nets in the one trial so far, which ran it in the signals' session; no lane built with the trunks first has been signed off.
 CI passed at 86058ce (5 of 5 in 11 min 9 s).
@@ -111,7 +111,7 @@ Outlines, fixed since RTL freeze:
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top's setup. Run R2 (a clean make signoff of 4aba6cd) reads -0.635 ns on 13 endpoints, at the tile input's s_tile_tready register, with sensor_clk's port skew at 1.341 ns and 5 slew pins over (runs/release_1_1_candidate.rst; cause above). Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
+- the top's setup. Run R2 (a clean make signoff of 4aba6cd) reads -0.635 ns on 13 endpoints, at the tile input's s_tile_tready register, with sensor_clk's port skew at 1.341 ns and 5 slew pins over (runs/release_1_1_candidate.rst; cause above); the same rounds with the useful skew on core_clk captures only (run profiler_rv5) read -0.724 ns on 19 endpoints, all on the s_tile_tvalid port's path, with port skew passing. Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
 - flat timing at func slow: R2 -0.632 ns on 34 ends, from the tile input's path, with the path out of lane0 now passing (+0.055 ns); R1 -0.182 ns on 37 ends with -0.078 ns out of lane0 into result slice 0; on vs3 -0.109 ns on 15 ends, 12 of them from the m_result_tready port into the result collector's head and order gates, which sign-off's own timing of the top passes (the cause of the difference was not read);
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to. A route of the lane's trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst) leaves 7 of 227 off the rule and the signals' route keeps them, but it is off in the flow until a lane built with it comes through the whole route stage and signs off; R2's top misses the rule on 811 of 815 trunk nets (9,871 pieces);
 - the top's own clock check on R2: skew across both levels 0.734 ns late derated against 0.7 ns (0.652 ns underated), and 2 of 19,153 clock-net pins over 0.4 ns, the worst core_clock_west_feed/A at 0.574 ns, the far end of the clock root's net (R1's worst was 0.264 ns; sign-off's report shows 0.171 ns at the root's output, and why the far end reads so much more on R2 was not read);
