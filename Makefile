@@ -55,7 +55,7 @@ profiler_variant = eco5
 # lane after it, which the fixed trunks need, stopped on unrouted nets
 # (runs/lane_trunk_first.rst). TRUNK_FIRST_LEVELS=lane runs the trials.
 TRUNK_FIRST_LEVELS ?=
-# and there the antenna repair follows the trunks' release (flow/post_detail_route.tcl)
+# and there the antenna repair follows the trunks' release (flow/trunk_release.tcl)
 lane_route_settings = $(if $(filter lane,$(TRUNK_FIRST_LEVELS)),SKIP_ANTENNA_REPAIR_POST_DRT=1 TRUNK_ANTENNA_ROUNDS=5)
 
 # The top's band still overflows after the tree, so its own global-route script keeps
@@ -123,7 +123,7 @@ $(1)_floorplan_inputs = flow/procs.tcl flow/make_tracks.tcl flow/keep_out.tcl $$
 $(1)_globalplace_inputs = flow/$(1)/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/post_global_place.tcl)
 $(1)_place_inputs = flow/$(1)/place.mk flow/place_repair.tcl
 $(1)_cts_inputs = flow/$(1)/clock.tcl flow/post_cts.tcl flow/clock_build.tcl $$(wildcard flow/$(1)/post_cts.tcl)
-$(1)_route_inputs = flow/$(1)/setup.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl flow/trunk_route.tcl flow/check_opens.tcl $$(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/global_route.tcl)
+$(1)_route_inputs = flow/$(1)/setup.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl flow/trunk_route.tcl flow/trunk_release.tcl flow/wire_type.tcl flow/check_opens.tcl $$(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/global_route.tcl)
 $(1)_final_inputs = flow/$(1)/config.mk
 $(1)_eco_inputs = flow/$(1)/eco.tcl flow/eco.tcl flow/procs.tcl flow/pre_detail_route.tcl
 endef
@@ -175,8 +175,11 @@ $$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb build/$(1)/stamps/route
 		$(call orfs,$(1)) do-5_1_grt) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl $($(1)_route_settings)
 	$(if $(filter $(1),$(TRUNK_FIRST_LEVELS)),\
 		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks)
-	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(call orfs,$(1)) do-5_2_route \
 		PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_detail_route.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/post_detail_route.tcl $($(1)_route_settings)
+	$(if $(filter $(1),$(TRUNK_FIRST_LEVELS)),\
+		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/trunk_release.tcl RUN_LOG_NAME_STEM=5_2_release $($(1)_route_settings))
+	$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc $($(1)_route_settings)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_opens.tcl RUN_LOG_NAME_STEM=5_4_opens || \
 		{ mv $$@ $$(@D)/5_route_open.odb; exit 1; }
 

@@ -1,0 +1,29 @@
+# After the signals' route of a level whose trunks were routed ahead of them
+# (flow/trunk_route.tcl, flow/post_detail_route.tcl): one route of the whole level with
+# every net regular, since the router checked the signals against the fixed trunks as
+# fixed shapes only (on the lane it began at 3,460 violations), then the antenna repair
+# in the rounds that the stage's own script would have run (SKIP_ANTENNA_REPAIR_POST_DRT
+# is set for such a level, since the repair stopped on a fixed trunk with ANT-0016).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(FLOW_DIR)/pre_detail_route.tcl
+set_propagated_clock [all_clocks]
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
+    -droute_end_iter [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]]
+detailed_route {*}$arguments
+set rounds [expr {[info exists ::env(TRUNK_ANTENNA_ROUNDS)] ? $::env(TRUNK_ANTENNA_ROUNDS) : 5}]
+set round 0
+if {[repair_antennas]} {
+    detailed_route {*}$arguments
+    incr round
+}
+while {[check_antennas] && $round < $rounds} {
+    repair_antennas
+    detailed_route {*}$arguments
+    incr round
+}
+puts "trunk_release: $round antenna repair rounds"
+if {![design_is_routed -verbose]} {
+    error "trunk_release: the level has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
