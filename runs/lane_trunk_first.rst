@@ -11,8 +11,8 @@ lane of the flow of commit 4aba6cd (the same placement and tree as R2's lane) fr
 global route, at 6 threads, in a clone of their own; the scripts are flow/trunk_route.tcl,
 flow/wire_type.tcl and flow/post_detail_route.tcl, and the Makefile's TRUNK_FIRST_LEVELS
 turns them on for a level. **They are off in the flow** (TRUNK_FIRST_LEVELS is empty):
-no trial has yet come through the whole route stage, so no lane built with them has
-been signed off.
+the one trial that came through the whole route stage clean left 131 of 227 trunks off
+the rule, and no lane built with them has been signed off.
 
 The trunk passes
 ----------------
@@ -83,13 +83,22 @@ The signals' route
 |                                                     | route kept every trunk                 |
 +-----------------------------------------------------+----------------------------------------+
 | the same, then the trunks regular again and one     | the full route began at 3,460          |
-| more route of the whole lane                        | violations, which the router did not   |
-|                                                     | report while the trunks were fixed     |
-|                                                     | (the last trunk pass's 151 and others  |
-|                                                     | between trunks and signals), and       |
-|                                                     | reached 0 in five rounds; the stage    |
-|                                                     | then stopped: "Design has unrouted     |
-|                                                     | nets" (the nets were not yet read)     |
+| more route of the whole lane in the same session    | violations, which the router had not   |
+|                                                     | reported while the trunks were fixed,  |
+|                                                     | and reached 0 in five rounds; but every|
+|                                                     | trunk came back without its wire (227  |
+|                                                     | nets unrouted), since the session still|
+|                                                     | held them as special nets              |
++-----------------------------------------------------+----------------------------------------+
+| the same with the route of the whole lane in a      | after the signals' route 11 of 227 off |
+| session of its own (flow/trunk_release.tcl), then   | the rule (24 pieces); the whole route  |
+| two antenna rounds                                  | began at 4,726 violations, stood at 94 |
+|                                                     | for some twenty rounds and reached 0   |
+|                                                     | after 28; the lane is routed, and the  |
+|                                                     | trunk check reads **131 of 227 off the |
+|                                                     | rule (656 pieces)**: mending what the  |
+|                                                     | fixed trunks hid moved them back onto  |
+|                                                     | Metal2 to Metal4                       |
 +-----------------------------------------------------+----------------------------------------+
 
 flow/wire_type.tcl encodes a wire again with every path of a given type. Its round trip
@@ -98,7 +107,10 @@ lane, and every wire came back the same.
 
 With the trunks special while the signals route, the router checks signals against them
 as fixed shapes only, so a clean signals' route is not a clean lane: the route of the whole
-lane after it is what shows the layout clean, and it moves trunks again.
+lane after it is what shows the layout clean, and on this lane it moved 120 trunks off the
+rule again. So far the best routed lane with every violation mended reads 131 of 227
+(656 pieces), against the signed lane's 224 of 227 (2,357 pieces); it was not taken
+further (fill, GDS, sign-off).
 
 Antenna diodes and the trunk check
 ----------------------------------
@@ -113,9 +125,9 @@ same database the check reads 78 of 227 nets off the rule (456 pieces) where it 
 Next
 ----
 
-- Find the nets that the route stage read as unrouted after the last full route, and
-  whether the full route after the signals' can keep the trunks (for instance with the
-  trunks fixed through its first rounds as well).
+- Keep the trunks regular nets with FIXED paths through the signals' route (not tried),
+  so that the router checks the signals against them in full and routes round them;
+  the net's own wire type alone did not hold them.
 - Give the trunk passes' groups the router's full rounds, or mend the violations between
   trunks before they are fixed.
 - The jogs at buffers whose input and output are both trunks: a window for the input that
