@@ -36,22 +36,27 @@ Verdicts
 Cause of the top's misses
 -------------------------
 
-Read from the sign-off report (timing/func/slow_1p08V_125C/setup.rpt) and the rounds'
-logs. The top's base is built anew from the new lane views, so its placement is not
-release 1.0's. Its eco3, on its own sign-off extraction, read setup -0.71 ns at the start
-of the fourth round, at u_tile_input/s_tile_tready, where release 1.0's eco3 read -0.182 ns
-at engine 1's flag: the path from the s_tile_tvalid port (4.5 ns of the sensor period
-outside) runs through the tile FIFO's fill logic, which carries two hold delay cells
-(u_tile_fifo/hold31439 and hold31440, sg13g2_dlygate4sd3_1, 1.135 and 0.913 ns) that an
-earlier round put there for hold elsewhere on those nets.
+Read from the sign-off reports (timing/func/slow_1p08V_125C/setup.rpt of R2 and of run
+profiler_rv5) and the rounds' logs and netlists. The top's base is built anew from the new
+lane views, so its placement is not release 1.0's. Its eco3, on its own sign-off
+extraction, read setup -0.71 ns at the start of the fourth round, at
+u_tile_input/s_tile_tready, where release 1.0's eco3 read -0.182 ns at engine 1's flag.
+The path from the s_tile_tvalid port (4.5 ns of the sensor period outside) runs through the
+tile input and the tile FIFO's fill logic into that register: on rv5, which has R2's eco3
+underneath, it is 5.38 ns of cells and wire after the port, two sg13g2_nand3_1 among them
+each driving some 47 fF (u_tile_fifo/_2495_ 0.72 ns and _2539_ 0.65 ns, slews 0.67 and
+0.66 ns), where the period leaves about 4.66 ns.
 
-The useful-skew rounds then gave that register, a sensor_clk port register, a chain of
+R2's useful-skew rounds then gave that register, a sensor_clk port register, a chain of
 6 buffers (0.779 ns in eco4, 1.30 ns of clock in all): the round bounds each shift by the
 latest core_clk register's arrival, which says nothing of sensor_clk, and does not leave
 port registers out, whose clock sign-off holds within 0.5 ns of their mean. Hence the
-port skew of 1.341 ns, and the setup miss stays. From commit 67440fd the round shifts
-core_clk captures only, and none whose worst path starts at a port; the two delay cells on
-the port's path, the cause of the miss itself, are not mended.
+port skew of 1.341 ns. The later capture also moved hold onto the paths into it, and the
+fifth round's hold repair put two delay cells on the tile FIFO's fill logic
+(u_tile_fifo/hold31439 and hold31440, sg13g2_dlygate4sd3_1, 1.135 and 0.913 ns; neither is
+in eco3 or eco4), so that the setup miss came to -0.635 ns. From commit 67440fd the round
+shifts core_clk captures only, and none whose worst path starts at a port; the port's
+path itself is not mended.
 
 The two useful-skew rounds of commit 67440fd's flow were run again on R2's eco3 (runs
 profiler_rv4 and profiler_rv5, 8 threads, with sign-off's layout and timing checks on

@@ -12,8 +12,8 @@ The design is **not signed off**.
 
 **From commit 86058ce** the lane's timing views are written as the top's hand-off views are, on sign-off's export of the lane with sign-off's extraction at each view's corner: written on the flow's one extraction, the slow view was up to 0.197 ns faster than sign-off's extraction makes it and the fast view up to 0.061 ns slower, so the top's sign-off read the path out of lane0 into result slice 0 at +0.010 ns where flat timing read -0.193 ns (run rt5). With those views sign-off read that path at -0.124 ns on run ry5, and flat timing at -0.184 ns: the model's arcs are tables of the output load alone, taken at a clock transition of 0, and lane0's pin sees 0.106 ns at slow. **From commit 9143a1e** the lane's views are taken at 0.18, 0.11 and 0.08 ns at slow, typical and fast (the largest that release 1.0's tree gives any lane pin, rounded up), and sign-off reads the path at -0.227 ns on ry5 (run profiler_ry5_nv2), 0.043 ns longer than flat. The last closing round (eco5) now leaves the quarter and spine balance out: on release 1.0's eco3 it then gave setup +0.006 ns and hold +0.053 ns on the earlier views (run ry5), where with the balance a pad of 0.103 ns on quarter 3 took 0.1 ns from a path into quarter 1 (rt5, -0.005 ns). A clean `make signoff` of commit 86058ce was started and stopped in its lane's route when the clock transition was found.
 
-**Run R2**, a clean `make signoff` of commit 4aba6cd (the flow of 9143a1e) from a fresh clone with an empty build folder, ran in **3 h 27 min** (runs/release_1_1_candidate.rst, with each stage's time): the lane says **SIGNOFF PASS** again with release 1.0's figures, and the top (eco5) says **SIGNOFF FAIL** with 27 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv, antenna, routing, ir and power among them), setup open at **-0.635 ns** on 13 endpoints (hold +0.031 ns), and clocks, electrical and record failing: sensor_clk's port skew 1.341 ns against 0.5 ns, 5 window-cutter slew pins at 1.056 ns against 0.9 ns. **No release was declared from it**; release 1.0 stands. Its top, placed anew around the new lane views, came out of its third round at -0.71 ns at the tile input's s_tile_tready register, whose path from the s_tile_tvalid port carries two hold delay cells of an earlier round (2.05 ns between them); the useful-skew rounds then gave that sensor_clk port register 1.30 ns of clock chain, since their bound is read from core_clk's registers and they did not leave port registers out. From commit 67440fd the rounds shift core_clk captures only, and none whose worst path starts at a port; the delay cells on the port's path are not mended. The views' change did what it was for: flat timing of R2 reads the path out of lane0 at +0.055 ns, and fails at func slow on -0.632 ns (34 ends) from the same tile-input path.
-The changed rounds on R2's eco3 (runs profiler_rv4 and profiler_rv5, at commit 67440fd's flow, sign-off's layout and timing checks only) bring sensor_clk's port skew back within its limit (clocks 22 of 22) and leave setup at -0.724 ns on 19 endpoints, every one of them on the s_tile_tvalid port's path, hold +0.031 ns, and the same 5 slew pins: the top's remaining setup miss is that path and its two delay cells.
+**Run R2**, a clean `make signoff` of commit 4aba6cd (the flow of 9143a1e) from a fresh clone with an empty build folder, ran in **3 h 27 min** (runs/release_1_1_candidate.rst, with each stage's time): the lane says **SIGNOFF PASS** again with release 1.0's figures, and the top (eco5) says **SIGNOFF FAIL** with 27 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv, antenna, routing, ir and power among them), setup open at **-0.635 ns** on 13 endpoints (hold +0.031 ns), and clocks, electrical and record failing: sensor_clk's port skew 1.341 ns against 0.5 ns, 5 window-cutter slew pins at 1.056 ns against 0.9 ns. **No release was declared from it**; release 1.0 stands. Its top, placed anew around the new lane views, came out of its third round at -0.71 ns at the tile input's s_tile_tready register: the path from the s_tile_tvalid port through the tile FIFO's fill logic takes 5.38 ns where the sensor period leaves about 4.66 ns, two weak sg13g2_nand3_1 driving some 47 fF each among it. The useful-skew rounds then gave that sensor_clk port register 1.30 ns of clock chain, since their bound is read from core_clk's registers and they did not leave port registers out, and the last round's hold repair put two delay cells on that logic. From commit 67440fd the rounds shift core_clk captures only, and none whose worst path starts at a port; the port's path itself is not mended. The views' change did what it was for: flat timing of R2 reads the path out of lane0 at +0.055 ns, and fails at func slow on -0.632 ns (34 ends) from the same tile-input path.
+The changed rounds on R2's eco3 (runs profiler_rv4 and profiler_rv5, at commit 67440fd's flow, sign-off's layout and timing checks only) bring sensor_clk's port skew back within its limit (clocks 22 of 22) and leave setup at -0.724 ns on 19 endpoints, every one of them on the s_tile_tvalid port's path, hold +0.031 ns, and the same 5 slew pins: the top's remaining setup miss on this build is that path.
 
 **From commit 9259fbe** the flow holds a route of the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst), **off by default** (TRUNK_FIRST_LEVELS): the trunk passes leave 7 of 227 trunk nets off the rule (15 pieces) where the signed lane has 224 (2,357 pieces), and with the trunks fixed the signals' route keeps them. The route of the whole lane that must follow, to check the signals against the trunks in full (flow/trunk_release.tcl, from commit 166ddac), began at 4,726 violations that the fixed trunks had hidden and mended them by moving trunks back onto Metal2 to Metal4: the routed lane reads 131 of 227 trunk nets off the rule (656 pieces, run lane_trunk_t7). No lane built with the trunks first has been signed off.
 CI passed at 86058ce (5 of 5 in 11 min 9 s).
@@ -167,7 +167,7 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - The useful-skew bound is read in the closing round's session (flow mode, sign-off's extraction of the variant before, new nets without parasitics), which stood up to 0.13 ns off the clock check's own reading on the same register (u_tile_fifo/read_gray[3] on run vs); the clock check after the round, not the round, holds skew to 0.7 ns. A useful-skew chain also delays the scan shift into its register, which the rounds' hold repair sees in the flow's own mode.
 - Flat timing reads the m_result_tready port into the result collector 0.1 ns worse than sign-off's timing of the top on run vs3; why the two differ there was not read.
 - The useful-skew rounds of release 1.1's candidate (run R2) shifted a sensor_clk port register by 1.30 ns, past sign-off's port skew; from commit 67440fd they shift core_clk captures only and none whose worst path starts at a port, but a core_clk register whose worst path is internal and that also takes a port's path can still be shifted, within the round's core_clk bound, not within the port skew limit.
-- The hold repair of a closing round puts delay cells wherever a net's hold miss is, also on paths that are close to their setup limit: on R2 two of them (2.05 ns) stand on the path from the s_tile_tvalid port, which then missed setup by 0.635 ns.
+- The hold repair of a closing round puts delay cells wherever a net's hold miss is, also on paths that already miss setup: on R2 the fifth round put two (2.05 ns) on the tile FIFO's fill logic, on the path from the s_tile_tvalid port.
 - With the lane's trunks routed first, the signals' route checks signals against the fixed trunks as fixed shapes only, so its clean result is not a clean layout; the route of the whole lane after it (flow/trunk_release.tcl) is what shows it clean, and it can move trunks again.
 - CI failed once at commit 7c43037 in sign-off's mutants check of the top: "the bench did not start: prlimit: failed to execute .../mutants/bench0/test=windows.sh: Text file busy". A second run from a fresh clone passed; the cause inside the sign-off command was not read, and it has not been seen before in this project's CI runs.
 
