@@ -52,7 +52,7 @@ profiler_variant = eco5
 # so that they keep to the trunk rule: routed with the signals, the signed lane leaves
 # 224 of 227 trunk nets with pieces on Metal2 to Metal4. None yet: on the lane the trunk
 # passes leave 7 of 227 and the signals' route keeps them, but the route of the whole
-# lane after it, which mends what the fixed trunks hid, leaves 131 of 227 off the rule
+# lane after it, which mends what the trunk passes leave, leaves 73 of 227 off the rule
 # (runs/lane_trunk_first.rst). TRUNK_FIRST_LEVELS=lane runs the trials.
 TRUNK_FIRST_LEVELS ?=
 # and there the antenna repair follows the trunks' release (flow/trunk_release.tcl)

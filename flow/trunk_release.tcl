@@ -1,7 +1,8 @@
 # After the signals' route of a level whose trunks were routed ahead of them
 # (flow/trunk_route.tcl, flow/post_detail_route.tcl): one route of the whole level with
-# every net regular, since the router checked the signals against the fixed trunks as
-# fixed shapes only (on the lane it began at 3,460 violations), then the antenna repair
+# every net's wire routed again, since the signals' route cannot mend what stands between
+# the fixed trunks (on the lane it began at 94 violations; with the trunks as special
+# nets, which the router checked as fixed shapes only, at 4,726), then the antenna repair
 # in the rounds that the stage's own script would have run (SKIP_ANTENNA_REPAIR_POST_DRT
 # is set for such a level, since the repair stopped on a fixed trunk with ANT-0016).
 source $::env(SCRIPTS_DIR)/load.tcl

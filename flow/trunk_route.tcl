@@ -8,16 +8,15 @@
 # um wherever the signals had taken the straight via stack, and even routed alone it took
 # those layers for short vertical hops between its pins (1,210 pieces on 136 of 138 lane
 # trunks). So for the trunk passes:
-# - every other net is made special, so that the router neither routes it nor asks its
-#   pins for access points (an earlier trunk-first pass with blocks stopped on DRT-1231,
-#   a pin of another net without access);
+# - every other net's instance pins are disconnected, so that the router neither routes
+#   those nets nor asks their pins for access points (an earlier trunk-first pass with
+#   blocks stopped on DRT-1231, a pin of another net without access);
 # - Metal2 to Metal4 are blocked everywhere but in a window around each trunk pin, where
 #   the via stack stands, and the trunk layers are one-way, since a wide vertical run on
 #   Metal5 blocks the signals' horizontal tracks;
-# - a trunk left with a piece off the rule (one that passed through another trunk's
-#   window) is routed again in a second pass with the windows of its own pins alone open
-#   and the passing trunks fixed.
-# Then the trunks are made special in their turn, fixed for the signals' route.
+# - a trunk left with a piece off the rule is routed again in rounds, ahead of the trunks
+#   that share an instance with it, and a last pass takes every trunk through again.
+# Then the trunks' wires are marked FIXED for the signals' route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/pre_detail_route.tcl
@@ -275,9 +274,11 @@ while {[llength $failing] && $round <= 3} {
     incr round
 }
 # A round's groups stop after ten router iterations, and on the lane the last left some
-# 150 violations between trunks, which the signals' route, with the trunks fixed, no
-# longer sees. So every trunk goes through the router once more, as the first pass, and
-# it mends them where they stand.
+# 150 to 180 violations between trunks, which the signals' route cannot mend with the
+# trunks fixed. A last pass takes every trunk through the router once more; on the lane
+# it still ended at 151 after 64 rounds, with the blocks and without them alike, and the
+# route of the whole lane after the signals' mended the 94 left of them by moving 62
+# trunks off the rule (runs/lane_trunk_first.rst).
 set obstructions [trunk_block_outside $::trunk_nets]
 trunk_guides_only $::trunk_nets
 # the router keeps the last pass's iteration bound unless given its own
@@ -288,21 +289,17 @@ foreach obstruction $obstructions {
 set failing [trunk_report "last pass"]
 trunk_reconnect
 
-# For the signals' route the trunks are fixed: special nets, which the router neither
-# routes nor asks for access points, with their wires' paths FIXED, which the router keeps
-# when it writes its result back (flow/wire_type.tcl). Left as routed nets, even with the
-# net's own wire type FIXED, 80 of the 227 trunks were routed again among the signals and
-# came out off the rule. Their pins' access points from these passes are cleared, since
-# the router would write back the pins it skips from points that it has freed (as in the
-# segmentation fault above). flow/post_detail_route.tcl undoes all three.
+# For the signals' route the trunks keep their wires: regular nets whose wires' paths are
+# FIXED (flow/wire_type.tcl), which the router keeps when it writes its result back and
+# checks the signals against in full. Left as routed nets, even with the net's own wire
+# type FIXED, 80 of the 227 trunks were routed again among the signals and came out off
+# the rule; made special nets instead, they were kept, but checked as fixed shapes only,
+# and the route of the whole lane after it began at 4,726 violations and moved 120 trunks
+# off the rule to mend them. flow/post_detail_route.tcl makes the paths routed again.
 source $::env(FLOW_DIR)/wire_type.tcl
-trunk_guides_only $others
+trunk_guides_only [$block getNets]
 foreach net $::trunk_nets {
     set_wire_type $net FIXED
-    $net setSpecial
-    foreach iterm [$net getITerms] {
-        $iterm clearPrefAccessPoints
-    }
 }
 puts "trunk_route: [llength $::trunk_nets] trunk nets fixed for the signals' route"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

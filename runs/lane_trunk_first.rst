@@ -100,17 +100,32 @@ The signals' route
 |                                                     | fixed trunks hid moved them back onto  |
 |                                                     | Metal2 to Metal4                       |
 +-----------------------------------------------------+----------------------------------------+
+| trunks regular nets with their wires' paths FIXED   | 0 violations; 11 of 227 off the rule   |
+| (the trunk passes as in the row above), then the    | (24 pieces) after the signals' route,  |
+| route of the whole lane and an antenna round        | the trunk passes' own figure; the      |
+|                                                     | whole route began at 94 violations     |
+|                                                     | (against 4,726) and reached 0 in three |
+|                                                     | rounds, with 7 antenna nets after it;  |
+|                                                     | the routed lane reads **73 of 227 off  |
+|                                                     | the rule (295 pieces)**                |
++-----------------------------------------------------+----------------------------------------+
+
+The flow's flow/trunk_route.tcl as it stands (the last pass with the blocks, then the
+trunks marked FIXED as regular nets) puts together the trunk passes of run lane_trunk_t9 and the marking of run lane_trunk_t8 (runs/runs.csv);
+it has not been run as one step, and run lane_trunk_t10 ran the same with the last pass unblocked.
 
 flow/wire_type.tcl encodes a wire again with every path of a given type. Its round trip
 (FIXED, then ROUTED) was compared shape for shape on all 36,111 routed nets of a routed
 lane, and every wire came back the same.
 
 With the trunks special while the signals route, the router checks signals against them
-as fixed shapes only, so a clean signals' route is not a clean lane: the route of the whole
-lane after it is what shows the layout clean, and on this lane it moved 120 trunks off the
-rule again. So far the best routed lane with every violation mended reads 131 of 227
-(656 pieces), against the signed lane's 224 of 227 (2,357 pieces); it was not taken
-further (fill, GDS, sign-off).
+as fixed shapes only, so a clean signals' route was not a clean lane, and the route of the
+whole lane after it moved 120 trunks off the rule again. With the trunks regular nets whose
+wires are FIXED, the signals' route checks the signals against them in full, and what
+the route of the whole lane still finds (94 violations) lies between trunks, left by the
+trunk passes' bounded rounds; mending it moved 62 trunks off the rule. The best routed
+lane with every violation mended reads 73 of 227 (295 pieces), against the signed lane's
+224 of 227 (2,357 pieces); it was not taken further (fill, GDS, sign-off).
 
 Antenna diodes and the trunk check
 ----------------------------------
@@ -125,9 +140,12 @@ same database the check reads 78 of 227 nets off the rule (456 pieces) where it 
 Next
 ----
 
-- Keep the trunks regular nets with FIXED paths through the signals' route (not tried),
-  so that the router checks the signals against them in full and routes round them;
-  the net's own wire type alone did not hold them.
+- End the trunk passes without violations between trunks, so that the route of the
+  whole lane has nothing left to move them for: a last pass of every trunk, with the
+  blocks or without them (run lane_trunk_t10, at 8 threads), still ends at 151, and the
+  routed lane again reads 73 of 227. Which rules those are was not read (the pass's own
+  report, 5_route_drc.rpt, is the place). Keep the antenna repair's diodes off the
+  trunks' via stacks as well.
 - Give the trunk passes' groups the router's full rounds, or mend the violations between
   trunks before they are fixed.
 - The jogs at buffers whose input and output are both trunks: a window for the input that

@@ -15,8 +15,8 @@ The design is **not signed off**.
 **Run R2**, a clean `make signoff` of commit 4aba6cd (the flow of 9143a1e) from a fresh clone with an empty build folder, ran in **3 h 27 min** (runs/release_1_1_candidate.rst, with each stage's time): the lane says **SIGNOFF PASS** again with release 1.0's figures, and the top (eco5) says **SIGNOFF FAIL** with 27 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv, antenna, routing, ir and power among them), setup open at **-0.635 ns** on 13 endpoints (hold +0.031 ns), and clocks, electrical and record failing: sensor_clk's port skew 1.341 ns against 0.5 ns, 5 window-cutter slew pins at 1.056 ns against 0.9 ns. **No release was declared from it**; release 1.0 stands. Its top, placed anew around the new lane views, came out of its third round at -0.71 ns at the tile input's s_tile_tready register: the path from the s_tile_tvalid port through the tile FIFO's fill logic takes 5.38 ns where the sensor period leaves about 4.66 ns, two weak sg13g2_nand3_1 driving some 47 fF each among it. The useful-skew rounds then gave that sensor_clk port register 1.30 ns of clock chain, since their bound is read from core_clk's registers and they did not leave port registers out, and the last round's hold repair put two delay cells on that logic. From commit 67440fd the rounds shift core_clk captures only, and none whose worst path starts at a port; the port's path itself is not mended. The views' change did what it was for: flat timing of R2 reads the path out of lane0 at +0.055 ns, and fails at func slow on -0.632 ns (34 ends) from the same tile-input path.
 The changed rounds on R2's eco3 (runs profiler_rv4 and profiler_rv5, at commit 67440fd's flow, sign-off's layout and timing checks only) bring sensor_clk's port skew back within its limit (clocks 22 of 22) and leave setup at -0.724 ns on 19 endpoints, every one of them on the s_tile_tvalid port's path, hold +0.031 ns, and the same 5 slew pins: the top's remaining setup miss on this build is that path.
 
-**From commit 9259fbe** the flow holds a route of the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst), **off by default** (TRUNK_FIRST_LEVELS): the trunk passes leave 7 of 227 trunk nets off the rule (15 pieces) where the signed lane has 224 (2,357 pieces), and with the trunks fixed the signals' route keeps them. The route of the whole lane that must follow, to check the signals against the trunks in full (flow/trunk_release.tcl, from commit 166ddac), began at 4,726 violations that the fixed trunks had hidden and mended them by moving trunks back onto Metal2 to Metal4: the routed lane reads 131 of 227 trunk nets off the rule (656 pieces, run lane_trunk_t7). No lane built with the trunks first has been signed off.
-CI passed at 86058ce (5 of 5 in 11 min 9 s).
+**From commit 9259fbe** the flow holds a route of the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst), **off by default** (TRUNK_FIRST_LEVELS): the trunk passes leave 7 of 227 trunk nets off the rule (15 pieces) where the signed lane has 224 (2,357 pieces), and with the trunks fixed the signals' route keeps them. With the trunks kept as regular nets whose wires are FIXED (flow/wire_type.tcl), the signals' route checks the signals against them in full; the route of the whole lane that follows (flow/trunk_release.tcl) then mends the 94 violations that the trunk passes leave between trunks by moving 62 trunks off the rule again, and the routed lane reads **73 of 227 trunk nets off the rule (295 pieces)** (runs lane_trunk_t9 and t10; with the trunks as special nets instead, 131 of 227). No lane built with the trunks first has been signed off.
+CI passed at 86058ce (5 of 5 in 11 min 9 s) and at 166ddac (5 of 5 in 11 min 10 s).
 
 The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst), and R1 rebuilt it from a clean checkout to the same figures (setup 0.299 ns, hold 0.028 ns, 21.195 mW).
 Before the release the top's eco3 was run profiler_v with its rounds profiler_ve, profiler_ve2 and profiler_vh (runs/profiler_fifo_spread.rst): the tile FIFO's storage spread over all rows of the gap between the inner tile banks took the detailed route to 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min), and vh's sign-off without drc passed 21 checks with setup at -0.376 ns on 52 endpoints. The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on release 1.0's GDS with the lanes in it: 30 items over 200, the 12 inside lane0 that vh's GDS had too (worst 206.09) and 18 at 200.72 on one spot of the band (x 4,373 um, y 1,033 um), in 24 min at 8 threads (run profiler_antenna_r1); it has not been run on vs3's or rt5's.
@@ -113,7 +113,7 @@ Outlines, fixed since RTL freeze:
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
 - the top's setup. Run R2 (a clean make signoff of 4aba6cd) reads -0.635 ns on 13 endpoints, at the tile input's s_tile_tready register, with sensor_clk's port skew at 1.341 ns and 5 slew pins over (runs/release_1_1_candidate.rst; cause above); the same rounds with the useful skew on core_clk captures only (run profiler_rv5) read -0.724 ns on 19 endpoints, all on the s_tile_tvalid port's path, with port skew passing. Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
 - flat timing at func slow: R2 -0.632 ns on 34 ends, from the tile input's path, with the path out of lane0 now passing (+0.055 ns); R1 -0.182 ns on 37 ends with -0.078 ns out of lane0 into result slice 0; on vs3 -0.109 ns on 15 ends, 12 of them from the m_result_tready port into the result collector's head and order gates, which sign-off's own timing of the top passes (the cause of the difference was not read);
-- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to. A route of the lane's trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst) leaves 7 of 227 off the rule and the signals' route keeps them, but the route of the whole lane that mends what the fixed trunks hid leaves 131 of 227 off (656 pieces), and it is off in the flow until a lane built with it meets the rule and signs off; R2's top misses the rule on 811 of 815 trunk nets (9,871 pieces);
+- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to. A route of the lane's trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst) leaves 7 to 11 of 227 off the rule and the signals' route keeps them, but the route of the whole lane that mends what the trunk passes leave leaves 73 of 227 off (295 pieces), and it is off in the flow until a lane built with it meets the rule and signs off; R2's top misses the rule on 811 of 815 trunk nets (9,871 pieces);
 - the top's own clock check on R2: skew across both levels 0.734 ns late derated against 0.7 ns (0.652 ns underated), and 2 of 19,153 clock-net pins over 0.4 ns, the worst core_clock_west_feed/A at 0.574 ns, the far end of the clock root's net (R1's worst was 0.264 ns; sign-off's report shows 0.171 ns at the root's output, and why the far end reads so much more on R2 was not read);
 - the kit's antenna deck made stricter has not been run on the useful-skew rounds' GDS (vs3, rt5); it read nothing over 220 on R1's and vh's;
 - the figures of doc/integration.rst that are not of release 1.0: the per-corner insertion table is R1's (run IR1), but its supplies table is the first pass's (with a sentence giving vh's drop), its views section names vh's views (run HVH; R1's are run HR1), and several pin and floorplan figures are of run F or G as marked there;
@@ -193,7 +193,7 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `make TRUNK_FIRST_LEVELS=lane ...` | routes the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, flow/post_detail_route.tcl, flow/trunk_release.tcl); off by default, runs/lane_trunk_first.rst |
 | `flow/check_opens.tcl` | run by the route stage of each level: extracts the routed database and stops on any net that a pin is not reached on |
 
-`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 13 min 7 s at commit 7c43037 (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed. The run before it, at the same commit, failed once in sign-off's mutants check (Text file busy when its bench was started), which is listed under Known weaknesses.
+`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 11 min 10 s at commit 166ddac (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed; the commits after it change records, comments and the trunk-first route, which is off by default and not run by CI. At commit 7c43037 it failed once in sign-off's mutants check (Text file busy when its bench was started), which is listed under Known weaknesses, and passed when run again.
 Build results go to `build/`, which is never committed.
 The own checks are not in CI, since they need routed databases. Their bad inputs (tests/cases/trunk_span_on_metal3.tcl, trunk_span_single_width.tcl, scan_shift_lost_enable.tcl, opens_unrouted_net.tcl and flat_timing_lane_spef_left_out.tcl) were each seen to fail their check once (runs/clock_tree_designed.rst for the first, second and fourth).
 
