@@ -519,7 +519,10 @@ proc repair_electrical {slew_limit fanout_limit {span 500.0} {prefix eco_electri
         if {$net eq ""} {
             continue
         }
-        dict set over [get_full_name $net] 1
+        # The database keeps a net's brackets escaped, so the net is named as the
+        # database names it. By its STA name findNet missed every net whose name had
+        # brackets (run R2: 5 slew pins at 1.056 ns left on a window-cutter net).
+        dict set over [[sta::sta_to_db_net $net] getName] 1
     }
     set serial 0
     set repeaters 0
@@ -843,6 +846,10 @@ proc clock_regions {} {
 # as the tree groups them) and the spine's, with the counts. Returns
 # {means counts spine_mean}.
 proc core_clock_means {} {
+    # on a placed level, wires are estimated again after each edit of the tree
+    if {[info exists ::clock_estimate] && $::clock_estimate} {
+        estimate_parasitics -placement
+    }
     lassign [clock_regions] band_bottom spine_left spine_right core_left quarter_width
     set sums {0.0 0.0 0.0 0.0}
     set counts {0 0 0 0}
@@ -1060,9 +1067,11 @@ proc balance_quarter_clocks {means counts {prefix core_clock_quarter_eco_pad} {l
 # the spine's branch to the band's mean; returns the delay added
 proc balance_spine_clock {means counts spine_mean quarter_shifts {prefix core_clock_spine_eco_pad} {limit 16}} {
     set block [ord::get_db_block]
-    set feed [$block findInst core_clock_spine_feed]
+    # The buffers go in front of the branch's second cell, at the band's lower edge. In
+    # front of its feed they stood on the root's net, which the round then routed again.
+    set feed [$block findInst core_clock_spine_quarter]
     if {$feed eq "NULL"} {
-        error "clock balance: no core_clock_spine_feed"
+        error "clock balance: no core_clock_spine_quarter"
     }
     set sum 0.0
     set total 0
@@ -1384,12 +1393,19 @@ proc unbuffer_pin {inst_name pin_name} {
 # rounds gave sensor_clk's s_tile_tready register 1.30 ns of chain, past that limit
 # (port skew 1.34 ns), and the hold repair that followed put two delay cells on the
 # path from the s_tile_tvalid port into it (setup -0.635 ns).
-proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix useful_skew}} {
+proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {spread 0.6} {prefix useful_skew}} {
     set block [ord::get_db_block]
-    # the latest core_clk register that no earlier round shifted, late arrival
+    # the latest core_clk register that no earlier round shifted, and the earliest of all,
+    # late arrivals
     set latest 0.0
+    set earliest 1e9
     foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
+        # a lane's pin leads to its own tree, about 1 ns deep
+        if {$arrival ne "" && $arrival < $earliest &&
+                ![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} {
+            set earliest $arrival
+        }
         if {$arrival eq "" || $arrival <= $latest} {
             continue
         }
@@ -1399,7 +1415,11 @@ proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix usef
         }
         set latest $arrival
     }
-    set bound [expr {$latest + $over}]
+    # No shifted register goes more than spread past the earliest either. Bounded by the
+    # latest alone, R2's rounds took a cutter register to 0.734 ns past the earliest (late
+    # derated), against 0.7 ns of skew across both levels; the lanes' registers stood
+    # later than the top's earliest there.
+    set bound [expr {min($latest + $over, $earliest + $spread)}]
     # the misses, read out first: any later query or edit invalidates the path objects
     set need {}
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
@@ -1424,8 +1444,8 @@ proc useful_skew {{margin 0.05} {keep 0.15} {over 0.25} {limit 0.8} {prefix usef
             dict set need $name $short
         }
     }
-    puts [format "useful skew: %d capturing cells; the latest unshifted core_clk register at %.3f ns, none to go past %.3f ns" \
-        [dict size $need] $latest $bound]
+    puts [format "useful skew: %d capturing cells; core_clk registers from %.3f ns, the latest unshifted at %.3f ns, none to go past %.3f ns" \
+        [dict size $need] $earliest $latest $bound]
     # what each can take, on the arrivals before any edit
     set plan {}
     dict for {name short} $need {

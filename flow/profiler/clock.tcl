@@ -93,6 +93,18 @@ designed_tree sensor_clk sensor_clock
 designed_tree ctrl_clk ctrl_clock
 set_propagated_clock [all_clocks]
 
+# The spine's branch is three cells shorter than a quarter's and its wires are short, so
+# as built it came 1.13 ns before the band's mean (run R2), and the closing rounds put 11
+# buffers in front of its feed, on the root's net. Routed again in that round, the root's
+# net took 810 um of Metal3 and gave the west feed 0.574 ns of clock transition. Each
+# quarter and the spine are balanced here instead, before anything is routed, on
+# placement parasitics.
+set ::clock_estimate 1
+lassign [core_clock_means] means counts spine_mean
+set shifts [balance_quarter_clocks $means $counts core_clock_quarter_pad 8]
+balance_spine_clock $means $counts $spine_mean $shifts core_clock_spine_pad 16
+set ::clock_estimate 0
+
 proc mean_arrival {clock pattern} {
     set sum 0.0
     set count 0
@@ -135,7 +147,8 @@ if {$gap > 0} {
     if {$step <= 0} {
         error "clock_build: a buffer at ctrl_clk's root did not delay it"
     }
-    while {[ctrl_gap] > $step / 2 && $pads < 20} {
+    # about 0.1 ns a buffer at the slow corner; 11 closed the gap with the spine early
+    while {[ctrl_gap] > $step / 2 && $pads < 32} {
         ctrl_pad [incr pads]
     }
 }

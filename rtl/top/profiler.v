@@ -52,7 +52,7 @@ module profiler (
 
     wire         fifo_write;
     wire [69:0]  fifo_write_data;
-    wire         fifo_space;
+    wire [4:0]   fifo_free;
     wire         fifo_read;
     wire [69:0]  fifo_read_data;
     wire         fifo_valid;
@@ -182,7 +182,7 @@ module profiler (
         .s_tile_tlast(s_tile_tlast),
         .fifo_write(fifo_write),
         .fifo_write_data(fifo_write_data),
-        .fifo_space(fifo_space)
+        .fifo_free(fifo_free)
     );
 
     tile_fifo u_tile_fifo (
@@ -191,7 +191,7 @@ module profiler (
         .sensor_request(sensor_request),
         .write(fifo_write),
         .write_data(fifo_write_data),
-        .write_space(fifo_space),
+        .write_free(fifo_free),
         .core_request_sensor(core_request_sensor),
         .core_clk(core_clk),
         .core_request(core_request),

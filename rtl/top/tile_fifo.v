@@ -4,7 +4,7 @@ module tile_fifo (
     input  wire        sensor_request,
     input  wire        write,
     input  wire [69:0] write_data,
-    output wire        write_space,
+    output wire [4:0]  write_free,
     output wire        core_request_sensor,
     input  wire        core_clk,
     input  wire        core_request,
@@ -71,9 +71,16 @@ module tile_fifo (
     // write side
     wire [4:0] write_binary_next = write_binary + {4'd0, write};
     wire [4:0] write_gray_next = write_binary_next ^ {1'b0, write_binary_next[4:1]};
-    wire [4:0] full_gray = {~read_gray_sensor[4:3], read_gray_sensor[2:0]};
+    wire [4:0] read_binary_sensor;
 
-    assign write_space = (write_gray_next != full_gray);
+    generate
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : pointer_binary
+            assign read_binary_sensor[bit_index] = ^read_gray_sensor[4:bit_index];
+        end
+    endgenerate
+
+    // free entries after this cycle's write
+    assign write_free = 5'd16 - (write_binary_next - read_binary_sensor);
 
     // pointers read across domains are cleared only by synchronized requests
     always @(posedge sensor_clk) begin

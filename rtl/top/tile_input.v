@@ -10,11 +10,13 @@ module tile_input (
     input  wire        s_tile_tlast,
     output wire        fifo_write,
     output wire [69:0] fifo_write_data,
-    input  wire        fifo_space
+    input  wire [4:0]  fifo_free
 );
 
-    reg       in_tile;
-    reg [9:0] count;
+    reg        in_tile;
+    reg [9:0]  count;
+    reg        beat_valid;
+    reg [69:0] beat_data;
 
     wire blocked = sensor_request | core_request;
     wire accept = s_tile_tvalid & s_tile_tready;
@@ -26,26 +28,40 @@ module tile_input (
     wire       tile_end = s_tile_tlast | final_beat;
 
     // beats outside a tile are discarded until the next marked beat
-    assign fifo_write = accept & ~blocked & (marked | in_tile);
-    assign fifo_write_data = {marked, s_tile_tlast, s_tile_tuser[3:0], s_tile_tdata};
+    wire keep = accept & ~blocked & (marked | in_tile);
+
+    // A kept beat waits one cycle in the beat register before it is written, so that no
+    // port reaches the FIFO's fill logic or its storage gates. With the sensor's 4.5 ns
+    // budget, that path missed setup by 0.72 ns at sign-off.
+    assign fifo_write = beat_valid & ~blocked;
+    assign fifo_write_data = beat_data;
+
+    // room after this cycle's write for this cycle's beat, if ready, and one more
+    wire room = fifo_free > {4'd0, s_tile_tready};
 
     // after a reset, power-up included, no tile is in progress
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_tile <= 1'b0;
             count <= 10'd0;
+            beat_valid <= 1'b0;
             s_tile_tready <= 1'b0;
         end else begin
             if (blocked) begin
                 in_tile <= 1'b0;
-            end else if (fifo_write) begin
+            end else if (keep) begin
                 in_tile <= ~tile_end;
             end
-            if (fifo_write) begin
+            if (keep) begin
                 count <= position + 10'd1;
             end
-            s_tile_tready <= ~blocked & fifo_space;
+            beat_valid <= keep;
+            s_tile_tready <= ~blocked & room;
         end
+    end
+
+    always @(posedge clk) begin
+        beat_data <= {marked, s_tile_tlast, s_tile_tuser[3:0], s_tile_tdata};
     end
 
 endmodule
