@@ -84,6 +84,11 @@ A cover marked open has not run yet and is listed in the README's open items.
      - high
      - A zero determinant or denominator, or a breakpoint out of range or order, keeps the previous breakpoints and sets the invalid-fit flag; slope, height and angle are then zero.
      - bench: flat window
+   * - N6
+     - The sensor's 4.5 ns input budget leaves about 4.7 ns of the 10 ns period to the first register, but s_tile_tvalid ran through the tile FIFO's fill compare into the s_tile_tready register and the enables of the sixteen storage clock gates, spread over 840 um of the gap: 5.38 ns at the top's sign-off (-0.724 ns, found after the plan).
+     - high
+     - tile_input takes each kept beat into a beat register and writes it to the FIFO in the next cycle; s_tile_tready reads registers only and leaves room for the beat in flight. The FIFO still holds 16 words.
+     - bench, 16 of 16 runs at 167 cycles a lead; top sign-off timing
 
 Clock distribution
 ------------------

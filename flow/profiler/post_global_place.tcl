@@ -128,4 +128,50 @@ if {[info exists ::env(ENGINE_ANCHOR)] && $::env(ENGINE_ANCHOR)} {
     }
 }
 
+# Each engine's grant chain (grant_landed, arriving and word_landed, four registers each)
+# takes the arbiters' grants and tells the engine when its words land, so it belongs with
+# the engine's own registers. The placer weighs the flight into it as much as the logic
+# behind it and can leave it by the arbiter: placed from the RTL of commit 70ead7a,
+# engine 1's grant_landed[2] stood at x 5,522 um, 3.8 mm from the engine's registers, and
+# its path through the engine's grant test into the reserved count read -2.39 ns after
+# the tree. A chain register more than 100 um from the median of the engine's other
+# registers goes to that median, and detailed placement legalizes it there.
+set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+for {set e 0} {$e < 4} {incr e} {
+    # the database keeps the netlist's escaped brackets in instance names
+    set prefix "u_window_cutter/engine\\\[$e\\\]."
+    set xs {}
+    set ys {}
+    set chain {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string range $name 0 [expr {[string length $prefix] - 1}]] ne $prefix || ![string match {*_DFF*} $name]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[regexp {^(grant_landed|arriving|word_landed)\\\[} [string range $name [string length $prefix] end]]} {
+            lappend chain $inst
+        } else {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $chain] != 12 || ![llength $xs]} {
+        error "grant chain: engine $e has [llength $chain] chain registers and [llength $xs] others"
+    }
+    set mx [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set my [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set moved 0
+    foreach inst $chain {
+        lassign [$inst getLocation] x y
+        if {[$inst getPlacementStatus] eq "PLACED" && abs($x - $mx) + abs($y - $my) > $reach} {
+            $inst setLocation $mx $my
+            incr moved
+        }
+    }
+    set unit [$block getDbUnitsPerMicron]
+    puts [format "grant chain: engine %d, %d of 12 registers moved to (%.1f, %.1f) um" $e $moved \
+        [expr {double($mx) / $unit}] [expr {double($my) / $unit}]]
+}
+
 source $::env(FLOW_DIR)/post_global_place.tcl
