@@ -476,6 +476,7 @@ The gap carries the north pins and, beneath them, the tile FIFO's 1,120 word reg
 Left to the placer, those registers spread along the band, and the clock-gate copies of each entry then lay millimetres from the enable logic at the pins.
 A logic row beneath them holds the tile input and writer at the center, the dispatcher and cutter beside them, and the link slices running east and west to each lane.
 The window cutter's engines are placed by the global placer, which does not hold to the cutter's floorplan; each engine's multiplexer and its output FIFO are a register stage apart (the beat register), so the placer may put them apart.
+Each engine's grant chain (grant_landed, arriving and word_landed) is moved to the median of the engine's other registers after global placement, since the placer can leave it by an arbiter, a band's length from the logic that reads it.
 Each tile bank's capture registers are placed by script under the bank's read data pins and fixed before global placement: left to the placer they stood 1.4 to 2.3 mm from their banks, behind a read that takes 7.2 ns of the 8.47 ns period at the slow corner.
 The lanes sit in a row below the band, lane0 and lane1 west of a spine of about 150 um and lane2 and lane3 east of it.
 Channels between neighbouring lanes and between the band and the lanes are 20 um wide.
