@@ -50,10 +50,10 @@ profiler_variant = eco5
 
 # The levels whose clock trunks are routed ahead of the signals (flow/trunk_route.tcl),
 # so that they keep to the trunk rule: routed with the signals, the signed lane leaves
-# 224 of 227 trunk nets with pieces on Metal2 to Metal4. None yet: on the lane the trunk
-# passes leave 7 of 227 and the signals' route keeps them, but the route of the whole
-# lane after it, which mends what the trunk passes leave, leaves 73 of 227 off the rule
-# (runs/lane_trunk_first.rst). TRUNK_FIRST_LEVELS=lane runs the trials.
+# 224 of 227 trunk nets with pieces on Metal2 to Metal4. None yet: with TopMetal1's tracks
+# at the rule's pitch the routed lane reads 10 of 227 off the rule (run lane_trunk_t12),
+# and no lane built this way has been timed or signed off (runs/lane_trunk_first.rst).
+# TRUNK_FIRST_LEVELS=lane runs the trials.
 TRUNK_FIRST_LEVELS ?=
 # and there the antenna repair follows the trunks' release (flow/trunk_release.tcl)
 lane_route_settings = $(if $(filter lane,$(TRUNK_FIRST_LEVELS)),SKIP_ANTENNA_REPAIR_POST_DRT=1 TRUNK_ANTENNA_ROUNDS=5)

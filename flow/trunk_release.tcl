@@ -9,9 +9,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/pre_detail_route.tcl
 set_propagated_clock [all_clocks]
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
-    -droute_end_iter [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]]
-detailed_route {*}$arguments
+set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 -droute_end_iter $iterations]
+
+# the first route's violations after each iteration, as 5_2_release_drc.rpt-N.rpt
+set first_report $::env(REPORTS_DIR)/5_2_release_drc.rpt
+detailed_route -output_drc $first_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter $iterations
+file copy -force $first_report $::env(REPORTS_DIR)/5_route_drc.rpt
+
 set rounds [expr {[info exists ::env(TRUNK_ANTENNA_ROUNDS)] ? $::env(TRUNK_ANTENNA_ROUNDS) : 5}]
 set round 0
 if {[repair_antennas]} {

@@ -31,6 +31,15 @@ foreach layer_name {Metal5 TopMetal1} {
     dict set ::trunk_widths $layer_name [expr {2 * [$layer getWidth]}]
 }
 
+# TopMetal1 tracks at the trunk rule's own pitch, its width and the layer's spacing
+# (4.92 um). On the kit's 2.28 um pitch a trunk that steps over by one track overlaps
+# itself, and the router's check, though not the trunk passes, reads the two pieces as
+# 0.64 um apart: 93 of the 94 violations that the route of the whole lane began at.
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+set top_pitch [expr {double([dict get $::trunk_widths TopMetal1] + [$top_layer getSpacing]) / [$block getDbUnitsPerMicron]}]
+odb::dbTrackGrid_destroy [$block findTrackGrid $top_layer]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch $top_pitch -y_offset 1.64 -y_pitch $top_pitch
+
 proc trunk_pin_boxes {net grow} {
     set boxes {}
     foreach iterm [$net getITerms] {
@@ -273,16 +282,15 @@ while {[llength $failing] && $round <= 3} {
     unset ::trunk_detail
     incr round
 }
-# A round's groups stop after ten router iterations, and on the lane the last left some
-# 150 to 180 violations between trunks, which the signals' route cannot mend with the
-# trunks fixed. A last pass takes every trunk through the router once more; on the lane
-# it still ended at 151 after 64 rounds, with the blocks and without them alike, and the
-# route of the whole lane after the signals' mended the 94 left of them by moving 62
-# trunks off the rule (runs/lane_trunk_first.rst).
+# A last pass takes every trunk through the router once more. Its count of violations
+# is not the trunks' own: on the lane none of its 151 markers was found again by
+# drt::check_drc on the database written below, and the count grew from pass to pass,
+# as if the session kept the markers of the earlier passes and their blocks. Read the
+# trunks' violations with drt::check_drc in a session of its own.
 set obstructions [trunk_block_outside $::trunk_nets]
 trunk_guides_only $::trunk_nets
 # the router keeps the last pass's iteration bound unless given its own
-detailed_route -verbose 1 -droute_end_iter 64
+detailed_route -verbose 1 -droute_end_iter 64 -output_drc $::env(REPORTS_DIR)/5_1_trunk_drc.rpt
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }

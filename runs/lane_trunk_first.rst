@@ -151,3 +151,55 @@ Next
 - The jogs at buffers whose input and output are both trunks: a window for the input that
   keeps the output's trunk off the Metal5 track above it, or the trunk buffers placed with
   their inputs clear of their own outputs' trunks.
+
+What the violations between trunks are
+--------------------------------------
+
+Two further runs at 6 threads (lane_trunk_t11 and t12 in runs/runs.csv, from a clone of
+commit beebcce) wrote the router's reports of the last trunk pass and of the route of the
+whole lane after each of its iterations.
+
+The last pass's 151 violations are not the trunks' own. drt::check_drc, run on the
+database that the trunk step writes in a session of its own, finds none of them again:
+its markers stand one track off the wires that the database holds, and their count grew
+from pass to pass (0, 1, 34, 47, 79, 98, 151), as if the router's session kept the
+markers of the earlier passes and their blocks. The 94 that the route of the whole lane
+begins at are what that check finds: 93 are Metal Spacing on TopMetal1 within one trunk,
+90 of them 0.64 x 3.28 um, and one is on Metal5 at a TopVia1 pad. A trunk that steps
+over by one TopMetal1 track (2.28 um) with its 3.28 um wire overlaps itself by 1.0 um,
+and the router's check reads the two pieces as 0.64 um apart (2.28 less the layer's
+minimum width). The first trunk pass already leaves 93 of them, and reports 0. Whether
+the kit's own deck would flag such an overlap was not checked.
+
+Mending them, the route of the whole lane tore the trunks up (lane_clock_level1_net_56
+became Metal4 from y 511.9 to 670.8 um) and **left 67 trunk nets with a pin unreached**:
+the routed lane of lane_trunk_t9 and t10, which the earlier section reads at 73 of 227 off
+the rule, also fails the route stage's open-net check (run lane_trunk_t11, which repeats
+t9's flow). That figure is of a lane with open nets.
+
+From the commit after beebcce the trunk step replaces TopMetal1's tracks with tracks at
+the rule's own pitch, twice the minimum width plus the layer's spacing (4.92 um), so that
+neighbouring pieces of one trunk stand 1.64 um apart; on the lane TopMetal1 carries only
+trunks and supply straps, and the grid stays in the lane's database from the trunk step
+on. The last pass and the route of the whole lane now write their violations
+(5_1_trunk_drc.rpt, 5_2_release_drc.rpt and one report an iteration).
+
++----------------------------------+----------------+----------------+----------------+----------------+
+| run                              | after the      | after the      | routed lane    | open nets      |
+|                                  | trunk passes   | signals' route |                |                |
++==================================+================+================+================+================+
+| lane_trunk_t11 (flow of t9)      | 11 of 227, 24  | 11, 24         | 73, 295        | 67, route      |
+|                                  | pieces         |                |                | stage fails    |
++----------------------------------+----------------+----------------+----------------+----------------+
+| lane_trunk_t12 (TopMetal1 tracks | 8, 20          | 8, 20          | **10, 50**     | none           |
+| at 4.92 um)                      |                |                |                |                |
++----------------------------------+----------------+----------------+----------------+----------------+
+
+In t12 the route of the whole lane began at 1 violation (two TopVia1 of
+lane_clock_level2_net_19 off the new grid, 2.0 um apart) and reached 0 in three
+iterations; that net then ended with 304 um of Metal4 and 9 antenna diodes, and
+lane_clock_level1_net_161 was moved off the rule as well, by the first route or by the
+antenna round (not separated). The other 8 nets are the known jogs on Metal3 and Metal4
+at buffer pins. Making TopMetal1 two-way in the passes instead gave 166 violations in a
+first-pass trial. Timing, skew, the final stage, GDS and sign-off were not run on t12, so
+the route stays off in the flow.
