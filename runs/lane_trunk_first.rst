@@ -156,7 +156,7 @@ What the violations between trunks are
 --------------------------------------
 
 Two further runs at 6 threads (lane_trunk_t11 and t12 in runs/runs.csv, from a clone of
-commit beebcce) wrote the router's reports of the last trunk pass and of the route of the
+commit 3f2791e) wrote the router's reports of the last trunk pass and of the route of the
 whole lane after each of its iterations.
 
 The last pass's 151 violations are not the trunks' own. drt::check_drc, run on the
@@ -177,7 +177,7 @@ the routed lane of lane_trunk_t9 and t10, which the earlier section reads at 73 
 the rule, also fails the route stage's open-net check (run lane_trunk_t11, which repeats
 t9's flow). That figure is of a lane with open nets.
 
-From the commit after beebcce the trunk step replaces TopMetal1's tracks with tracks at
+From commit 6ec18db the trunk step replaces TopMetal1's tracks with tracks at
 the rule's own pitch, twice the minimum width plus the layer's spacing (4.92 um), so that
 neighbouring pieces of one trunk stand 1.64 um apart; on the lane TopMetal1 carries only
 trunks and supply straps, and the grid stays in the lane's database from the trunk step
