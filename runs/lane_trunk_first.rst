@@ -203,3 +203,25 @@ antenna round (not separated). The other 8 nets are the known jogs on Metal3 and
 at buffer pins. Making TopMetal1 two-way in the passes instead gave 166 violations in a
 first-pass trial. Timing, skew, the final stage, GDS and sign-off were not run on t12, so
 the route stays off in the flow.
+
+The trunk-first lane through sign-off
+-------------------------------------
+
+Run lane_trunk_t13 took the flow of commit 09c5d01 with TRUNK_FIRST_LEVELS=lane from
+synthesis to GDS at 6 threads (t12's route) and ran the lane's sign-off on it. The
+routed lane reads 10 of 227 trunk nets off the rule (50 pieces), and the project's clock
+check passes with insertion 1.168 ns and skew 0.172 ns late derated and a worst clock
+transition of 0.157 ns (the signed lane: 1.190, 0.185 and 0.174 ns). Sign-off, stopped
+in its drc check when the work was landed, had passed slack (39 of 39), lvs, rtl, equiv,
+bench, mutants, clocks, antenna, ir and power, and failed two checks:
+
+- routing: 338 Metal Spacing violations on Metal5, 336 of them between a trunk and
+  another net (fillet_determinant[31] against lane_clock_level1_net_174 at 1,183.20,
+  625.64 um), and two between core_clk and scan_in[0] at the lane's north edge (816.2,
+  966.58 um). The router's route of the whole lane had ended at 0, so the trunks' double
+  width is spaced from the signals by the single-width rule somewhere in the trunk-first
+  steps; which step was not read;
+- electrical: 5 slew pins over 0.9 ns in both modes, the worst u_stepper/step_x[7] and
+  step_y[7] at 0.929 ns.
+
+The route therefore stays off in the flow.

@@ -12,17 +12,26 @@ The design is **not signed off**.
 
 **From commit 86058ce** the lane's timing views are written as the top's hand-off views are, on sign-off's export of the lane with sign-off's extraction at each view's corner: written on the flow's one extraction, the slow view was up to 0.197 ns faster than sign-off's extraction makes it and the fast view up to 0.061 ns slower, so the top's sign-off read the path out of lane0 into result slice 0 at +0.010 ns where flat timing read -0.193 ns (run rt5). With those views sign-off read that path at -0.124 ns on run ry5, and flat timing at -0.184 ns: the model's arcs are tables of the output load alone, taken at a clock transition of 0, and lane0's pin sees 0.106 ns at slow. **From commit 9143a1e** the lane's views are taken at 0.18, 0.11 and 0.08 ns at slow, typical and fast (the largest that release 1.0's tree gives any lane pin, rounded up), and sign-off reads the path at -0.227 ns on ry5 (run profiler_ry5_nv2), 0.043 ns longer than flat. The last closing round (eco5) now leaves the quarter and spine balance out: on release 1.0's eco3 it then gave setup +0.006 ns and hold +0.053 ns on the earlier views (run ry5), where with the balance a pad of 0.103 ns on quarter 3 took 0.1 ns from a path into quarter 1 (rt5, -0.005 ns). A clean `make signoff` of commit 86058ce was started and stopped in its lane's route when the clock transition was found.
 
-**Run R2**, a clean `make signoff` of commit 4aba6cd (the flow of 9143a1e) from a fresh clone with an empty build folder, ran in **3 h 27 min** (runs/release_1_1_candidate.rst, with each stage's time): the lane says **SIGNOFF PASS** again with release 1.0's figures, and the top (eco5) says **SIGNOFF FAIL** with 27 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv, antenna, routing, ir and power among them), setup open at **-0.635 ns** on 13 endpoints (hold +0.031 ns), and clocks, electrical and record failing: sensor_clk's port skew 1.341 ns against 0.5 ns, 5 window-cutter slew pins at 1.056 ns against 0.9 ns. **No release was declared from it**; release 1.0 stands. Its top, placed anew around the new lane views, came out of its third round at -0.71 ns at the tile input's s_tile_tready register: the path from the s_tile_tvalid port through the tile FIFO's fill logic takes 5.38 ns where the sensor period leaves about 4.66 ns, two weak sg13g2_nand3_1 driving some 47 fF each among it. The useful-skew rounds then gave that sensor_clk port register 1.30 ns of clock chain, since their bound is read from core_clk's registers and they did not leave port registers out, and the last round's hold repair put two delay cells on that logic. From commit 67440fd the rounds shift core_clk captures only, and none whose worst path starts at a port; the port's path itself is not mended. The views' change did what it was for: flat timing of R2 reads the path out of lane0 at +0.055 ns, and fails at func slow on -0.632 ns (34 ends) from the same tile-input path.
-The changed rounds on R2's eco3 (runs profiler_rv4 and profiler_rv5, at commit 67440fd's flow, sign-off's layout and timing checks only) bring sensor_clk's port skew back within its limit (clocks 22 of 22) and leave setup at -0.724 ns on 19 endpoints, every one of them on the s_tile_tvalid port's path, hold +0.031 ns, and the same 5 slew pins: the top's remaining setup miss on this build is that path.
+**Run R2**, a clean `make signoff` of commit 4aba6cd from a fresh clone (3 h 27 min, runs/release_1_1_candidate.rst), gave the lane SIGNOFF PASS again and the top (eco5) SIGNOFF FAIL with 27 checks passing: setup -0.635 ns on 13 endpoints at the tile input, sensor_clk's port skew 1.341 ns and 5 window-cutter slew pins at 1.056 ns. No release was declared from it.
 
-**From commit 9259fbe** the flow holds a route of the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst), **off by default** (TRUNK_FIRST_LEVELS): the trunk passes leave 7 of 227 trunk nets off the rule (15 pieces) where the signed lane has 224 (2,357 pieces), and with the trunks fixed the signals' route keeps them. With the trunks kept as regular nets whose wires are FIXED (flow/wire_type.tcl), the signals' route checks the signals against them in full; the route of the whole lane that follows (flow/trunk_release.tcl) then mends the 94 violations that the trunk passes leave between trunks by moving 62 trunks off the rule again, and the routed lane reads **73 of 227 trunk nets off the rule (295 pieces)** (runs lane_trunk_t9 and t10; with the trunks as special nets instead, 131 of 227). No lane built with the trunks first has been signed off.
-CI passed at 86058ce (5 of 5 in 11 min 9 s) and at 166ddac (5 of 5 in 11 min 10 s).
+**From commit 70ead7a** the design and flow change at the causes that R2 showed:
+- the tile input keeps each beat one cycle in a beat register before the tile FIFO, and s_tile_tready reads registers only, since the path from the s_tile_tvalid port through the FIFO's fill logic took 5.38 ns where the sensor budget leaves 4.66 ns (design review N6; bench 16 of 16 at 167 cycles a lead, coverage 97.4% and 94.7%, mutants 27 of 30 and 18 of 20);
+- the closing rounds' slew repair finds nets whose names have brackets, which it had skipped (R2's 5 slew pins were on one such net);
+- the useful skew keeps every shifted register within 0.6 ns of the earliest core_clk register (R2's rounds had taken skew across both levels to 0.734 ns);
+- core_clk's quarters and spine are balanced when the tree is built, and the spine's pads stand in front of its second cell, since the closing round's pads on the clock root's net sent that net onto 810 um of Metal3 (0.574 ns of clock transition at the west feed);
+- from commit 3f2791e each window-cutter engine's grant chain is moved to its engine after global placement: placed from the new RTL, engine 1's stood 3.8 mm away by an arbiter and the tree's repair read -2.39 ns through it; with the move, -0.042 ns (runs profiler_tb1 and tb2).
+
+**Run R3**, a clean `make signoff` of commit 3f2791e, was stopped at 05:10 UTC in the top's first closing round so that the work could land. The lane says **SIGNOFF PASS** again (setup 0.299 ns, hold 0.028 ns). The top's tree read -0.042 ns, but its global route left 21 overflow in one column under a TopMetal1 strap, and sign-off's extraction of the routed top reads setup **-2.934 ns** on engine 0's launch registers for bank 3, which the placer left by arbiter 3, 4 mm from the engine's logic; the top's sign-off was not reached (runs/release_1_1_r3.rst).
+
+**The lane's trunk-first route** (TRUNK_FIRST_LEVELS=lane, off by default, runs/lane_trunk_first.rst) now sets TopMetal1's tracks at the trunk rule's pitch during the trunk step (commit 6ec18db): the route of the whole lane then begins at 1 violation instead of 94, and the routed lane reads **10 of 227 trunk nets off the rule (50 pieces)** with no open net (run lane_trunk_t12). The earlier figure of 73 of 227 came from a lane with 67 open trunk nets. Taken through the lane's sign-off (run lane_trunk_t13), that lane fails routing on 338 Metal5 spacing violations, 336 of them between a trunk and another net, and electrical on 5 slew pins, so the route stays off.
+
+CI passed at 166ddac (5 of 5 in 11 min 10 s) and at beebcce (5 of 5 in 11 min 9 s, `.ci/run` from a fresh clone with an empty HOME, NUM_CORES=4 on 4 cores); the commits after beebcce change the trunk-first route, which is off by default, and records.
 
 The lane is signed off: its full sign-off run at commit 24835fa says **SIGNOFF PASS** (30 checks, drc included, 42 min at -j 6; run lane_s12 in runs/runs.csv), on the base variant built from the RTL of commit 8f2c2d9 with the flow of commit e471654 (runs/lane_rebuild.rst), and R1 rebuilt it from a clean checkout to the same figures (setup 0.299 ns, hold 0.028 ns, 21.195 mW).
 Before the release the top's eco3 was run profiler_v with its rounds profiler_ve, profiler_ve2 and profiler_vh (runs/profiler_fifo_spread.rst): the tile FIFO's storage spread over all rows of the gap between the inner tile banks took the detailed route to 0 violations in 1 h 12 min at 8 threads (run u's stopped at 49 after 2 h 40 min), and vh's sign-off without drc passed 21 checks with setup at -0.376 ns on 52 endpoints. The kit's antenna deck made stricter (signoff help closing) reads nothing over 220 on release 1.0's GDS with the lanes in it: 30 items over 200, the 12 inside lane0 that vh's GDS had too (worst 206.09) and 18 at 200.72 on one spot of the band (x 4,373 um, y 1,033 um), in 24 min at 8 threads (run profiler_antenna_r1); it has not been run on vs3's or rt5's.
 A round with the setup repair on (profiler_ve3) stopped with OpenROAD's RSZ-0074 and, as sizing alone, with segmentation faults, and two placement trials for the engines' flight registers (w, wf and its continuation wf2) did not route or time better; useful skew replaced them.
 CI from a fresh clone with an empty HOME at commit 7c43037 failed once (4 of 5: sign-off's mutants check of the top stopped with "prlimit: failed to execute ... test=windows.sh: Text file busy" when its bench did not start) and passed when run again from a fresh clone (5 of 5 in 13 min 7 s); it passed at commits 2f5d1f6 and d334ea7 as well.
-Each figure below names its run and commit; the newest come from R2 (a clean make signoff of commit 4aba6cd, runs/release_1_1_candidate.rst), R1 (commit 6480b15), the useful-skew rounds vs and vs3 (commits 1d07a57 and 2f5d1f6) and rt4 and rt5 (commit 7c43037), runs v, ve, ve2 and vh with their sign-off runs at commits 2df5eae, e32f892, 49fec3f and c0cf3c4, and the lane's sign-off at commit 24835fa.
+Each figure below names its run and commit; the newest come from R3 (commit 3f2791e, runs/release_1_1_r3.rst), R2 (a clean make signoff of commit 4aba6cd, runs/release_1_1_candidate.rst), R1 (commit 6480b15), the useful-skew rounds vs and vs3 (commits 1d07a57 and 2f5d1f6) and rt4 and rt5 (commit 7c43037), runs v, ve, ve2 and vh with their sign-off runs at commits 2df5eae, e32f892, 49fec3f and c0cf3c4, and the lane's sign-off at commit 24835fa.
 
 ![The routed top of release 1.0 (eco3 of run R1, written by flow/layout_image.tcl), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_release_1_0.png)
 
@@ -56,11 +65,11 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 | Lane start utilization | 52% | 51.8% | lane floorplan, commit a3470b1 |
 | Placed setup, lane, slow corner | at least -0.42 ns at the trial | -0.01 ns (TNS -0.03 ns) | lane placement, commit 245f5d0 |
 | Placed setup, top, slow corner | at least -0.42 ns at the trial | -0.25 ns (TNS -1.84 ns) at the trial; -0.26 ns (TNS -1.47 ns) in this pass | top placements of commits 721147f and 3c3cbac |
-| Global-route overflow, top | 0 | **0** at both passes of this pass's top with fifty router rounds (71 and 86 with ten); the first pass's top 96, left to the detailed router | runs/profiler_tile_fifo.rst (runs profiler_fifo_g and profiler_fifo_f, commit 20c6ff8); runs/profiler_clock_trim.rst |
+| Global-route overflow, top | 0 | R3 **21**, in one column under a TopMetal1 strap, not met; **0** at both passes of this pass's top with fifty router rounds (71 and 86 with ten); the first pass's top 96, left to the detailed router | runs/profiler_tile_fifo.rst (runs profiler_fifo_g and profiler_fifo_f, commit 20c6ff8); runs/profiler_clock_trim.rst |
 | Lane DRC, LVS, antennas, opens | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6 | lane sign-off run of the base variant (RTL 8f2c2d9, flow e471654) at commit 24835fa (lane_s12) |
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns (slack 39 of 39 items); electrical 19 of 19 (first pass: 0.008 and 0.099 ns) | as above |
-| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, at the current RTL, and again from a clean checkout with the same figures (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant at commit 24835fa (lane_s12); release run R1 at commit 6480b15 |
-| Top setup and hold at sign-off, both modes | 0 ns | run R2 (clean make signoff of 4aba6cd, not a release): setup -0.635 ns (func, slow; 13 ends, TNS -0.818 ns) at the tile input, hold +0.031 ns; release 1.0 (eco3 of R1): setup -0.182 ns (func, slow; 26 of 21,466 ends, TNS -2.321 ns), engine 1's word index into its producing flag the worst; **hold passes at every corner** (+0.044 ns fast, +0.137 ns typical, +0.224 ns slow); flat with the lanes: setup -0.182 ns (37 ends) with -0.078 ns out of lane0, hold passing in both modes at both corners (+0.028 ns fast). With the useful-skew rounds of the current flow on run vh (run vs3): setup **-0.011 ns on 2 ends**, hold +0.052 ns; flat -0.109 ns on 15 ends (12 from the m_result_tready port). Setup not met (eco3 on run vh -0.376 ns; previous eco2 -1.406 ns) | R2 at commit 4aba6cd; R1 at commit 6480b15 and its flat timing; full sign-off of vs3 at commit 2f5d1f6's flow |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, at the current RTL, and again from a clean checkout with the same figures (R1, R2 and R3) (first pass's eco2 variant: SIGNOFF PASS at the frozen RTL) | lane sign-off run of the base variant at commit 24835fa (lane_s12); release run R1 at commit 6480b15 |
+| Top setup and hold at sign-off, both modes | 0 ns | run R3 (commit 3f2791e, stopped before the top's sign-off): -2.934 ns at sign-off's extraction of the routed base, before any closing round; run R2 (clean make signoff of 4aba6cd, not a release): setup -0.635 ns (func, slow; 13 ends, TNS -0.818 ns) at the tile input, hold +0.031 ns; release 1.0 (eco3 of R1): setup -0.182 ns (func, slow; 26 of 21,466 ends, TNS -2.321 ns), engine 1's word index into its producing flag the worst; **hold passes at every corner** (+0.044 ns fast, +0.137 ns typical, +0.224 ns slow); flat with the lanes: setup -0.182 ns (37 ends) with -0.078 ns out of lane0, hold passing in both modes at both corners (+0.028 ns fast). With the useful-skew rounds of the current flow on run vh (run vs3): setup **-0.011 ns on 2 ends**, hold +0.052 ns; flat -0.109 ns on 15 ends (12 from the m_result_tready port). Setup not met (eco3 on run vh -0.376 ns; previous eco2 -1.406 ns) | R2 at commit 4aba6cd; R1 at commit 6480b15 and its flat timing; full sign-off of vs3 at commit 2f5d1f6's flow |
 | Top electrical, antennas and port skew | none over | R2: **5 slew pins over** (1.056 ns) and sensor_clk port skew **1.341 ns**, not met; **0 slew, 0 fanout, 0 capacitance misses**, every port buffered; antenna passes; port skew 0.131 ns against 0.5 ns (the previous eco2: 83 slew and 35 fanout pins) | R2 at commit 4aba6cd; R1 at commit 6480b15 |
 | Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns derated; skew 0.185 ns derated (eco2 of the first pass: 2.50 ns, skew 0.32 ns) | scripts/clock_tree.tcl on the signed lane (flow e471654) |
 | Core insertion delay across the hierarchy | under 5.1 ns | **2.547 ns, 2.798 ns derated**, met (vs3 2.849 ns derated, its latest sink a useful-skew register; vh 2.779 ns; first pass 5.77 ns); R2 3.178 ns derated | scripts/clock_tree.tcl in R1 at commit 6480b15 |; R2
@@ -71,7 +80,7 @@ On run g the setup miss was tile bank 3's read alone (-1.531 ns), and moving its
 | Static IR drop, top | 1.5% | 0.165% with the workload's activity (154.71 mW) | R1's sign-off |
 | Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,357 pieces off the rule on 224 of 227 trunk nets (short hops on Metal2 to Metal4 near pins); top 9,558 pieces on 715 of 716, whose clock nets are held to Metal4 to TopMetal1 at single width; not met; R2: lane the same, top 9,871 pieces on 811 of 815; the lane with its trunks routed first (off in the flow) 7 of 227 after the trunk passes | scripts/trunk_layers.tcl in R1 and in its make handoff |; R2; runs/lane_trunk_first.rst
 | Scan shift through every chain | every chain | lane 2 of 2 chains, 2,976 flops; top 12 of 12 chains, 20,167 flops | scripts/scan_shift.sh in R1 |
-| Top sign-off run | SIGNOFF PASS | R2: SIGNOFF FAIL, 27 checks passing, slack open, clocks, electrical and record failing; **not signed off**: release 1.0 says SIGNOFF FAIL, 29 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv and the rest), slack open on setup and record failed on the first pass's figures (recorded since); vs3 (the current flow's rounds on vh) the same with setup at -0.011 ns | R2 at commit 4aba6cd; R1 at commit 6480b15; full sign-off of vs3 |
+| Top sign-off run | SIGNOFF PASS | R3 stopped before the top's sign-off; R2: SIGNOFF FAIL, 27 checks passing, slack open, clocks, electrical and record failing; **not signed off**: release 1.0 says SIGNOFF FAIL, 29 checks passing (drc 3 of 3, lvs, bench, coverage, mutants, gatesim, rtl, equiv and the rest), slack open on setup and record failed on the first pass's figures (recorded since); vs3 (the current flow's rounds on vh) the same with setup at -0.011 ns | R2 at commit 4aba6cd; R1 at commit 6480b15; full sign-off of vs3 |
 | Top detailed routing | clean | R1: 0 router violations after the route and after each closing round; sign-off's routing check and lvs (11 of 11) pass | R1 |
 
 ## Status
@@ -111,10 +120,10 @@ Outlines, fixed since RTL freeze:
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top's setup. Run R2 (a clean make signoff of 4aba6cd) reads -0.635 ns on 13 endpoints, at the tile input's s_tile_tready register, with sensor_clk's port skew at 1.341 ns and 5 slew pins over (runs/release_1_1_candidate.rst; cause above); the same rounds with the useful skew on core_clk captures only (run profiler_rv5) read -0.724 ns on 19 endpoints, all on the s_tile_tvalid port's path, with port skew passing. Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
+- the top's setup. R3 (commit 3f2791e, runs/release_1_1_r3.rst) routed its top with 21 global-route overflow in one column under a TopMetal1 strap and reads -2.934 ns at sign-off's extraction of the routed base, on engine 0's launch registers for bank 3: the placer left them by arbiter 3, 4 mm from the engine's send logic, as it had left the grant chain, and at placement 137 of the 176 engine launch registers stood more than 200 um from the cell that drives them (run profiler_tb2). Moving them to those cells after global placement, as the grant chain is moved, is the next fix; it has not been tried. Before it, Run R2 (a clean make signoff of 4aba6cd) reads -0.635 ns on 13 endpoints, at the tile input's s_tile_tready register, with sensor_clk's port skew at 1.341 ns and 5 slew pins over (runs/release_1_1_candidate.rst; cause above); the same rounds with the useful skew on core_clk captures only (run profiler_rv5) read -0.724 ns on 19 endpoints, all on the s_tile_tvalid port's path, with port skew passing. Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
 - flat timing at func slow: R2 -0.632 ns on 34 ends, from the tile input's path, with the path out of lane0 now passing (+0.055 ns); R1 -0.182 ns on 37 ends with -0.078 ns out of lane0 into result slice 0; on vs3 -0.109 ns on 15 ends, 12 of them from the m_result_tready port into the result collector's head and order gates, which sign-off's own timing of the top passes (the cause of the difference was not read);
-- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to. A route of the lane's trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst) leaves 7 to 11 of 227 off the rule and the signals' route keeps them, but the route of the whole lane that mends what the trunk passes leave leaves 73 of 227 off (295 pieces), and it is off in the flow until a lane built with it meets the rule and signs off; R2's top misses the rule on 811 of 815 trunk nets (9,871 pieces);
-- the top's own clock check on R2: skew across both levels 0.734 ns late derated against 0.7 ns (0.652 ns underated), and 2 of 19,153 clock-net pins over 0.4 ns, the worst core_clock_west_feed/A at 0.574 ns, the far end of the clock root's net (R1's worst was 0.264 ns; sign-off's report shows 0.171 ns at the root's output, and why the far end reads so much more on R2 was not read);
+- the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to. A route of the lane's trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst) leaves 7 to 11 of 227 off the rule and the signals' route keeps them, but the route of the whole lane that mends what the trunk passes leave leaves 73 of 227 off (295 pieces), and it is off in the flow until a lane built with it meets the rule and signs off; R2's top misses the rule on 811 of 815 trunk nets (9,871 pieces); with TopMetal1's tracks at the rule's pitch during the trunk step (commit 6ec18db) the trunk-first lane reads 10 of 227 off the rule (50 pieces) with no open net, where the 73 of 227 above came with 67 open trunk nets (runs lane_trunk_t11 and t12), and through sign-off it fails routing on 338 Metal5 spacing violations, 336 of them between a trunk and another net (run lane_trunk_t13);
+- the top's own clock check on R2: skew across both levels 0.734 ns late derated against 0.7 ns (0.652 ns underated), and 2 of 19,153 clock-net pins over 0.4 ns, the worst core_clock_west_feed/A at 0.574 ns, the far end of the clock root's net (R1's worst was 0.264 ns; sign-off's report shows 0.171 ns at the root's output, the cause, read since: the first closing round padded the spine's branch with 11 buffers in front of its feed, on the root's net, and routed that net again with 810 um on Metal3). From commit 70ead7a the spine and quarters are balanced when the tree is built and the spine's pads stand in front of its second cell, and the useful skew stays within 0.6 ns of the earliest register; no routed top with these changes has been measured by the clock check;
 - the kit's antenna deck made stricter has not been run on the useful-skew rounds' GDS (vs3, rt5); it read nothing over 220 on R1's and vh's;
 - the figures of doc/integration.rst that are not of release 1.0: the per-corner insertion table is R1's (run IR1), but its supplies table is the first pass's (with a sentence giving vh's drop), its views section names vh's views (run HVH; R1's are run HR1), and several pin and floorplan figures are of run F or G as marked there;
 - closing rounds that are not taken: profiler_e5 on the previous eco2 and profiler_uf on run u (runs/profiler_beat_register.rst), eco3 and eco4 on the previous eco2 (runs/profiler_cutter.rst), profiler_ve3 on ve2, the trial rounds us, us2 and vs2, and rs4 and rs5, whose last chain ended in a sg13g2_buf_1 legalized 49 um from its register and broke sign-off's clock-pin slew limit (235 ps against 150 ps at typical), which the flow now avoids (runs/profiler_useful_skew.rst);
@@ -169,6 +178,8 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - The useful-skew rounds of release 1.1's candidate (run R2) shifted a sensor_clk port register by 1.30 ns, past sign-off's port skew; from commit 67440fd they shift core_clk captures only and none whose worst path starts at a port, but a core_clk register whose worst path is internal and that also takes a port's path can still be shifted, within the round's core_clk bound, not within the port skew limit.
 - The hold repair of a closing round puts delay cells wherever a net's hold miss is, also on paths that already miss setup: on R2 the fifth round put two (2.05 ns) on the tile FIFO's fill logic, on the path from the s_tile_tvalid port.
 - With the lane's trunks routed first, the signals' route checks signals against the fixed trunks as fixed shapes only, so its clean result is not a clean layout; the route of the whole lane after it (flow/trunk_release.tcl) is what shows it clean, and it can move trunks again.
+- The route stage does not stop on global-route overflow: R3's top went into detailed routing with 21, against the rule that detailed routing starts only with none.
+- The placer can leave a window-cutter flight's launch register at the far end of the band from the logic that drives it (R3: engine 0's launch registers for bank 3 by arbiter 3, -2.934 ns); only the engines' grant chains are moved after global placement.
 - CI failed once at commit 7c43037 in sign-off's mutants check of the top: "the bench did not start: prlimit: failed to execute .../mutants/bench0/test=windows.sh: Text file busy". A second run from a fresh clone passed; the cause inside the sign-off command was not read, and it has not been seen before in this project's CI runs.
 
 ## Using it
@@ -193,7 +204,7 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `make TRUNK_FIRST_LEVELS=lane ...` | routes the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, flow/post_detail_route.tcl, flow/trunk_release.tcl); off by default, runs/lane_trunk_first.rst |
 | `flow/check_opens.tcl` | run by the route stage of each level: extracts the routed database and stops on any net that a pin is not reached on |
 
-`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 11 min 10 s at commit 166ddac (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed; the commits after it change records, comments and the trunk-first route, which is off by default and not run by CI. At commit 7c43037 it failed once in sign-off's mutants check (Text file busy when its bench was started), which is listed under Known weaknesses, and passed when run again.
+`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 11 min 9 s at commit beebcce (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed; the commits after it change records and the trunk-first route, which is off by default and not run by CI. At commit 7c43037 it failed once in sign-off's mutants check (Text file busy when its bench was started), which is listed under Known weaknesses, and passed when run again.
 Build results go to `build/`, which is never committed.
 The own checks are not in CI, since they need routed databases. Their bad inputs (tests/cases/trunk_span_on_metal3.tcl, trunk_span_single_width.tcl, scan_shift_lost_enable.tcl, opens_unrouted_net.tcl and flat_timing_lane_spef_left_out.tcl) were each seen to fail their check once (runs/clock_tree_designed.rst for the first, second and fourth).
 
