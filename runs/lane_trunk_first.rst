@@ -211,9 +211,9 @@ Run lane_trunk_t13 took the flow of commit 09c5d01 with TRUNK_FIRST_LEVELS=lane 
 synthesis to GDS at 6 threads (t12's route) and ran the lane's sign-off on it. The
 routed lane reads 10 of 227 trunk nets off the rule (50 pieces), and the project's clock
 check passes with insertion 1.168 ns and skew 0.172 ns late derated and a worst clock
-transition of 0.157 ns (the signed lane: 1.190, 0.185 and 0.174 ns). Sign-off, stopped
-in its drc check when the work was landed, had passed slack (39 of 39), lvs, rtl, equiv,
-bench, mutants, clocks, antenna, ir and power, and failed two checks:
+transition of 0.157 ns (the signed lane: 1.190, 0.185 and 0.174 ns). Sign-off says
+**SIGNOFF FAIL** with 27 checks passing (slack 39 of 39, lvs, rtl, equiv, bench, mutants,
+clocks, antenna, ir and power among them) and three failing:
 
 - routing: 338 Metal Spacing violations on Metal5, 336 of them between a trunk and
   another net (fillet_determinant[31] against lane_clock_level1_net_174 at 1,183.20,
@@ -221,6 +221,8 @@ bench, mutants, clocks, antenna, ir and power, and failed two checks:
   966.58 um). The router's route of the whole lane had ended at 0, so the trunks' double
   width is spaced from the signals by the single-width rule somewhere in the trunk-first
   steps; which step was not read;
+- drc: the kit's deck confirms them, 186 under M5.b (Metal5 space of 0.21 um) and 165
+  under M5.e (0.24 um beside a line wider than 0.195 um), first at (842.86, 546.68) um;
 - electrical: 5 slew pins over 0.9 ns in both modes, the worst u_stepper/step_x[7] and
   step_y[7] at 0.929 ns.
 

@@ -174,4 +174,55 @@ for {set e 0} {$e < 4} {incr e} {
         [expr {double($mx) / $unit}] [expr {double($my) / $unit}]]
 }
 
+# A flight's launch register belongs with the logic that drives it, as its flight has the
+# cycle to itself: each engine's permit, row start and launch addresses (with the launch
+# addresses' clock gates) and each arbiter's grants go to the cell that drives their D or
+# GATE input when they stand more than 100 um from it. Moved without its gate, a launch
+# address's gate copies read -3.08 ns at their enables after the tree.
+# Left to the placer, 137 of the engines' 176 launch registers stood further than 200 um
+# from that cell (run profiler_tb2), and engine 0's for bank 3, by arbiter 3, read
+# -2.934 ns on the routed top of run R3. A trial (LAUNCH_ANCHOR=1), off by default: with
+# the registers alone moved the placement repair ended at +0.051 ns (run profiler_tb3,
+# against -1.14 ns), but the tree's repair stood at -1.80 ns at clock-gate enables when it
+# was stopped, and the run with the gates moved as well (profiler_tb4) was not finished.
+set launch_moved 0
+set launch_count 0
+foreach inst [expr {[info exists ::env(LAUNCH_ANCHOR)] && $::env(LAUNCH_ANCHOR) ? [$block getInsts] : {}}] {
+    set name [$inst getName]
+    # a launch address's clock gate goes with its enable's logic too
+    if {[regexp {^u_window_cutter/engine\\\[\d\\\]\.launch\\\[\d\\\]\.u_gate/} $name] &&
+            [$inst findITerm GATE] ne "NULL"} {
+        set pin GATE
+    } elseif {[regexp {^u_window_cutter/(engine\\\[\d\\\]\.(permit|row_start|launch)|arbiter\\\[\d\\\]\.granted)} $name] &&
+            [string match {*_DFF*} $name]} {
+        set pin D
+    } else {
+        continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    incr launch_count
+    set data [$inst findITerm $pin]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [[$data getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        $inst setLocation $dx $dy
+        incr launch_moved
+    }
+}
+puts "launch registers: $launch_moved of $launch_count moved to the cells that drive them"
+
 source $::env(FLOW_DIR)/post_global_place.tcl

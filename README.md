@@ -23,7 +23,7 @@ The design is **not signed off**.
 
 **Run R3**, a clean `make signoff` of commit 3f2791e, was stopped at 05:10 UTC in the top's first closing round so that the work could land. The lane says **SIGNOFF PASS** again (setup 0.299 ns, hold 0.028 ns). The top's tree read -0.042 ns, but its global route left 21 overflow in one column under a TopMetal1 strap, and sign-off's extraction of the routed top reads setup **-2.934 ns** on engine 0's launch registers for bank 3, which the placer left by arbiter 3, 4 mm from the engine's logic; the top's sign-off was not reached (runs/release_1_1_r3.rst).
 
-**The lane's trunk-first route** (TRUNK_FIRST_LEVELS=lane, off by default, runs/lane_trunk_first.rst) now sets TopMetal1's tracks at the trunk rule's pitch during the trunk step (commit 6ec18db): the route of the whole lane then begins at 1 violation instead of 94, and the routed lane reads **10 of 227 trunk nets off the rule (50 pieces)** with no open net (run lane_trunk_t12). The earlier figure of 73 of 227 came from a lane with 67 open trunk nets. Taken through the lane's sign-off (run lane_trunk_t13), that lane fails routing on 338 Metal5 spacing violations, 336 of them between a trunk and another net, and electrical on 5 slew pins, so the route stays off.
+**The lane's trunk-first route** (TRUNK_FIRST_LEVELS=lane, off by default, runs/lane_trunk_first.rst) now sets TopMetal1's tracks at the trunk rule's pitch during the trunk step (commit 6ec18db): the route of the whole lane then begins at 1 violation instead of 94, and the routed lane reads **10 of 227 trunk nets off the rule (50 pieces)** with no open net (run lane_trunk_t12). The earlier figure of 73 of 227 came from a lane with 67 open trunk nets. Taken through the lane's sign-off (run lane_trunk_t13), that lane says SIGNOFF FAIL with 27 checks passing: routing fails on 338 Metal5 spacing violations, 336 of them between a trunk and another net, drc on the same (M5.b and M5.e) and electrical on 5 slew pins, so the route stays off.
 
 CI passed at 166ddac (5 of 5 in 11 min 10 s) and at beebcce (5 of 5 in 11 min 9 s, `.ci/run` from a fresh clone with an empty HOME, NUM_CORES=4 on 4 cores); the commits after beebcce change the trunk-first route, which is off by default, and records.
 
