@@ -179,7 +179,7 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - The hold repair of a closing round puts delay cells wherever a net's hold miss is, also on paths that already miss setup: on R2 the fifth round put two (2.05 ns) on the tile FIFO's fill logic, on the path from the s_tile_tvalid port.
 - With the lane's trunks routed first, the signals' route checks signals against the fixed trunks as fixed shapes only, so its clean result is not a clean layout; the route of the whole lane after it (flow/trunk_release.tcl) is what shows it clean, and it can move trunks again.
 - The route stage does not stop on global-route overflow: R3's top went into detailed routing with 21, against the rule that detailed routing starts only with none.
-- The placer can leave a window-cutter flight's launch register at the far end of the band from the logic that drives it (R3: engine 0's launch registers for bank 3 by arbiter 3, -2.934 ns); only the engines' grant chains are moved after global placement.
+- The placer can leave a window-cutter flight's launch register at the far end of the band from the logic that drives it (R3: engine 0's launch registers for bank 3 by arbiter 3, -2.934 ns); only the engines' grant chains are moved after global placement. Moving the launch registers to the cells that drive them (LAUNCH_ANCHOR, off) cleared the placement repair (+0.051 ns) but left the tree's repair at -1.80 ns at clock-gate enables when it was stopped (runs profiler_tb3 and tb4).
 - CI failed once at commit 7c43037 in sign-off's mutants check of the top: "the bench did not start: prlimit: failed to execute .../mutants/bench0/test=windows.sh: Text file busy". A second run from a fresh clone passed; the cause inside the sign-off command was not read, and it has not been seen before in this project's CI runs.
 
 ## Using it
