@@ -58,7 +58,10 @@ stopped.
 The next fix follows from the placement: move each engine's launch registers (permit,
 row_start and the launch addresses) to the cell that drives their D input after global
 placement, as the grant chain is moved, and find why the column at x 4,438 um overflows
-before the top is routed again.
+before the top is routed again. A first trial of the move (run profiler_tb3, LAUNCH_ANCHOR,
+off by default) ended the placement repair at +0.051 ns with no violation, but the tree's
+repair then began at -3.08 ns at clock-gate enables and stood at -1.80 ns when it was
+stopped; why was not read.
 
 What was not done
 -----------------

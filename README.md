@@ -120,7 +120,7 @@ Outlines, fixed since RTL freeze:
 | profiler (strip) | 6,774.24 x 1,360.80, aspect 4.96 | 6,783.84 x 1,368.36 | 9.28 mm2 |
 
 Open (the sign-off and own-check misses each with its figure in signoff/pending):
-- the top's setup. R3 (commit 3f2791e, runs/release_1_1_r3.rst) routed its top with 21 global-route overflow in one column under a TopMetal1 strap and reads -2.934 ns at sign-off's extraction of the routed base, on engine 0's launch registers for bank 3: the placer left them by arbiter 3, 4 mm from the engine's send logic, as it had left the grant chain, and at placement 137 of the 176 engine launch registers stood more than 200 um from the cell that drives them (run profiler_tb2). Moving them to those cells after global placement, as the grant chain is moved, is the next fix; it has not been tried. Before it, Run R2 (a clean make signoff of 4aba6cd) reads -0.635 ns on 13 endpoints, at the tile input's s_tile_tready register, with sensor_clk's port skew at 1.341 ns and 5 slew pins over (runs/release_1_1_candidate.rst; cause above); the same rounds with the useful skew on core_clk captures only (run profiler_rv5) read -0.724 ns on 19 endpoints, all on the s_tile_tvalid port's path, with port skew passing. Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
+- the top's setup. R3 (commit 3f2791e, runs/release_1_1_r3.rst) routed its top with 21 global-route overflow in one column under a TopMetal1 strap and reads -2.934 ns at sign-off's extraction of the routed base, on engine 0's launch registers for bank 3: the placer left them by arbiter 3, 4 mm from the engine's send logic, as it had left the grant chain, and at placement 137 of the 176 engine launch registers stood more than 200 um from the cell that drives them (run profiler_tb2). Moving them to those cells after global placement, as the grant chain is moved (LAUNCH_ANCHOR, off by default), cleared the placement repair (+0.051 ns, run profiler_tb3) but left the tree's repair at -1.80 ns at clock-gate enables when it was stopped; why was not read. Before R3, run R2 (a clean make signoff of 4aba6cd) reads -0.635 ns on 13 endpoints, at the tile input's s_tile_tready register, with sensor_clk's port skew at 1.341 ns and 5 slew pins over (runs/release_1_1_candidate.rst; cause above); the same rounds with the useful skew on core_clk captures only (run profiler_rv5) read -0.724 ns on 19 endpoints, all on the s_tile_tvalid port's path, with port skew passing. Release 1.0 (R1) reads -0.182 ns on 26 endpoints: the window cutter's engine control across the band (an engine's word index into its producing flag, row start and launch clock gates), the tile FIFO's read pointer and the dispatcher into the result collector's gates, paths that launch and capture in different quarters of core_clk's tree, so that the end-of-life derate on about 2.2 ns of unshared tree costs some 0.35 ns on them. The current flow's useful-skew rounds (eco4 and eco5) take release 1.0's eco3 to -0.005 ns on 1 endpoint (run rt5), and took run vh from -0.376 ns on 52 endpoints to -0.011 ns on 2 (run vs3); the last is engine 1's producing flag, whose clock chain stands at the bound that keeps skew across both levels under 0.7 ns (0.633 ns measured), and the bound, read in the round's session, is up to 0.13 ns off the clock check's own reading on the same register. No clean make signoff of eco5 has been run. Earlier attempts: the beat register (run u), the capture registers fixed under their banks, repeaters and the quarter balance in the closing rounds (ve, ve2), the round's setup repair (profiler_ve3: RSZ-0074, then segmentation faults when sizing alone), and the engines' flight registers moved or fixed in placement (trials w, wf and wf2: worse at the placement repair, or a second global route overflowing by 488 at -3.15 ns); runs/profiler_fifo_spread.rst, runs/profiler_useful_skew.rst, runs/profiler_spine_tree.rst and runs/profiler_cutter.rst;
 - flat timing at func slow: R2 -0.632 ns on 34 ends, from the tile input's path, with the path out of lane0 now passing (+0.055 ns); R1 -0.182 ns on 37 ends with -0.078 ns out of lane0 into result slice 0; on vs3 -0.109 ns on 15 ends, 12 of them from the m_result_tready port into the result collector's head and order gates, which sign-off's own timing of the top passes (the cause of the difference was not read);
 - the trunk rule at both levels. The signed lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins); three attempts are recorded (routing the trunks first, the same with Metal2 to Metal4 blocked, which stopped at DRT-1231, and a TopMetal1 clock pin, which lost its guides; runs/clock_tree_designed.rst). The routed top holds its clock nets to Metal4 to TopMetal1 at single width, since Metal5 and TopMetal1 alone overflowed TopMetal1 by 192, and misses it on 715 of 716 (9,558 pieces in R1). `make handoff` fails on it, as it is built to. A route of the lane's trunks ahead of its signals (flow/trunk_route.tcl, runs/lane_trunk_first.rst) leaves 7 to 11 of 227 off the rule and the signals' route keeps them, but the route of the whole lane that mends what the trunk passes leave leaves 73 of 227 off (295 pieces), and it is off in the flow until a lane built with it meets the rule and signs off; R2's top misses the rule on 811 of 815 trunk nets (9,871 pieces); with TopMetal1's tracks at the rule's pitch during the trunk step (commit 6ec18db) the trunk-first lane reads 10 of 227 off the rule (50 pieces) with no open net, where the 73 of 227 above came with 67 open trunk nets (runs lane_trunk_t11 and t12), and through sign-off it fails routing on 338 Metal5 spacing violations, 336 of them between a trunk and another net (run lane_trunk_t13);
 - the top's own clock check on R2: skew across both levels 0.734 ns late derated against 0.7 ns (0.652 ns underated), and 2 of 19,153 clock-net pins over 0.4 ns, the worst core_clock_west_feed/A at 0.574 ns, the far end of the clock root's net (R1's worst was 0.264 ns; sign-off's report shows 0.171 ns at the root's output, the cause, read since: the first closing round padded the spine's branch with 11 buffers in front of its feed, on the root's net, and routed that net again with 810 um on Metal3). From commit 70ead7a the spine and quarters are balanced when the tree is built and the spine's pads stand in front of its second cell, and the useful skew stays within 0.6 ns of the earliest register; no routed top with these changes has been measured by the clock check;
