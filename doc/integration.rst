@@ -406,6 +406,8 @@ Clocks
      - 40 ns
      - core_clk divided by two outside the block, rising edges together at the block's pins
 
+sensor_clk may run at any frequency from 25 MHz to 100 MHz; the minimum reset lengths hold over that range.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

@@ -206,7 +206,7 @@ Each lead with a non-zero length returns two beats, in descriptor order, with m_
      - tile number
    * - 0
      - 20
-     - error: the descriptor named an older tile, and every other field is zero
+     - error: the descriptor named an older tile; the tag and tile number are returned and every other field is zero
    * - 0
      - 21
      - clamp: some sample was clamped to the window edge
@@ -304,16 +304,17 @@ Write strobes select bytes, unused bits read as zero, and an address that is not
      - BREAKPOINTS
      - RW
      - 0xB050
-     - 7:0 initial b1, 15:8 initial b2, u5.3 samples
+     - 7:0 initial b1, 15:8 initial b2, u5.3 samples. b1 must be below b2; otherwise the fit fields of a result are undefined, but every lead still returns its result in order.
 
 STATUS, the counts and LEADS_DONE belong to the core domain and are cleared by core_rst_n only.
 The settings are copied into each window's header when its lead is dispatched, so a write never changes a lead in flight.
-A setting takes effect for leads dispatched from the fourth core_clk cycle after the write's response is issued.
+A setting is in force, at the latest, for every lead whose descriptor is taken from the fourth core_clk cycle after the write's response is issued.
 
 The write and read channels work independently, each with one transfer outstanding.
-A write takes place once both its address and its data have been received.
-Where a read and a write of the same register complete in the same ctrl_clk cycle, the read returns the value from before the write.
-A W1C write to STATUS in the cycle that the core sets the same bit leaves the bit set.
+A write takes effect at the ctrl_clk edge that raises its response, one ctrl_clk cycle after the later of its address and data is taken.
+A read returns the register as it stood before the edge that takes its address.
+A W1C clears STATUS on that edge, and a bit that the core sets on the same core_clk edge stays set.
+A write to a read-only register answers OKAY and changes nothing.
 
 Window link and result link of lane
 -----------------------------------
@@ -346,6 +347,7 @@ Window link and result link of lane
      - in, out
      - scan chains
 
+win_ready and res_valid are low while core_rst_n is asserted, which must last at least 32 core_clk cycles.
 A window transfer is two header beats and 256 data beats, with win_last on the last data beat.
 Data beat n carries window row ``n >> 3`` and columns ``4k`` to ``4k + 3`` with ``k = n & 7``, the height of column ``4k + m`` in bits ``16m + 15`` to ``16m``.
 
@@ -417,9 +419,9 @@ Shared resources
      - in descriptor order, like any result
    * - slot release and a tile waiting to start
      - the tile may start in the cycle after the release
-   * - register read and write of one address in one cycle
+   * - a read whose address is taken on the edge at which a write to that register takes effect
      - the read returns the old value
-   * - W1C of a status bit and its setting event in one cycle
+   * - a W1C and the setting event of its bit on one core_clk edge
      - the bit stays set
 
 Resets

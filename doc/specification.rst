@@ -505,6 +505,7 @@ Clocking
      - 16.948 ns
      - core_clk divided by two outside the block, rising edges aligned
 
+sensor_clk may run at any frequency from 25 MHz to 100 MHz; the minimum reset lengths hold over that range.
 ctrl_clk arrives at its own port with its rising edges on every other rising edge of core_clk, so the paths between core and ctrl registers are timed as synchronous and carry no synchronizer.
 Its tree is balanced to core_clk's arrival at the registers that cross between the two.
 
