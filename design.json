@@ -86,7 +86,8 @@
       "+test=reset_ctrl",
       "+test=reset_all +seed=3",
       "+test=reset_sweep",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=rows"
     ],
     "timescale": "1ns/1ps"
   },

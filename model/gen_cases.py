@@ -30,6 +30,7 @@ OP_TRAFFIC = 13
 OP_READ_WRITE = 14
 OP_TEST_MODE = 16
 OP_LEAD_COPIES = 17
+OP_PACE = 18
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -137,6 +138,13 @@ def slope_tile(rng):
     return [steep, shallow, cliff, gentle, tall]
 
 
+def row_tile(rng, lines):
+    """Rows of eight short leads across the tile, 8 pixels apart, as on the sides of a package.  A row's
+    columns start at 4 pixels plus its offset."""
+    return [[random_joint(rng, 4 + 8 * k + offset, y, angle + rng.randrange(-2, 3), length=rng.randrange(5, 8))
+             for k in range(8)] for y, angle, offset in lines]
+
+
 class Library:
     def __init__(self, rng):
         self.tiles = []
@@ -149,6 +157,16 @@ class Library:
         self.flat = self.add([], build_tile([], rng, flat=1000))
         joints = slope_tile(rng)
         self.slopes = self.add(joints, build_tile(joints, rng, noise=2))
+        # row tiles: the window origins of a row with offset 0.25 are multiples of four, the others are not
+        self.rows = []
+        self.lines = {}
+        for lines in (((22.0, 64, 1.25), (41.0, 192, 0.25)), ((25.0, 192, 2.25), (37.0, 64, 0.25)),
+                      ((31.0, 64, 3.25), (43.0, 192, 0.25))):
+            rows = row_tile(rng, lines)
+            joints = [joint for row in rows for joint in row]
+            index = self.add(joints, build_tile(joints, rng))
+            self.rows.append(index)
+            self.lines[index] = rows
 
     def add(self, joints, heights):
         self.tiles.append(heights)
@@ -462,6 +480,48 @@ def workload(library, seed, segments=3):
         descriptors += board_leads(plan, library_index, number, passes=4)
     plan.send(descriptors)
     plan.quiet()
+    plan.read_counters()
+    plan.finish()
+    return plan
+
+
+def row_leads(plan, passes=None):
+    """Twenty tiles back to back at the full sensor rate, each with the eight leads of one of its rows, all
+    offered at once, every other tile with window origins off the multiples of four.  The bench holds the
+    steady result rate of the stream, from the 17th result to the 145th, to 175 cycles a lead."""
+    plan.op(OP_PACE, 175, len(plan.beats))
+    tiles = []
+    for index in range(20):
+        library_index = plan.library.rows[index % 3]
+        tiles.append((library_index, plan.library.lines[library_index][index % 2], plan.tile(library_index)[1]))
+    descriptors = []
+    for library_index, joints, number in tiles:
+        # one centre row for the eight, tried a sixteenth apart until each lead can run the passes asked
+        for row in (0, 1, -1, 2, -2, 3, -3):
+            leads = []
+            for joint in joints:
+                for _ in range(40):
+                    descriptor = plan.descriptor(library_index, joint, number, length=plan.rng.randrange(5, 8))
+                    descriptor.cy = int(round(joints[0].y * 16)) + row
+                    if passes is None or plan.predict(library_index, descriptor).passes == passes:
+                        leads.append(descriptor)
+                        break
+            if len(leads) == len(joints):
+                break
+        else:
+            raise RuntimeError("the leads of a row of tile %d do not run %d passes" % (library_index, passes))
+        leads[-1].last = True
+        descriptors += leads
+    plan.send(descriptors)
+    plan.quiet()
+
+
+def rows(library, seed, segments=3):
+    plan = Plan("rows", library, seed, segments)
+    plan.setting(pm.REG_LATERAL_OFFSET, 0x10)
+    row_leads(plan, passes=4)
+    plan.setting(pm.REG_PASS_LIMIT, 0)
+    row_leads(plan)
     plan.read_counters()
     plan.finish()
     return plan
@@ -912,7 +972,7 @@ def test_mode(library, seed, segments=3):
 
 
 RUNS = [workload, backpressure, tiles, windows, registers, reset_core, reset_sensor, reset_ctrl, reset_all,
-        reset_sweep, test_mode]
+        reset_sweep, test_mode, rows]
 
 
 def main(argv=None):

@@ -19,6 +19,7 @@ module profiler_tb;
     localparam OP_READ_WRITE = 14;
     localparam OP_TEST_MODE = 16;
     localparam OP_LEAD_COPIES = 17;
+    localparam OP_PACE = 18;
 
     localparam PLAN_SIZE = 1024;
     localparam LEAD_SIZE = 1024;
@@ -417,6 +418,11 @@ module profiler_tb;
     integer first_result_cycle;
     integer steady_start_cycle;
     integer steady_end_cycle;
+    integer pace_limit;
+    integer pace_base;
+    integer pace_start_cycle;
+    integer pace_spans;
+    integer pace_measured;
     reg         result_stalled;
     reg  [63:0] result_held_data;
     reg         result_held_last;
@@ -501,6 +507,18 @@ module profiler_tb;
                     end
                     if (result_pointer == 288) begin
                         steady_end_cycle <= core_cycles;
+                    end
+                    // a stream held to a steady rate, over the same span of its own results
+                    if (pace_spans != 0 && result_pointer == pace_base + 32) begin
+                        pace_start_cycle <= core_cycles;
+                    end
+                    if (pace_spans != 0 && result_pointer == pace_base + 288) begin
+                        pace_measured <= pace_measured + 1;
+                        $display("steady rate %0d cycles a lead from result %0d, held to %0d",
+                                 (core_cycles - pace_start_cycle + 127) / 128, pace_base / 2 + 17, pace_limit);
+                        if ((core_cycles - pace_start_cycle + 127) / 128 > pace_limit) begin
+                            fail("results slower than the steady rate held");
+                        end
                     end
                     result_pointer <= result_pointer + 1;
                 end
@@ -1070,6 +1088,11 @@ module profiler_tb;
         first_result_cycle = -1;
         steady_start_cycle = -1;
         steady_end_cycle = -1;
+        pace_limit = 0;
+        pace_base = 0;
+        pace_start_cycle = 0;
+        pace_spans = 0;
+        pace_measured = 0;
         result_stalled = 1'b0;
         result_held_data = 64'd0;
         result_held_last = 1'b0;
@@ -1179,6 +1202,11 @@ module profiler_tb;
                         while (write_busy || read_busy) @(posedge ctrl_clk);
                     end
                 end
+                OP_PACE: begin
+                    pace_limit = argument_a;
+                    pace_base = argument_b;
+                    pace_spans = pace_spans + 1;
+                end
                 OP_READ_WRITE: read_write_race(argument_a[11:0], argument_b, argument_c);
                 OP_TEST_MODE: begin
                     @(negedge core_clk);
@@ -1204,6 +1232,9 @@ module profiler_tb;
         end
         if (first_result_cycle >= 0 && first_lead_cycle >= 0 && test_name == "workload") begin
             $display("FIGURE first_result_cycles %0d", first_result_cycle - first_lead_cycle);
+        end
+        if (pace_measured != pace_spans) begin
+            fail("a stream held to a steady rate ended before its 145th result");
         end
         if (errors == 0) begin
             $display("BENCH PASS");

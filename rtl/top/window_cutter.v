@@ -47,21 +47,43 @@ module window_cutter (
             reg        read_issued;
             reg        read_pending;
             reg [63:0] captured;
-            reg [1:0]  last_grant;
             reg [3:0]  granted;
 
             wire [3:0]  want;
+            wire [3:0]  start;
             wire [35:0] word_address;
             wire        writer = write_valid & (write_bank == INDEX);
             wire        engine_wants = |want;
+            wire        engine_granted = engine_wants & ~writer;
 
-            // round robin from the engine after the last one granted here
-            wire [1:0] next1 = last_grant + 2'd1;
-            wire [1:0] next2 = last_grant + 2'd2;
-            wire [1:0] next3 = last_grant + 2'd3;
-            wire [1:0] winner = want[next1] ? next1 : want[next2] ? next2 : want[next3] ? next3 : last_grant;
-            wire       engine_granted = engine_wants & ~writer;
-            wire [3:0] chosen = {4{engine_granted}} & (4'd1 << winner);
+            // Engines are granted in the order in which their rows began in this bank, and
+            // those whose rows begin in this cycle go last. The first keeps the bank through
+            // its row, so engines that meet here leave it a row apart rather than together.
+            reg  [5:0] held;
+            wire [5:0] order;
+            wire [3:0] chosen;
+
+            // engine i before engine j, for the pairs 01, 02, 03, 12, 13 and 23
+            assign order[0] = (start[0] ~^ start[1]) ? held[0] : start[1];
+            assign order[1] = (start[0] ~^ start[2]) ? held[1] : start[2];
+            assign order[2] = (start[0] ~^ start[3]) ? held[2] : start[3];
+            assign order[3] = (start[1] ~^ start[2]) ? held[3] : start[2];
+            assign order[4] = (start[1] ~^ start[3]) ? held[4] : start[3];
+            assign order[5] = (start[2] ~^ start[3]) ? held[5] : start[3];
+
+            assign chosen[0] = engine_granted & want[0] & ~(want[1] & ~order[0]) & ~(want[2] & ~order[1])
+                             & ~(want[3] & ~order[2]);
+            assign chosen[1] = engine_granted & want[1] & ~(want[0] & order[0]) & ~(want[2] & ~order[3])
+                             & ~(want[3] & ~order[4]);
+            assign chosen[2] = engine_granted & want[2] & ~(want[0] & order[1]) & ~(want[1] & order[3])
+                             & ~(want[3] & ~order[5]);
+            assign chosen[3] = engine_granted & want[3] & ~(want[0] & order[2]) & ~(want[1] & order[4])
+                             & ~(want[2] & order[5]);
+
+            wire [8:0] chosen_address = ({9{chosen[0]}} & word_address[8:0])
+                                      | ({9{chosen[1]}} & word_address[17:9])
+                                      | ({9{chosen[2]}} & word_address[26:18])
+                                      | ({9{chosen[3]}} & word_address[35:27]);
 
             // one port an engine: the permits landed from it, and its place in the row
             genvar requester;
@@ -77,6 +99,7 @@ module window_cutter (
                 wire       taken = chosen[requester];
 
                 assign want[requester] = permit_landed | (pending != 4'd0);
+                assign start[requester] = start_landed;
                 assign word_address[requester*9 +: 9] = {address_landed[8:4], word_now};
 
                 always @(posedge clk) begin
@@ -105,7 +128,7 @@ module window_cutter (
                     address <= 9'd0;
                     read_issued <= 1'b0;
                     read_pending <= 1'b0;
-                    last_grant <= 2'd3;
+                    held <= 6'b111111;
                     granted <= 4'd0;
                 end else begin
                     enable <= writer | engine_wants;
@@ -113,12 +136,10 @@ module window_cutter (
                     if (writer) begin
                         address <= write_address;
                     end else if (engine_wants) begin
-                        address <= word_address[winner*9 +: 9];
+                        address <= chosen_address;
                     end
                     read_issued <= engine_granted;
-                    if (engine_granted) begin
-                        last_grant <= winner;
-                    end
+                    held <= order;
                     read_pending <= read_issued;
                     granted <= chosen;
                 end
