@@ -410,7 +410,7 @@ Shared resources
    * - tile writer and a cutter engine on one tile bank
      - the writer wins; the engine retries in the next cycle
    * - several cutter engines on one tile bank
-     - round robin, starting after the engine granted last on that bank
+     - the engine whose current row began on that bank first
    * - two leads ready for dispatch and several lanes with credits
      - one lead a cycle, in descriptor order; the choice of lane is free, and results stay in descriptor order
    * - a result from a later lead ready before an earlier one

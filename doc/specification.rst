@@ -119,7 +119,9 @@ An engine walks its window's words in order, eight or nine a row, and sends at m
 It sends a permit only when its output FIFO (four entries) has room for the word's beat, which is reserved with the permit, and a row's first permit only after the grants of every permit of the row before have landed.
 Every word of a row lies in one bank, and the rows of a window go round the banks, so grants, and with them words, come back in the order of the permits.
 An arbiter counts the permits landed from each engine that it has not yet granted, and holds each engine's next word, the row's first word moving on by one each grant.
-Each cycle it grants one engine that has a permit left, in round robin from the engine after the one granted last, unless the tile writer writes the bank in that cycle.
+Each cycle, unless the tile writer writes the bank, it grants the engine with a permit left whose current row began in that bank first.
+An engine whose row begins in the cycle ranks after the engines already there, and engines whose rows begin in the same cycle keep their order, which the arbiter holds in one bit for each pair of engines.
+The first engine keeps the bank through its row and the next takes the cycles that it leaves, so engines whose windows share rows leave each bank a row apart and spread over the four banks.
 The word is read, captured beside the bank and lands in the engine's landing register for that bank, which loads only in the cycle that the engine's grant from that bank has told it to expect.
 
 With a permit sent at the end of cycle 0, the steps are:
@@ -153,7 +155,6 @@ The beat register between the engine's multiplexer and its output FIFO adds a th
 The beat's entry stays reserved while it waits in the beat register, so the FIFO never holds more than its reservations.
 An engine learns of a grant two cycles after it is made, so each change of row leaves at least three cycles without a permit from that engine.
 A reserved FIFO entry is free again eight cycles after its permit at the earliest (five without the band registers), so an engine alone reads at most four words in eight cycles, or 0.5 words a cycle.
-The bench workload reads 168 cycles a lead with the beat register, as without it (sign-off's bench, run at the commit that adds the beat register).
 
 Lane units
 ~~~~~~~~~~
@@ -442,13 +443,30 @@ Cycle budget
 
 The window fill (258 beats) and the final feature extraction overlap the next lead in the other window slot.
 With four lanes the block returns one lead every 175 cycles in steady state.
-The bench's workload run measures this figure, from the first beat of the 17th result to the first beat of the 145th over 128 leads, rounded up.
-A tile arrives in at least 1,208 core cycles (1,024 sensor cycles), so the lanes, not the tile slots, bind when a tile carries eight leads or more.
+The bench measures this figure from the first beat of the 17th result to the first beat of the 145th over 128 leads, rounded up, in its workload run and for each of the two streams of its rows run, which fails above 175.
+A tile arrives in at least 1,208 core cycles (1,024 sensor cycles), or 151 cycles a lead when it carries eight leads.
 
 The bank arbiters must supply 288 reads a window (nine words a row where the origin is not a multiple of four), or 1.65 a cycle across four lanes at 175 cycles a lead.
 The four banks give four reads a cycle, less the writer's 0.85 a cycle while a tile streams in, and each engine reads at most 0.5 words a cycle, or 2.0 across four (0.57 and 2.3 before the beat register).
 The registered flights of the window cutter add two cycles from a word's permit to its beat, the beat register one more, and at least three cycles at each of the 31 changes of row in a window.
-In the bench's workload run the engines spend more of a window waiting for grants on shared banks than reading, and the run measures 168 cycles a lead with the beat register, as without it, against 159 with the unregistered cutter (sign-off's bench, at the commit that adds the beat register and before it).
+These rates add up only while the engines read different banks, because a bank gives one word a cycle to all the engines that read it.
+When the windows of a tile share rows, the engines reach the same bank together, and the arbiters' order of row starts (Window cutter) sets them a row apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Leads
+     - Cycles a lead
+   * - workload
+     - 20 tiles, eight four-pass leads a tile on the joints of board tiles, m_result_tready high in 92% of cycles
+     - 156
+   * - rows, first stream
+     - 20 tiles at the full sensor rate, eight four-pass leads a tile in one row across the tile, LATERAL_OFFSET 0x10
+     - 157
+   * - rows, second stream
+     - as the first stream, at PASS_LIMIT 0
+     - 153
 
 Floorplan
 ---------
