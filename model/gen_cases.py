@@ -199,6 +199,7 @@ class Plan:
         self.jobs = 0
         self.cut = None
         self.cut_job = None
+        self.following = False
         self.arriving = []
         self.sequence = 0
         self.tag = 0x100 * (seed & 0xFF)
@@ -209,13 +210,15 @@ class Plan:
     # tiles
 
     def tile(self, library_index, number=None, beats=1024, last_at=None, interrupted=False, copies=1,
-             marked=True):
+             marked=True, after_cut=False):
         """A job of the tile driver: copies of a run of beats of one library tile.
 
         Each copy's first beat carries the number in s_tile_tuser[3:0], and s_tile_tuser[4] unless unmarked;
         tlast comes on beat last_at (0 for none).  The model decides what the beats make.  An interrupted job
         is cut by the next reset after its first beat: the reset aborts it, and the driver then either sends
-        its remaining beats, which the model discards, or skips them (a restart)."""
+        its remaining beats, which the model discards, or skips them (a restart).  A job after_cut follows
+        the interrupted job's beats and reaches the model after that reset, which must end without a
+        restart."""
         if number is None:
             number = self.sequence
         number &= 15
@@ -227,6 +230,8 @@ class Plan:
             raise ValueError("%s: %d copies of a tile do not fit one job" % (self.name, copies))
         if interrupted and (copies != 1 or not marked or last_at == 1):
             raise ValueError("%s: an interrupted job is one marked copy" % self.name)
+        if after_cut and (interrupted or self.cut is None):
+            raise ValueError("%s: a job after a cut needs an interrupted job before it" % self.name)
         self.op(OP_TILE, library_index | (copies - 1) << 16, beats,
                 last_at | number << 16 | (0 if marked else TILE_UNMARKED))
         job = self.jobs
@@ -237,6 +242,9 @@ class Plan:
             self.model.tile_beats(beats[:1])
             self.cut = beats[1:]
             self.cut_job = job
+        elif after_cut:
+            self.cut += beats * copies
+            self.following = True
         else:
             for _ in range(copies):
                 self.model.tile_beats(beats)
@@ -379,6 +387,8 @@ class Plan:
                 raise ValueError("%s: a restart needs a sensor or core reset" % self.name)
             if self.cut_job is None:
                 raise ValueError("%s: a restart needs a cut job" % self.name)
+            if self.following:
+                raise ValueError("%s: a restart would skip the jobs after the cut one" % self.name)
             # the driver goes on with the first job after the cut one
             start = self.cut_job + 1
             library_index, number = restart
@@ -393,7 +403,7 @@ class Plan:
             self.model.reset_sensor()
         if mask & RESET_CTRL:
             self.model.reset_ctrl()
-        cut, self.cut, self.cut_job = self.cut, None, None
+        cut, self.cut, self.cut_job, self.following = self.cut, None, None, False
         if mask & (RESET_CORE | RESET_SENSOR) and cut is not None and restart is None:
             self.model.tile_beats(cut)
         mark = len(self.beats)
@@ -823,6 +833,16 @@ def reset_core(library, seed, segments=3):
         _, number = plan.tile(6)
         plan.send(board_leads(plan, 6, number, count=5))
         plan.quiet()
+
+    # a core reset between two sensor edges, with the next tile's start beat offered at the second edge
+    # after the last beat taken; s_tile_tready is low from the reset's first instant, so the start waits
+    # for the end of the reset and its tile is kept
+    job, _ = plan.tile(4, beats=64, interrupted=True)
+    _, number = plan.tile(5, after_cut=True)
+    plan.wait_beat(job, 62, clock=CLOCK_SENSOR)
+    plan.reset(RESET_CORE)
+    plan.send(board_leads(plan, 5, number, count=4))
+    plan.quiet()
     plan.read_counters()
     plan.finish()
     return plan

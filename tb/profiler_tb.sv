@@ -532,18 +532,16 @@ module profiler_tb;
 
     // reset checks on the other ports
 
-    integer core_low_sensor_edges;
+    // s_tile_tready must be low 1 ps after either reset falls, and at every sensor edge while it is low
+    always @(negedge core_rst_n or negedge sensor_rst_n) begin
+        #0.001;
+        if (checking && s_tile_tready) begin
+            fail("s_tile_tready high 1 ps after a sensor or core reset was asserted");
+        end
+    end
 
     always @(posedge sensor_clk) begin
-        if (!core_rst_n) begin
-            if (core_low_sensor_edges < 100) begin
-                core_low_sensor_edges <= core_low_sensor_edges + 1;
-            end
-        end else begin
-            core_low_sensor_edges <= 0;
-        end
-        // the core reset reaches the sensor side through a synchronizer, so allow a few edges
-        if (checking && s_tile_tready && (!sensor_rst_n || core_low_sensor_edges >= 4)) begin
+        if (checking && s_tile_tready && (!sensor_rst_n || !core_rst_n)) begin
             fail("s_tile_tready high while the sensor or core domain is in reset");
         end
     end
@@ -1097,7 +1095,6 @@ module profiler_tb;
         result_held_data = 64'd0;
         result_held_last = 1'b0;
         result_core_was_up = 1'b0;
-        core_low_sensor_edges = 0;
         register_delay = 0;
         write_busy = 1'b0;
         read_busy = 1'b0;

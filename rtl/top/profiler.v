@@ -173,6 +173,8 @@ module profiler (
     tile_input u_tile_input (
         .clk(sensor_clk),
         .rst_n(sensor_reset_n),
+        .core_rst_n(core_rst_n),
+        .test_mode(test_mode),
         .sensor_request(sensor_request),
         .core_request(core_request_sensor),
         .s_tile_tdata(s_tile_tdata),

@@ -1,6 +1,8 @@
 module tile_input (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        core_rst_n,
+    input  wire        test_mode,
     input  wire        sensor_request,
     input  wire        core_request,
     input  wire [63:0] s_tile_tdata,
@@ -17,6 +19,7 @@ module tile_input (
     reg [9:0]  count;
     reg        beat_valid;
     reg [69:0] beat_data;
+    wire       core_reset_n;
 
     wire blocked = sensor_request | core_request;
     wire accept = s_tile_tvalid & s_tile_tready;
@@ -39,13 +42,32 @@ module tile_input (
     // room after this cycle's write for this cycle's beat, if ready, and one more
     wire room = fifo_free > {4'd0, s_tile_tready};
 
+    // The core reset clears s_tile_tready at once through its own synchronizer on this
+    // clock, because the core request reaches this side only after two or three edges.
+    // The request then holds the register low until the core domain has left reset.
+    reset_sync u_core_reset (
+        .clk(clk),
+        .rst_n(core_rst_n),
+        .test_mode(test_mode),
+        .sync_rst_n(core_reset_n)
+    );
+
+    wire ready_rst_n = rst_n & core_reset_n;
+
+    always @(posedge clk or negedge ready_rst_n) begin
+        if (!ready_rst_n) begin
+            s_tile_tready <= 1'b0;
+        end else begin
+            s_tile_tready <= ~blocked & room;
+        end
+    end
+
     // after a reset, power-up included, no tile is in progress
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_tile <= 1'b0;
             count <= 10'd0;
             beat_valid <= 1'b0;
-            s_tile_tready <= 1'b0;
         end else begin
             if (blocked) begin
                 in_tile <= 1'b0;
@@ -56,7 +78,6 @@ module tile_input (
                 count <= position + 10'd1;
             end
             beat_valid <= keep;
-            s_tile_tready <= ~blocked & room;
         end
     end
 
