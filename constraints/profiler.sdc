@@ -98,6 +98,10 @@ port_budget $ctrl_outside [expr {$shift ? 10.0 : 0.4 * $ctrl_period}] {scan_in[1
 # resets
 # Each reset is asserted asynchronously and released through the reset
 # synchronizer of its own domain, so its paths are bounded rather than budgeted.
+# core_rst_n also clears s_tile_tready through a synchronizer of its own on
+# sensor_clk (u_tile_input/u_core_reset), whose clear pins are ends of the same
+# bound. Removal is not checked from the ports because in functional mode they
+# clear only synchronizer stages, which leave reset on their own clock.
 set_max_delay 8.4 -ignore_clock_latency -from [get_ports {core_rst_n sensor_rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n sensor_rst_n ctrl_rst_n}]
 # With test_mode high the reset bypass joins ctrl_rst_n to the register interface's

@@ -427,7 +427,7 @@ Shared resources
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain, and core_rst_n also through one on sensor_clk that clears s_tile_tready.
 Flip-flops whose outputs are read in another domain are cleared only through a reset request synchronized to their own clock, so that no running domain captures an asynchronous change.
 While a domain is in reset, no port served by it accepts a transfer.
 
@@ -452,6 +452,7 @@ While a domain is in reset, no port served by it accepts a transfer.
      - everything in the core and sensor domains, and the settings of leads already dispatched
 
 s_tile_tready is low while either the sensor or the core domain is in reset, s_lead_tready and m_result_tvalid are low while the core domain is in reset, and the AXI4-Lite ready and valid outputs are low while the ctrl domain is in reset.
+Each of these outputs is low from the instant its reset is asserted.
 The first beat accepted after a reset may come in the first cycle in which the port's ready is high.
 After every release of sensor_rst_n or core_rst_n, the power-up reset included, tile_input discards beats until a beat with s_tile_tuser[4] high, which starts the first tile.
 A tile that the sensor front end starts with its start-of-tile beat in the first cycle after the reset, or later, is therefore kept, and the beats of a tile cut by the reset are discarded and not counted as dropped.

@@ -71,7 +71,9 @@ A tile ends with the beat that carries s_tile_tlast or with its 1,024th beat, wh
 While either domain's reset request is present the flag is cleared and no beat is written, so after every reset, power-up included, the first marked beat starts the first tile.
 A kept beat waits one cycle in the beat register and is written to the FIFO in the next cycle, unless a reset request is present by then.
 The register keeps every port away from the FIFO's fill logic and the storage's clock gates: the sensor's 4.5 ns budget leaves about 4.7 ns of the period, and that path took 5.4 ns across the storage at sign-off.
-s_tile_tready is a register, cleared by the sensor reset and set for the next cycle when neither reset request is present and the FIFO, after this cycle's write, has room for this cycle's beat (counted whenever s_tile_tready is high) and one more.
+s_tile_tready is a register, set for the next cycle when neither reset request is present and the FIFO, after this cycle's write, has room for this cycle's beat (counted whenever s_tile_tready is high) and one more.
+It is cleared as soon as the sensor reset or core_rst_n is asserted.
+The core's reset request reaches the sensor side two or three sensor edges later, so core_rst_n clears the register through a reset synchronizer of its own on sensor_clk inside ``tile_input``, and the request then holds it low until the core domain has left reset.
 It reads only registers, so it does not depend on whether a beat is offered or kept.
 
 A FIFO word holds the beat's 64 data bits in bits 63 to 0, s_tile_tuser[3:0] in bits 67 to 64, s_tile_tlast in bit 68 and s_tile_tuser[4], the start-of-tile mark, in bit 69.

@@ -92,6 +92,13 @@ reason = "core_rst_n is asserted asynchronously and released through the core do
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_tile_input.u_core_reset.stage"]
+modes = ["func"]
+reason = "core_rst_n clears s_tile_tready at once through a two-stage reset synchronizer on sensor_clk, which releases it on that clock"
+
+[[crossing]]
+scheme = "reset"
 from = ["sensor_rst_n"]
 to = ["u_sensor_reset.stage"]
 modes = ["func"]
