@@ -532,11 +532,26 @@ module profiler_tb;
 
     // reset checks on the other ports
 
-    // s_tile_tready must be low 1 ps after either reset falls, and at every sensor edge while it is low
+    // every port's ready and valid must be low 1 ps after its reset falls, and s_tile_tready at every
+    // sensor edge while either of its resets is low
     always @(negedge core_rst_n or negedge sensor_rst_n) begin
         #0.001;
         if (checking && s_tile_tready) begin
             fail("s_tile_tready high 1 ps after a sensor or core reset was asserted");
+        end
+    end
+
+    always @(negedge core_rst_n) begin
+        #0.001;
+        if (checking && (s_lead_tready || m_result_tvalid)) begin
+            fail("s_lead_tready or m_result_tvalid high 1 ps after core_rst_n was asserted");
+        end
+    end
+
+    always @(negedge ctrl_rst_n) begin
+        #0.001;
+        if (checking && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
+            fail("AXI4-Lite ready or valid high 1 ps after ctrl_rst_n was asserted");
         end
     end
 
