@@ -192,7 +192,8 @@ Outline
      - HL and H, the same abstract; README outline table
 
 The outlines are fixed figures of the floorplan scripts since RTL freeze.
-Inside the profiler the four lanes sit in a row along the south edge, all R0, at x = 4.80, 1,670.88, 3,467.04 and 5,133.12 um and y = 3.78 um (u_lane0 to u_lane3, west to east), with the 150.24 um spine between u_lane1 and u_lane2 (runs H and F).
+Inside the profiler the four lanes sit in a row along the south edge, all R0, at x = 4.80, 1,670.40, 3,467.52 and 5,133.12 um and y = 3.78 um (u_lane0 to u_lane3, west to east), with 19.68 um channels between u_lane0 and u_lane1 and between u_lane2 and u_lane3, and the 151.20 um spine between u_lane1 and u_lane2.
+Runs H and F placed u_lane1 at 1,670.88 um and u_lane2 at 3,467.04 um, with 20.16 um channels and a 150.24 um spine.
 
 The four tile banks lie along the north edge at y = 1,171.80 to 1,363.14 um, all R0.
 This pass's floorplan places them at x = 1,383.30, 2,187.78, 3,812.58 and 4,617.06 um (u_tile_bank0 to u_tile_bank3, lower left corners), so the inner two stand 840 um apart (run F).
@@ -203,8 +204,9 @@ Pins
 ----
 
 Signal pins lie on the north and south edges only, each a 0.20 x 0.80 um rectangle at the die boundary; the east and west edges carry none (run H, from profiler.lef; placed by flow/profiler/pins.tcl).
-The table gives this pass's floorplan (run F), which adds s_tile_tuser[4] to the north edge.
-The first pass's top and its abstract have one north pin less (run H).
+The tables give the current floorplan.
+Its north pins are those of this pass's run F, which adds s_tile_tuser[4], and the first pass's top and its abstract have one north pin less (run H).
+Its south pins lie 0.48 um west of those of runs F and H, since their spine began 0.48 um further east.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +227,8 @@ The first pass's top and its abstract have one north pin less (run H).
      - 268
      - Metal2 and Metal4 alternating, 134 each
      - 0.48 um between neighbours, 0.96 um on each layer
-     - 3,327.36 to 3,455.52
-     - the 150 um spine between u_lane1 and u_lane2, 10 um in from each side
+     - 3,326.88 to 3,455.04
+     - the 151.20 um spine between u_lane1 and u_lane2, at least 10 um in from each side
 
 The 268 south pins are, in order from the west: s_lead_tdata[0:63], s_lead_tvalid, s_lead_tlast, s_lead_tready, s_axil_awaddr[0:11], s_axil_awvalid, s_axil_awready, s_axil_wdata[0:31], s_axil_wstrb[0:3], s_axil_wvalid, s_axil_wready, s_axil_bresp[0:1], s_axil_bvalid, s_axil_bready, s_axil_araddr[0:11], s_axil_arvalid, s_axil_arready, s_axil_rdata[0:31], s_axil_rresp[0:1], s_axil_rvalid, s_axil_rready, ctrl_clk, ctrl_rst_n, test_mode, scan_en, scan_in[0:11], scan_out[0:11], m_result_tready, m_result_tlast, m_result_tvalid, m_result_tdata[0:63].
 The 76 north pins are, from the west: sensor_clk, sensor_rst_n, s_tile_tdata[0:63], s_tile_tuser[0:4], s_tile_tvalid, s_tile_tlast, s_tile_tready, core_clk, core_rst_n (run F).
@@ -241,7 +243,7 @@ Positions of the pins a chip's clock tree must reach:
    * - Pin
      - Edge
      - Layer
-     - x (um, pin centre), run F
+     - x (um, pin centre)
      - x (um), first pass, run H
    * - core_clk
      - north
@@ -256,8 +258,8 @@ Positions of the pins a chip's clock tree must reach:
    * - ctrl_clk
      - south
      - Metal4
+     - 3,409.92
      - 3,410.40
-     - the same
    * - core_rst_n, sensor_rst_n
      - north
      - Metal4
@@ -266,8 +268,8 @@ Positions of the pins a chip's clock tree must reach:
    * - ctrl_rst_n, test_mode, scan_en
      - south
      - Metal2, Metal4, Metal2
+     - 3,410.40, 3,410.88, 3,411.36
      - 3,410.88, 3,411.36, 3,411.84
-     - the same
 
 core_clk and ctrl_clk enter on opposite edges, 1,368 um apart in y.
 

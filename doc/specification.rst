@@ -485,6 +485,8 @@ Solving both with ``w * h`` fixed gives the lane outline, and the banks are move
 At RTL freeze the lane's scan netlist holds 429,184 um2 of cells (one tie cell a load, without the synthesis buffers) beside 385,067 um2 of window banks.
 At 52% this gives a lane core of 1,636.32 x 960.12 um (51.8% once both sides are rounded up to the site and row grid) and a lane die of 1,645.92 x 967.68 um, with a 4.8 um margin on the short sides and 3.78 um on the long ones.
 The strip's core is then 6,774.24 x 1,360.80 um (aspect 4.96) and its die 6,783.84 x 1,368.36 um, 9.28 mm2.
+Across the core the four lane dies take 4 x 1,645.92 um, and the two channels take 19.68 um each (41 sites), since 20 um is rounded down to the 0.48 um site grid so that no channel exceeds it.
+The spine between lane1 and lane2 takes all the rest, 151.20 um, rather than leaving part of it at an end of the strip, because there it would lie inside a lane's 10 um halo and hold nothing, while in the spine it gives the 268 south pins, which need 128.64 um at their 0.48 um pitch, a window of 131.20 um between the halos.
 Both outlines are set as these fixed figures in the floorplan scripts, so that an RTL change after freeze cannot move them, and the sign-off limits hold each level's die area to them as a goal.
 The lane's floorplan step still reports the utilization that the current netlist gives inside the frozen outline.
 
@@ -498,8 +500,8 @@ A logic row beneath them holds the tile input and writer at the center, the disp
 The window cutter's engines are placed by the global placer, which does not hold to the cutter's floorplan; each engine's multiplexer and its output FIFO are a register stage apart (the beat register), so the placer may put them apart.
 Each engine's grant chain (grant_landed, arriving and word_landed) is moved to the median of the engine's other registers after global placement, since the placer can leave it by an arbiter, a band's length from the logic that reads it.
 Each tile bank's capture registers are placed by script under the bank's read data pins and fixed before global placement: left to the placer they stood 1.4 to 2.3 mm from their banks, behind a read that takes 7.2 ns of the 8.47 ns period at the slow corner.
-The lanes sit in a row below the band, lane0 and lane1 west of a spine of about 150 um and lane2 and lane3 east of it.
-Channels between neighbouring lanes and between the band and the lanes are 20 um wide.
+The lanes sit in a row below the band, lane0 and lane1 west of the 151.20 um spine and lane2 and lane3 east of it.
+The channels between neighbouring lanes are 19.68 um wide, and the channel between the band and the lanes is 20 um wide.
 The spine holds lead_input, the result collector, csr and the test ports, with their pins at its south end.
 
 Clocking

@@ -16,7 +16,9 @@ separate_ties
 lassign [master_size lane] lane_width lane_height
 set core_width 6774.24
 set core_height 1360.80
-if {abs(4 * $lane_width + 2 * 20.16 + 150.24 - $core_width) > 0.01} {
+set channel [snap_down $::env(CHANNEL_UM) 0.48]
+set spine 151.20
+if {abs(4 * $lane_width + 2 * $channel + $spine - $core_width) > 0.01} {
     error "lane abstract of $lane_width um does not fit the frozen strip of $core_width um"
 }
 

@@ -15,11 +15,16 @@ if {[llength $lanes] != 4} {
     error "expected four lanes, found [llength $lanes]"
 }
 lassign [master_size lane] lane_width lane_height
+
+# The channels are rounded down to the site grid, since the rule bounds them at
+# CHANNEL_UM, and the spine takes what the frozen core leaves.
+set channel [snap_down $::env(CHANNEL_UM) 0.48]
+set spine [expr {$right - $left - 4 * $lane_width - 2 * $channel}]
 set x $left
-foreach lane $lanes gap [list $::env(CHANNEL_UM) $::env(SPINE_UM) $::env(CHANNEL_UM) 0] {
+foreach lane $lanes gap [list $channel $spine $channel 0] {
     place_macro -macro_name [$lane getName] -location [list $x $bottom] -orientation R0
     $lane setPlacementStatus FIRM
-    set x [expr {$x + $lane_width + [snap_up $gap 0.48]}]
+    set x [expr {$x + $lane_width + $gap}]
 }
 
 # tile banks along the north edge, two on each side of the gap that holds the pins and

@@ -2,7 +2,8 @@ source $::env(FLOW_DIR)/procs.tcl
 
 set core [[ord::get_db_block] getCoreArea]
 set left [microns [$core xMin]]
-set centre [expr {($left + [microns [$core xMax]]) / 2}]
+set right [microns [$core xMax]]
+set centre [expr {($left + $right) / 2}]
 lassign [master_size lane] lane_width lane_height
 
 # height map and the north clocks in the gap between the tile banks
@@ -12,8 +13,9 @@ set north [concat sensor_clk sensor_rst_n [bus_ports s_tile_tdata*] [bus_ports s
 place_edge_pins north [expr {$centre - $gap / 2.0}] [expr {$centre + $gap / 2.0}] $north
 
 # descriptors, results, registers and test at the south end of the spine, on two layers
-set spine_start [expr {$left + 2 * $lane_width + [snap_up $::env(CHANNEL_UM) 0.48]}]
-set spine_end [expr {$spine_start + $::env(SPINE_UM)}]
+set channel [snap_down $::env(CHANNEL_UM) 0.48]
+set spine_start [expr {$left + 2 * $lane_width + $channel}]
+set spine_end [expr {$right - 2 * $lane_width - $channel}]
 set south [concat \
     [bus_ports s_lead_tdata*] s_lead_tvalid s_lead_tlast s_lead_tready \
     [bus_ports s_axil_awaddr*] s_axil_awvalid s_axil_awready \
