@@ -11,7 +11,7 @@ set tile_bank RM_IHPSG13_1P_512x64_c2_bm_bist
 set targets [dict create \
     lane [dict create utilization 0.52 halo 10 signal Metal2-Metal5 clock Metal5-TopMetal1 \
         chains {core_clk core_clk}] \
-    profiler [dict create halo 10 signal Metal2-TopMetal1 clock Metal5-TopMetal1 \
+    profiler [dict create halo 10 channel 20 signal Metal2-TopMetal1 clock Metal5-TopMetal1 \
         chains {core_clk core_clk sensor_clk ctrl_clk}]]
 set target [dict get $targets $level]
 
@@ -150,6 +150,32 @@ foreach inst [$block getInsts] {
 }
 if {$level eq "lane" && [llength [lsearch -all -index 0 $banks north]] != 2} {
     fault "the lane needs two window banks on each long edge"
+}
+
+# plain channels between lanes, the spine aside
+if {[dict exists $target channel]} {
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "lane"} {
+            set box [$inst getBBox]
+            lappend lanes [list [$inst getName] [$box xMin] [$box xMax]]
+        }
+    }
+    set lanes [lsort -integer -index 1 $lanes]
+    if {[llength $lanes] != 4} {
+        fault "[llength $lanes] lanes, not 4"
+    } else {
+        foreach {west east} {0 1 2 3} {
+            set west_name [lindex $lanes $west 0]
+            set east_name [lindex $lanes $east 0]
+            set width [expr {[lindex $lanes $east 1] - [lindex $lanes $west 2]}]
+            puts [format "channel %s to %s: %.2f um" $west_name $east_name [expr {double($width) / $units}]]
+            if {$width > round([dict get $target channel] * $units)} {
+                fault [format "the channel between %s and %s is %.2f um, over %s um" \
+                    $west_name $east_name [expr {double($width) / $units}] [dict get $target channel]]
+            }
+        }
+    }
 }
 
 # pins: lane pins in the throat between the north banks; top pins on the long edges only

@@ -85,6 +85,18 @@ profiler_checks() {
     own 4 flat-timing STA_THREADS=4 LANE_NETLIST="$lane_final.v" TOP_NETLIST="$profiler_final.v" \
         sta -no_splash -exit scripts/flat_timing.tcl || status=1
     own 1 x-after-reset scripts/x_after_reset.sh || status=1
+    own 1 profiler-floorplan-check LEVEL=profiler openroad -exit -no_splash scripts/check_floorplan.tcl || status=1
+
+    # the floorplan check must reject a channel one site too wide
+    openroad -exit -no_splash tests/cases/floorplan_wide_channel.tcl -log "$logs/wide_channel_case.log" > /dev/null || status=1
+    if LEVEL=profiler DB=build/profiler/cases/floorplan_wide_channel.odb openroad -exit -no_splash \
+            scripts/check_floorplan.tcl -log "$logs/wide_channel_check.log" > /dev/null; then
+        echo "check_floorplan passed a wide channel"
+        status=1
+    elif ! grep -q "the channel between u_lane0 and u_lane1 is 20.16 um" "$logs/wide_channel_check.log"; then
+        echo "check_floorplan rejected the wide channel case on other grounds only"
+        status=1
+    fi
     return $status
 }
 
@@ -150,7 +162,7 @@ done
 echo "== own checks"
 for name in lane-scan-shift lane-clock-tree lane-hold-buffers lane-trunk-layers lane-floorplan-check \
         profiler-scan-shift profiler-clock-tree profiler-hold-buffers profiler-trunk-layers flat-timing \
-        x-after-reset; do
+        x-after-reset profiler-floorplan-check; do
     verdict=$(grep -h -E '^(x_after_reset|scan_shift|clock_tree|hold_buffers|trunk_layers|flat_timing|check_floorplan)[^:]*: ' "$logs/$name.log" 2>/dev/null | tail -1)
     echo "$name: ${verdict:-no verdict (not run, or stopped before its end)}"
 done
