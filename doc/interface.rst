@@ -170,7 +170,8 @@ Descriptors come tile by tile in the order of the tiles, and s_lead_tlast marks 
 A descriptor of length zero cuts no window and returns no result.
 A tile without leads is closed by one descriptor of length zero with s_lead_tlast.
 
-Each descriptor is compared with the oldest complete tile in the block, modulo 16:
+Each descriptor is compared with the oldest complete tile in the block.
+The comparison takes the descriptor number minus the tile number, modulo 16, and the count k of tiles dropped after the previous complete tile and before this one, modulo 16:
 
 .. list-table::
    :header-rows: 1
@@ -179,12 +180,14 @@ Each descriptor is compared with the oldest complete tile in the block, modulo 1
      - Outcome
    * - 0
      - the lead is cut from this tile; with s_lead_tlast the tile's slot is released after its last window is read
-   * - 1 to 7 (a newer tile)
+   * - 1 to 7, and below 16 - k (a newer tile)
      - the current tile's slot is released after its windows are read, and the descriptor is compared again with the next complete tile
-   * - 8 to 15 (an older tile)
+   * - 8 to 15, or 16 - k to 15 (an older tile, or one of the k dropped tiles)
      - an error result is returned in order, the mismatch count rises, the tile-mismatch status bit is set, and nothing is released
 
 The dispatcher waits while no complete tile is stored.
+The descriptors of up to 15 dropped tiles in a row therefore return error results.
+Four-bit numbers cannot tell a run of 16 or more from one 16 tiles shorter: the descriptor of the dropped tile 16 places before the complete tile is cut from that tile without the error bit, and descriptors and tiles then stay 16 tiles out of step, because their numbers agree, until a core reset clears both.
 A descriptor of length zero follows the same comparison but never returns an error result.
 
 Results

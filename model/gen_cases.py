@@ -575,6 +575,54 @@ def starts_of_tiles(plan):
               + board_leads(plan, 1, 11, count=1, last=False) + board_leads(plan, 8, tenth, count=3))
 
 
+def drop_runs(plan):
+    # nine dropped tiles in a row, the even-numbered ones reaching beat 1,024 without tlast and the others
+    # ending early, then ten complete tiles; one lead a tile, sent after the tile
+    for index in range(19):
+        library_index = index % 10
+        if index >= 9:
+            _, number = plan.tile(library_index)
+        elif index % 2 == 0:
+            _, number = plan.tile(library_index, last_at=0)
+        else:
+            _, number = plan.tile(library_index, beats=200 + 90 * index)
+        plan.send(board_leads(plan, library_index, number, count=1))
+    plan.quiet()
+    plan.read_counters()
+
+    # 15 in a row, the most that the tile numbers tell apart, dropped by an early tlast or by the next
+    # start of tile; the complete tile before them holds slot 0 until its leads come, so the drops and
+    # the complete tile after them take slot 1
+    _, first = plan.tile(4)
+    dropped = [plan.tile(index % 10, beats=2 + index, last_at=0 if index % 2 else 2 + index)[1]
+               for index in range(15)]
+    _, last = plan.tile(5)
+    plan.wait_sent(0, SENT_TILES)
+    leads = board_leads(plan, 4, first, count=2)
+    for index, number in enumerate(dropped):
+        leads += board_leads(plan, index % 10, number, count=1)
+    plan.send(leads + board_leads(plan, 5, last, count=2))
+    plan.quiet()
+    plan.read_counters()
+
+    # 16 in a row read as none: each descriptor from the first dropped tile on is cut from the complete
+    # tile 16 places after its own, until 16 tiles without descriptors bring the streams back in step
+    dropped = [plan.tile(index % 10, beats=3, last_at=3)[1] for index in range(16)]
+    _, number = plan.tile(6)
+    leads = []
+    for library_index, tile in [(index % 10, tile) for index, tile in enumerate(dropped)] + [(6, number)]:
+        leads += board_leads(plan, library_index, tile, count=1)
+    plan.send(leads)
+    plan.wait_results()
+    for index in range(16):
+        plan.tile((index + 7) % 10)
+    plan.quiet()
+    _, number = plan.tile(3)
+    plan.send(board_leads(plan, 3, number, count=3))
+    plan.quiet()
+    plan.read_counters()
+
+
 def tiles(library, seed, segments=3):
     plan = Plan("tiles", library, seed, segments)
     plan.gaps(tile=10, lead=20, register=3)
@@ -619,6 +667,12 @@ def tiles(library, seed, segments=3):
     starts_of_tiles(plan)
     plan.quiet()
     plan.read_counters()
+
+    # runs of dropped tiles, at full rate on both streams
+    plan.gaps()
+    plan.ready(READY_HIGH)
+    drop_runs(plan)
+    plan.ready(READY_RANDOM, 80)
 
     # one-beat tiles take the dropped count to its top bit and across its saturation
     plan.gaps(lead=20, register=3)
@@ -989,6 +1043,7 @@ def test_mode(library, seed, segments=3):
     plan.read_counters()
     plan.finish()
     return plan
+
 
 
 RUNS = [workload, backpressure, tiles, windows, registers, reset_core, reset_sensor, reset_ctrl, reset_all,

@@ -453,9 +453,10 @@ def strobe_mask(strobe):
 # top level
 
 class Tile:
-    def __init__(self, number, heights):
+    def __init__(self, number, heights, drops=0):
         self.number = number & 15
         self.heights = heights
+        self.drops = drops & 15
 
 
 TILE_BEATS = TILE * TILE // 4
@@ -539,6 +540,7 @@ class Profiler:
         self.tile_input.reset()
         self.tiles = []
         self.current = None
+        self.drops = 0
         self.status = 0
         self.dropped = 0
         self.mismatched = 0
@@ -591,9 +593,11 @@ class Profiler:
         return 0, RESP_SLVERR
 
     def tile_complete(self, number, heights):
-        self.tiles.append(Tile(number, heights))
+        self.tiles.append(Tile(number, heights, self.drops))
+        self.drops = 0
 
     def tile_dropped(self):
+        self.drops = (self.drops + 1) & 15
         self.dropped = min(self.dropped + 1, 0xFFFF)
         self.status |= 2
 
@@ -608,6 +612,8 @@ class Profiler:
                                        % descriptor.tile)
                 self.current = self.tiles.pop(0)
             distance = (descriptor.tile - self.current.number) & 15
+            # the tiles dropped just ahead of this one are older, as are those 8 or more behind it
+            older = distance >= 8 or distance + self.current.drops >= 16
             if distance == 0:
                 result = None
                 if descriptor.length:
@@ -618,7 +624,7 @@ class Profiler:
                 if descriptor.last:
                     self.current = None
                 break
-            if distance <= 7:
+            if not older:
                 self.current = None
                 continue
             # a zero-length descriptor raises the count and the status bit too, but returns no result
@@ -727,6 +733,18 @@ def selftest():
     check("zero-length mismatch count", (model.mismatched, model.current.number), (2, 3))
     check("newer descriptor", model.descriptor(Descriptor(0x200, 0x200, 0, 20, 9, 4)).error, 0)
     check("current tile", model.current.number, 4)
+
+    # dropped tiles just ahead of a complete tile, where the plain difference reads as newer
+    model = Profiler()
+    for _ in range(9):
+        model.tile_dropped()
+    model.tile_complete(9, [[500] * TILE for _ in range(TILE)])
+    check("dropped tile ahead", model.descriptor(Descriptor(0x200, 0x200, 0, 20, 1, 0, True)).error, 1)
+    check("tile after the drops", model.descriptor(Descriptor(0x200, 0x200, 0, 20, 2, 9, True)).error, 0)
+    for _ in range(16):
+        model.tile_dropped()
+    model.tile_complete(10, [[500] * TILE for _ in range(TILE)])
+    check("sixteen drops read as none", model.descriptor(Descriptor(0x200, 0x200, 0, 20, 3, 10, True)).error, 0)
 
     # start of tile
     heights = [[500] * TILE for _ in range(TILE)]

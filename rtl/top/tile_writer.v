@@ -13,6 +13,7 @@ module tile_writer (
     input  wire [1:0]  tile_release,
     output reg  [1:0]  tile_complete,
     output wire [7:0]  tile_sequence,
+    output wire [7:0]  tile_drops,
     output reg         tile_newest,
     output reg         tile_dropped
 );
@@ -22,6 +23,9 @@ module tile_writer (
     reg [1:0]  used;
     reg [3:0]  sequence0;
     reg [3:0]  sequence1;
+    reg [3:0]  drop_count;
+    reg [3:0]  drops0;
+    reg [3:0]  drops1;
     reg [63:0] beat;
 
     wire start = (count == 10'd0);
@@ -37,10 +41,12 @@ module tile_writer (
     // A marked beat inside a tile drops that tile and is left in the fifo, so that it
     // starts the next tile from the following cycle, into a free slot like any other.
     wire restart = fifo_valid & ~start & marked;
+    wire drop = restart | (fifo_read & tile_end & ~tile_good);
 
     // a tile starts only into a free slot
     assign fifo_read = fifo_valid & (start ? slot_free : ~marked);
     assign tile_sequence = {sequence1, sequence0};
+    assign tile_drops = {drops1, drops0};
 
     // beat register, then the bank write register behind the arbiter
     wire beat_clk;
@@ -96,8 +102,17 @@ module tile_writer (
             tile_dropped <= 1'b0;
             sequence0 <= 4'd0;
             sequence1 <= 4'd0;
+            drop_count <= 4'd0;
+            drops0 <= 4'd0;
+            drops1 <= 4'd0;
         end else begin
-            tile_dropped <= restart | (fifo_read & tile_end & ~tile_good);
+            tile_dropped <= drop;
+
+            // drops since the last complete tile, kept modulo 16 like the tile numbers
+            if (drop) begin
+                drop_count <= drop_count + 4'd1;
+            end
+
             if (sensor_request) begin
                 count <= 10'd0;
                 if (!start) begin
@@ -124,6 +139,12 @@ module tile_writer (
                 if (tile_good) begin
                     tile_complete[current_slot] <= 1'b1;
                     tile_newest <= current_slot;
+                    drop_count <= 4'd0;
+                    if (current_slot) begin
+                        drops1 <= drop_count;
+                    end else begin
+                        drops0 <= drop_count;
+                    end
                 end else if (tile_end) begin
                     used[current_slot] <= 1'b0;
                 end
