@@ -1,7 +1,7 @@
 name,figure,value
-lane,bench_cycles,28950
-lane,bench_cycles_per_lead,168
-lane,bench_first_result_cycles,2510
+lane,bench_cycles,27490
+lane,bench_cycles_per_lead,156
+lane,bench_first_result_cycles,2477
 lane,cell_area_um2,523444
 lane,core_area_um2,1.57106e+06
 lane,die_area_um2,1.59272e+06
@@ -15,9 +15,9 @@ lane,setup_slack_ns,0.299266
 lane,synth_cells,27701
 lane,timed_endpoints,16017
 lane,wire_length_um,1.57923e+06
-profiler,bench_cycles,28950
-profiler,bench_cycles_per_lead,168
-profiler,bench_first_result_cycles,2510
+profiler,bench_cycles,27490
+profiler,bench_cycles_per_lead,156
+profiler,bench_first_result_cycles,2477
 profiler,cell_area_um2,1.07628e+06
 profiler,core_area_um2,9.21839e+06
 profiler,die_area_um2,9.28274e+06
