@@ -446,7 +446,7 @@ Cycle budget
      - 1,064
 
 The window fill (258 beats) and the final feature extraction overlap the next lead in the other window slot.
-With four lanes the block returns one lead every 175 cycles in steady state.
+With four lanes the block returns one lead every 175 cycles in steady state, for any stream of eight or more leads a tile at the full sensor rate.
 The bench measures this figure from the first beat of the 17th result to the first beat of the 145th over 128 leads, rounded up, in its workload run and for each of the two streams of its rows run, which fails above 175.
 A tile arrives in at least 1,208 core cycles (1,024 sensor cycles), or 151 cycles a lead when it carries eight leads.
 
