@@ -67,7 +67,7 @@ A cover marked open has not run yet and is listed in the README's open items.
    * - N2
      - Tile 5 is dropped and tile 6 is being cut when tile 5's descriptors arrive: if their s_lead_tlast closes tile 6, every later tile is released unused; if it is ignored, a host that skips to tile 7 never closes tile 6 and the input stalls.
      - high
-     - Tile numbers are compared modulo 16: an older descriptor returns an error and releases nothing, a newer one releases the current tile and waits for its own.
+     - Tile numbers are compared modulo 16, with the tiles dropped just ahead of the stored tile counted as older: an older descriptor returns an error and releases nothing, a newer one releases the current tile and waits for its own.
      - bench: dropped tile followed by its descriptors, and a newer-numbered descriptor
    * - N3
      - Center (60, 30) gives a centered window from column 44 to 75; the bank word field wraps columns 64 to 75 to 0 to 11, and the result is unflagged.
@@ -89,6 +89,26 @@ A cover marked open has not run yet and is listed in the README's open items.
      - high
      - tile_input takes each kept beat into a beat register and writes it to the FIFO in the next cycle; s_tile_tready reads registers only and leaves room for the beat in flight. The FIFO still holds 16 words.
      - bench, 16 of 16 runs at 167 cycles a lead; top sign-off timing
+   * - N7
+     - Nine tiles dropped in a row, then complete tiles 9 to 15, 0, 1 and 2: the first dropped tile's descriptor (tile 0) reads as newer than tile 9 modulo 16, so tiles 9 to 15 are released unread, three leads are cut from the wrong tiles without the error bit and the rest wait for good (found after the plan).
+     - high
+     - The tile writer counts the tiles dropped since the last complete tile and keeps the count with each complete tile; a descriptor within that many tiles before the stored one is older. Up to 15 drops in a row are told apart.
+     - bench tiles run: 9, 15 and 16 drops in a row at full rate
+   * - N8
+     - Eight leads a tile in one row: the windows share rows, the four engines reach each tile bank together and the round-robin arbiters move them round the banks as a convoy, so a tile's windows take longer to cut than the next tile takes to arrive; 187 cycles a lead at four passes and 191 at one (found after the plan).
+     - high
+     - Each bank arbiter grants the engines in the order in which their rows began there, so engines that meet leave a row apart.
+     - bench rows run, both streams held to 175 cycles a lead
+   * - N9
+     - core_rst_n falls mid-tile with beats on offer: s_tile_tready stays high for up to three sensor edges while the request crosses to the sensor domain, and a start-of-tile beat taken then is lost with its tile, uncounted (found after the plan).
+     - medium
+     - The s_tile_tready register is also cleared at once by core_rst_n, through a reset synchronizer on sensor_clk whose release follows the core request.
+     - bench: every ready and valid output checked low 1 ps after its reset falls; reset_core run with a start-of-tile beat on offer
+   * - N10
+     - The floorplan rounded the 20 um channel between lanes up to the site grid, giving 20.16 um channels (found after the plan).
+     - low
+     - The channels are rounded down to 41 sites (19.68 um) and the spine takes the 0.96 um, so the outline is unchanged.
+     - floorplan check on the placed top, with a case of a 20.16 um channel
 
 Clock distribution
 ------------------
@@ -116,7 +136,7 @@ The case ids C1 to C7 are of that reading.
      - Open. The lane's tree read 0.32 ns of worst clock transition at placement with the 60 um group span; a gate copy followed by a buffer, or fewer pins a copy, is the fix if the routed figure exceeds the limit.
      - clock transition in the clock check (open)
    * - C3
-     - A quarter's top registers lie north and south of its lane, so the first halving of its group can place level buffers over the lane's outline, and their nets cross the 20 um channels.
+     - A quarter's top registers lie north and south of its lane, so the first halving of its group can place level buffers over the lane's outline, and their nets cross the 19.68 um channels.
      - medium
      - Open. Detailed placement moves such buffers to the nearest rows outside the lane; a split of each quarter into a north and a south branch is the fix if the routed skew shows it.
      - top global route of the designed tree
