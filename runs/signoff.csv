@@ -10,7 +10,7 @@ lane,exceptions,6
 lane,hold_slack_ns,0.027887
 lane,max_delays_ns,8.4
 lane,period_ns,8.474
-lane,power_mw,21.1945
+lane,power_mw,21.9695
 lane,setup_slack_ns,0.299266
 lane,synth_cells,27701
 lane,timed_endpoints,16017
