@@ -75,8 +75,8 @@ reason = "scan flops replace the plain ones at the floorplan and the chains are 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tile_fifo.read_binary[4]", "u_tile_fifo.read_gray", "u_tile_fifo.write_gray"]
-reason = "Gray-coded tile FIFO pointers, four stages into the reading domain; synthesis shares the top bit of the read pointer's binary and Gray forms"
+from = ["u_tile_fifo.read_binary[4]", "u_tile_fifo.write_binary[4]", "u_tile_fifo.read_gray", "u_tile_fifo.write_gray"]
+reason = "Gray-coded tile FIFO pointers, four stages into the reading domain; synthesis shares the top bit of each pointer's binary and Gray forms, which are equal"
 
 [[crossing]]
 scheme = "qualified"
