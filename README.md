@@ -30,7 +30,7 @@ Figures name the run and commit that made them. R4 is `make signoff` of commit 2
 | Lane DRC, LVS, antennas, opens | clean | drc 3 of 3, lvs, antenna and routing pass | run lane_r4c |
 | Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns | run lane_r4c |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (lock, drc 3 of 3, lvs, bench, record and the rest); in R4 itself SIGNOFF FAIL on record alone, before the new bench figures and the lane's power were recorded | run lane_r4c at commit 986731d; R4 at commit 209135b |
-| Top setup and hold at sign-off, both modes | 0 ns | R4 (routed base, no closing round): setup -1.767 ns (func, slow; 295 of 21,729 ends), hold -0.502 ns (490 ends at fast), output hold -0.100 ns; **not met**. Release 1.0 (eco3 of R1): setup -0.182 ns on 26 ends, hold +0.044 ns | R4 at commit 209135b; R1 at commit 6480b15 |
+| Top setup and hold at sign-off, both modes | 0 ns | R4 (routed base, no closing round): setup -1.767 ns (func, slow; 295 of 21,729 ends), hold -0.502 ns at typical and -0.469 ns on 490 ends at fast, output hold -0.100 ns at fast; **not met**. Release 1.0 (eco3 of R1): setup -0.182 ns on 26 ends, hold +0.044 ns | R4 at commit 209135b; R1 at commit 6480b15 |
 | Top electrical, antennas and port skew | none over | R4: **72 slew pins over** (3.841 ns at output17202/A) and 2 fanout pins of 9, not met; antenna passes; port skew 0.468 ns against 0.5 ns. Release 1.0: none over | R4 at commit 209135b; R1 at commit 6480b15 |
 | Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns late derated; skew 0.185 ns derated; clock transition 0.174 ns | scripts/clock_tree.tcl on R4's lane |
 | Core insertion delay across the hierarchy | under 5.1 ns | R4: 3.338 ns late derated (3.066 ns underated), met | scripts/clock_tree.tcl on R4's routed base |
@@ -38,7 +38,7 @@ Figures name the run and commit that made them. R4 is `make signoff` of commit 2
 | Clock-net transition | 0.4 ns | lane 0.174 ns; top R4 **1.074 ns** at core_clock_q1_level3_1/A, 5 of 19,166 pins over, not met; release 1.0 0.264 ns | scripts/clock_tree.tcl on R4's routed base |
 | Hold buffers | under 10% of cell area | lane 0.51%; top 1.79% | scripts/hold_buffers.tcl in R4 |
 | Static IR drop, lane | 1.5% | VDD 0.064%, VSS 0.063% with the workload's activity (21.97 mW) | run lane_r4c |
-| Static IR drop, top | 1.5% | R4: 0.127% (VDD), 0.102% (VSS) with the workload's activity (157.98 mW) | R4 at commit 209135b; R1 at commit 6480b15 |
+| Static IR drop, top | 1.5% | R4: 0.127% (VDD), 0.102% (VSS) with the workload's activity (157.98 mW) | R4 at commit 209135b |
 | Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,357 pieces on 224 of 227 trunk nets; top 10,351 pieces on 713 of 714; **not met** | scripts/trunk_layers.tcl in R4 |
 | Scan shift through every chain | every chain | lane 2 of 2 chains (2,976 flops); top 12 of 12 chains (20,268 flops) | scripts/scan_shift.sh in R4 |
 | Flat timing, both modes, slow and fast | no violation | R4's routed base: func slow setup **-1.775 ns** (295 ends), hold -0.498 ns slow and -0.469 ns fast; not met | scripts/flat_timing.tcl in R4 |
