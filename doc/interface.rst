@@ -310,6 +310,7 @@ Write strobes select bytes, unused bits read as zero, and an address that is not
      - 7:0 initial b1, 15:8 initial b2, u5.3 samples. b1 must be below b2; otherwise the fit fields of a result are undefined, but every lead still returns its result in order.
 
 STATUS, the counts and LEADS_DONE belong to the core domain and are cleared by core_rst_n only.
+A read whose address is taken at one of the first four core_clk edges after core_rst_n is asserted may return the value from before the reset.
 The settings are copied into each window's header when its lead is dispatched, so a write never changes a lead in flight.
 A setting is in force, at the latest, for every lead whose descriptor is taken from the fourth core_clk cycle after the write's response is issued.
 

@@ -126,7 +126,6 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - With the lane's trunks routed first, the signals' route checks signals against the fixed trunks as fixed shapes only, so its clean result is not a clean layout; the route of the whole lane after it (flow/trunk_release.tcl) is what shows it clean, and it can move trunks again.
 - The route stage does not stop on global-route overflow: R3's top went into detailed routing with 21, against the rule that detailed routing starts only with none.
 - The dispatcher tells up to 15 dropped tiles in a row from the tile after them, counting drops, not skipped numbers, so it assumes that the sensor numbers its tiles consecutively. After 16 or more, descriptors and tiles stay 16 tiles out of step until a core reset (Interface, Lead descriptors); the bench brings them back in step with 16 tiles that have no descriptors, and the core reset that the interface names is not run there.
-- An AXI4-Lite read of STATUS or a count in the first two core_clk cycles of a core reset can return the value from before the reset; the interface does not say what such a read returns.
 - The rows run's figure before the arbiters' order depended on the layout of its leads (164 to 253 cycles a lead over the layouts tried while it was written); the committed layout, with the four-pass stream first, is one on which the earlier cutter fails both streams.
 - The placer can leave a window-cutter flight's launch register at the far end of the band from the logic that drives it (R3: engine 0's launch registers for bank 3 by arbiter 3, -2.934 ns); only the engines' grant chains are moved after global placement. Moving the launch registers to the cells that drive them (LAUNCH_ANCHOR, off) cleared the placement repair (+0.051 ns) but left the tree's repair at -1.80 ns at clock-gate enables when it was stopped (runs profiler_tb3 and tb4).
 - CI failed once at commit 7c43037 in sign-off's mutants check of the top: "the bench did not start: prlimit: failed to execute .../mutants/bench0/test=windows.sh: Text file busy". A second run from a fresh clone passed; the cause inside the sign-off command was not read, and it has not been seen before in this project's CI runs.
