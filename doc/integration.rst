@@ -782,8 +782,8 @@ Tiles, on s_tile_* (sensor_clk):
 Descriptors, on s_lead_* (core_clk):
 
 - Descriptors come tile by tile in the order of the tiles; s_lead_tlast marks the last descriptor of a tile, and a tile without leads is closed by one descriptor of length zero with s_lead_tlast.
-- Each descriptor carries the low four bits of its tile's number and is compared with the oldest complete tile, modulo 16, where k counts the tiles dropped after the previous complete tile and before this one, modulo 16: a difference of 0 cuts the lead from that tile (with s_lead_tlast, the slot is released after its last window); 1 to 7, if also below 16 - k, releases the current tile after its windows and compares again with the next complete tile; 8 to 15, or 16 - k to 15, returns an error result in order, raises MISMATCHED_LEADS, sets the tile-mismatch bit and releases nothing.
-- The descriptors of up to 15 dropped tiles in a row therefore return error results. After a run of 16 or more, the descriptor of the dropped tile 16 places before the next complete tile is cut from that tile without the error bit, and descriptors and tiles stay 16 tiles out of step until a core reset.
+- Each descriptor carries the low four bits of its tile's number and is compared with the oldest complete tile, modulo 16, where k counts the tiles lost just ahead of this one, modulo 16 (a tile is lost when it is dropped, cut by a sensor reset or sent without its start mark; after an earlier complete tile k is the difference of the two numbers less one, and before the first complete tile after a core reset it counts only the tiles dropped or cut after their first beat had passed the FIFO): a difference of 0 cuts the lead from that tile (with s_lead_tlast, the slot is released after its last window); 1 to 7, if also below 16 - k, releases the current tile after its windows and compares again with the next complete tile; 8 to 15, or 16 - k to 15, returns an error result in order, raises MISMATCHED_LEADS, sets the tile-mismatch bit and releases nothing.
+- The descriptors of up to 15 lost tiles in a row therefore return error results. After a run of 16 or more, the descriptor of the lost tile 16 places before the next complete tile is cut from that tile without the error bit, and descriptors and tiles stay 16 tiles out of step until a core reset. Before the first complete tile after a core reset, a run of more than eight lost tiles that holds an uncounted one can release that complete tile unread, and descriptors and tiles then stay out of step until a core reset.
 - A descriptor of length zero cuts no window and returns no result, even on a mismatch.
 - The dispatcher waits while no complete tile is stored.
 

@@ -171,7 +171,11 @@ A descriptor of length zero cuts no window and returns no result.
 A tile without leads is closed by one descriptor of length zero with s_lead_tlast.
 
 Each descriptor is compared with the oldest complete tile in the block.
-The comparison takes the descriptor number minus the tile number, modulo 16, and the count k of tiles dropped after the previous complete tile and before this one, modulo 16:
+A tile is lost when it is dropped, when a sensor reset cuts it, or when its first beat lacks s_tile_tuser[4], so that its beats are discarded.
+The comparison takes the descriptor number minus the tile number, modulo 16, and the number k of tiles lost just ahead of this tile, modulo 16.
+After an earlier complete tile, k is this tile's number minus that tile's number minus one.
+Before the first complete tile after a core reset, k counts the tiles dropped and the tiles cut by a sensor reset after their first beat had passed the FIFO.
+
 
 .. list-table::
    :header-rows: 1
@@ -182,12 +186,15 @@ The comparison takes the descriptor number minus the tile number, modulo 16, and
      - the lead is cut from this tile; with s_lead_tlast the tile's slot is released after its last window is read
    * - 1 to 7, and below 16 - k (a newer tile)
      - the current tile's slot is released after its windows are read, and the descriptor is compared again with the next complete tile
-   * - 8 to 15, or 16 - k to 15 (an older tile, or one of the k dropped tiles)
+   * - 8 to 15, or 16 - k to 15 (an older tile, or one of the k lost tiles)
      - an error result is returned in order, the mismatch count rises, the tile-mismatch status bit is set, and nothing is released
 
 The dispatcher waits while no complete tile is stored.
-The descriptors of up to 15 dropped tiles in a row therefore return error results.
-Four-bit numbers cannot tell a run of 16 or more from one 16 tiles shorter: the descriptor of the dropped tile 16 places before the complete tile is cut from that tile without the error bit, and descriptors and tiles then stay 16 tiles out of step, because their numbers agree, until a core reset clears both.
+The descriptors of up to 15 lost tiles in a row therefore return error results.
+Four-bit numbers cannot tell a run of 16 or more from one 16 tiles shorter: the descriptor of the lost tile 16 places before the complete tile is cut from that tile without the error bit, and descriptors and tiles then stay 16 tiles out of step, because their numbers agree, until a core reset clears both.
+Before the first complete tile after a core reset, a tile whose start mark was lost, or whose first beat a sensor reset cleared from the FIFO, is not counted in k.
+The descriptor of a lost tile j places ahead of the complete tile then returns an error result only if j is at most 8 or at most k.
+Otherwise it reads as a newer tile, the complete tile is released without its windows being read, and descriptors and tiles stay out of step until a core reset.
 A descriptor of length zero follows the same comparison but never returns an error result.
 
 Results

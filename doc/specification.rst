@@ -84,9 +84,11 @@ A tile whose 1,024th word carries the last bit is complete, and any other tile t
 A marked word that reaches the head of the FIFO while a tile is in progress drops that tile and stays in the FIFO; from the next cycle it is read as the start of the next tile, into a free slot like any other start.
 A marked word with the last bit is a tile of one beat and is dropped as it is read, so such a word inside a tile drops two tiles, in two cycles.
 Each drop frees the tile's slot and sends one pulse to ``csr``, which raises the dropped-tile count by one and sets the tile-dropped status bit.
-The writer also counts the drops since the last complete tile, modulo 16, and keeps the count with each complete tile beside its sequence number.
-``dispatcher`` adds that count to the difference between a descriptor's number and each slot's tile number, so that a carry out marks a descriptor of one of the dropped tiles as older (see Lead descriptors in the interface specification).
 While the sensor domain's reset request is present the writer aborts the tile it is writing and frees its slot without counting it.
+With each complete tile the writer keeps, beside its sequence number, the number of tiles lost just ahead of it, modulo 16.
+After an earlier complete tile this is the difference of the two sequence numbers less one, which also counts tiles whose start never reached the writer.
+Before the first complete tile after a core reset it is the number of tiles that the writer dropped or aborted since the reset.
+``dispatcher`` adds that number to the difference between a descriptor's number and each slot's tile number, so that a carry out marks a descriptor of one of the lost tiles as older (see Lead descriptors in the interface specification).
 
 Window cutter
 ~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ module dispatcher (
     output wire        descriptor_read,
     input  wire [1:0]  tile_complete,
     input  wire [7:0]  tile_sequence,
-    input  wire [7:0]  tile_drops,
+    input  wire [7:0]  tile_lost,
     input  wire        tile_newest,
     output wire [1:0]  tile_release,
     input  wire [5:0]  lateral_offset,
@@ -70,12 +70,12 @@ module dispatcher (
     wire       tile_valid = |open_slot;
     wire       tile_slot = open_slot[older_slot] ? older_slot : ~older_slot;
 
-    // descriptor number minus each slot's tile number, modulo 16, where the tiles dropped just ahead
+    // descriptor number minus each slot's tile number, modulo 16, where the tiles lost just ahead
     // of a tile also count as older; both slots are compared so that the slot choice comes last
     wire [3:0] distance0 = tile_number - tile_sequence[3:0];
     wire [3:0] distance1 = tile_number - tile_sequence[7:4];
-    wire [4:0] reach0 = {1'b0, distance0} + {1'b0, tile_drops[3:0]};
-    wire [4:0] reach1 = {1'b0, distance1} + {1'b0, tile_drops[7:4]};
+    wire [4:0] reach0 = {1'b0, distance0} + {1'b0, tile_lost[3:0]};
+    wire [4:0] reach1 = {1'b0, distance1} + {1'b0, tile_lost[7:4]};
     wire [1:0] same = {distance1 == 4'd0, distance0 == 4'd0};
     wire [1:0] older = {distance1[3] | reach1[4], distance0[3] | reach0[4]};
     wire       same_tile = same[tile_slot];

@@ -64,7 +64,7 @@ module profiler (
     wire [1:0]   tile_release;
     wire [1:0]   tile_complete;
     wire [7:0]   tile_sequence;
-    wire [7:0]   tile_drops;
+    wire [7:0]   tile_lost;
     wire         tile_newest;
     wire         tile_dropped;
 
@@ -220,7 +220,7 @@ module profiler (
         .tile_release(tile_release),
         .tile_complete(tile_complete),
         .tile_sequence(tile_sequence),
-        .tile_drops(tile_drops),
+        .tile_lost(tile_lost),
         .tile_newest(tile_newest),
         .tile_dropped(tile_dropped)
     );
@@ -285,7 +285,7 @@ module profiler (
         .descriptor_read(descriptor_read),
         .tile_complete(tile_complete),
         .tile_sequence(tile_sequence),
-        .tile_drops(tile_drops),
+        .tile_lost(tile_lost),
         .tile_newest(tile_newest),
         .tile_release(tile_release),
         .lateral_offset(lateral_offset),

@@ -13,7 +13,7 @@ module tile_writer (
     input  wire [1:0]  tile_release,
     output reg  [1:0]  tile_complete,
     output wire [7:0]  tile_sequence,
-    output wire [7:0]  tile_drops,
+    output wire [7:0]  tile_lost,
     output reg         tile_newest,
     output reg         tile_dropped
 );
@@ -23,9 +23,11 @@ module tile_writer (
     reg [1:0]  used;
     reg [3:0]  sequence0;
     reg [3:0]  sequence1;
-    reg [3:0]  drop_count;
-    reg [3:0]  drops0;
-    reg [3:0]  drops1;
+    reg [3:0]  lost_count;
+    reg [3:0]  lost0;
+    reg [3:0]  lost1;
+    reg [3:0]  previous;
+    reg        previous_valid;
     reg [63:0] beat;
 
     wire start = (count == 10'd0);
@@ -42,11 +44,19 @@ module tile_writer (
     // starts the next tile from the following cycle, into a free slot like any other.
     wire restart = fifo_valid & ~start & marked;
     wire drop = restart | (fifo_read & tile_end & ~tile_good);
+    // a sensor reset aborts the tile being written, which is lost like a dropped one
+    wire cut = sensor_request & ~start;
+
+    // Tiles lost just ahead of a complete tile: after an earlier complete tile, the gap
+    // between the two sequence numbers, which also holds tiles whose start never reached
+    // this writer; before one, the tiles dropped or cut here. Modulo 16 like the numbers.
+    wire [3:0] sequence_now = slot ? sequence1 : sequence0;
+    wire [3:0] lost_now = previous_valid ? sequence_now - previous - 4'd1 : lost_count;
 
     // a tile starts only into a free slot
     assign fifo_read = fifo_valid & (start ? slot_free : ~marked);
     assign tile_sequence = {sequence1, sequence0};
-    assign tile_drops = {drops1, drops0};
+    assign tile_lost = {lost1, lost0};
 
     // beat register, then the bank write register behind the arbiter
     wire beat_clk;
@@ -102,15 +112,17 @@ module tile_writer (
             tile_dropped <= 1'b0;
             sequence0 <= 4'd0;
             sequence1 <= 4'd0;
-            drop_count <= 4'd0;
-            drops0 <= 4'd0;
-            drops1 <= 4'd0;
+            lost_count <= 4'd0;
+            lost0 <= 4'd0;
+            lost1 <= 4'd0;
+            previous <= 4'd0;
+            previous_valid <= 1'b0;
         end else begin
             tile_dropped <= drop;
 
-            // drops since the last complete tile, kept modulo 16 like the tile numbers
-            if (drop) begin
-                drop_count <= drop_count + 4'd1;
+            // tiles dropped or cut since the last complete tile
+            if (drop | cut) begin
+                lost_count <= lost_count + 4'd1;
             end
 
             if (sensor_request) begin
@@ -139,11 +151,13 @@ module tile_writer (
                 if (tile_good) begin
                     tile_complete[current_slot] <= 1'b1;
                     tile_newest <= current_slot;
-                    drop_count <= 4'd0;
+                    lost_count <= 4'd0;
+                    previous <= sequence_now;
+                    previous_valid <= 1'b1;
                     if (current_slot) begin
-                        drops1 <= drop_count;
+                        lost1 <= lost_now;
                     end else begin
-                        drops0 <= drop_count;
+                        lost0 <= lost_now;
                     end
                 end else if (tile_end) begin
                     used[current_slot] <= 1'b0;
