@@ -119,7 +119,7 @@ define level_inputs
 $(1)_synth_inputs = $$($(1)_RTL) flow/$(1)/config.mk flow/common.mk $(TECH_FILES)
 $(1)_constraints_inputs = constraints/$(1).sdc
 $(1)_floorplan_inputs = flow/procs.tcl flow/make_tracks.tcl flow/keep_out.tcl $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/tile_fifo.tcl flow/$(1)/cutter.tcl flow/$(1)/pins.tcl \
-	flow/$(1)/pdn.tcl flow/$(1)/setup.tcl flow/$(1)/rc.tcl)
+	flow/$(1)/pdn.tcl flow/$(1)/post_pdn.tcl flow/$(1)/setup.tcl flow/$(1)/rc.tcl)
 $(1)_globalplace_inputs = flow/$(1)/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/post_global_place.tcl)
 $(1)_place_inputs = flow/$(1)/place.mk flow/place_repair.tcl
 $(1)_cts_inputs = flow/$(1)/clock.tcl flow/post_cts.tcl flow/clock_build.tcl $$(wildcard flow/$(1)/post_cts.tcl)

@@ -31,6 +31,9 @@ export SCAN_CHAINS = {scan_in[8] scan_out[8] core_clk} {scan_in[9] scan_out[9] c
 # gave the tree its worst transitions.
 export SKIP_GATE_CLONING = 1
 
+# every other supply stack along the band's straps taken out
+export POST_PDN_TCL = $(FLOW_DIR)/profiler/post_pdn.tcl
+
 # the top's own steps after its clock tree
 export POST_CTS_TCL = $(FLOW_DIR)/profiler/post_cts.tcl
 

@@ -24,8 +24,11 @@ set_global_routing_layer_adjustment Metal3 0.05
 # buffer's net on a critical path round the band on run p (2.0 pF, -4.85 ns). Run r took
 # 10% and is not routed (runs/profiler_cutter.rst).
 set ::critical_nets [expr {[info exists ::env(GRT_CRITICAL_NETS)] ? $::env(GRT_CRITICAL_NETS) : 0}]
-proc route_band {report} {
-    global_route -congestion_iterations 50 -allow_congestion -verbose \
+
+# The route that detailed routing takes over must end without overflow: without
+# -allow_congestion the router stops the stage on any that is left (GRT-0118).
+proc route_band {report {congestion -allow_congestion}} {
+    global_route -congestion_iterations 50 {*}$congestion -verbose \
         -critical_nets_percentage $::critical_nets \
         -congestion_report_file $::env(REPORTS_DIR)/$report
     set_propagated_clock [all_clocks]
@@ -113,7 +116,7 @@ detailed_placement
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 grt::clear_route_guides
-route_band congestion.rpt
+route_band congestion.rpt {}
 
 # 5. a second repair on the second route's parasitics, whose nets run longer than the
 # first route's: with fifty congestion rounds the top read -1.04 ns of setup on its
@@ -128,11 +131,11 @@ if {[info exists ::env(GRT_FINAL_REPAIR)] && $::env(GRT_FINAL_REPAIR)} {
     detailed_placement
     check_placement -verbose
     grt::clear_route_guides
-    route_band congestion_final_repair.rpt
+    route_band congestion_final_repair.rpt {}
 }
 
-# 6. antennas on the final global routes, with diodes; the band keeps its overflow, which
-# the repair's own reroute otherwise stops on (GRT-0232). With a margin of 10% the
+# 6. antennas on the final global routes, with diodes. The repair's own reroute allows
+# congestion, so overflow that its diodes bring is not stopped here. With a margin of 10% the
 # routed top still read 44 nets over the limit at sign-off (ratios up to 336 against
 # 200, on the tile banks' address nets), so the margin is 30% and the detailed router
 # repairs what remains (Makefile).
