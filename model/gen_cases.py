@@ -377,9 +377,11 @@ class Plan:
         """Resets as mask says.  With restart=(library_index, number), the sensor front end resets with the
         block: it drops the job that the reset cuts and offers that tile's first beat from the first cycle
         in which s_tile_tready is high again, which the bench checks.  Without it, the driver goes on with
-        the cut job's remaining beats, which come outside a tile."""
-        if self.waiting or self.arriving:
-            raise RuntimeError("%s: reset while descriptors wait or a restart's tile comes" % self.name)
+        the cut job's remaining beats, which come outside a tile.  Descriptors may wait across a sensor
+        reset alone, which keeps them."""
+        if self.arriving or (self.waiting and mask & RESET_CORE):
+            raise RuntimeError("%s: core reset while descriptors wait, or a reset while a restart's tile comes"
+                               % self.name)
         number = None
         start = 0
         if restart is not None:
@@ -623,6 +625,37 @@ def drop_runs(plan):
     plan.read_counters()
 
 
+def lost_run(plan, reset_at=None):
+    """Tile 0 complete, tiles 1 to 8 dropped by an early tlast, tile 9 lost, then ten complete tiles numbered
+    10 to 3, with one lead a tile sent after it.  Tile 9 comes whole without its start mark, or with reset_at
+    is cut by a sensor reset at that beat, after which the front end starts tile 10.  Counting drops alone
+    gives eight, so the descriptor of tile 1 reads as older than tile 10 only when the lost tiles are counted
+    from the gap in the numbers."""
+    _, number = plan.tile(0, number=0)
+    plan.send(board_leads(plan, 0, number, count=1))
+    for number, length in enumerate((1023, 2, 517, 40, 260, 3, 888, 129), 1):
+        plan.tile(number, number=number, beats=length)
+        plan.send(board_leads(plan, number, number, count=1))
+
+    if reset_at is None:
+        plan.tile(9, number=9, marked=False)
+        plan.send(board_leads(plan, 9, 9, count=1))
+        complete = range(10, 20)
+    else:
+        job, _ = plan.tile(9, number=9, interrupted=True)
+        plan.send(board_leads(plan, 9, 9, count=1))
+        plan.wait_beat(job, reset_at, clock=CLOCK_SENSOR)
+        plan.reset(RESET_SENSOR, restart=(0, 10))
+        plan.send(board_leads(plan, 0, 10, count=1))
+        complete = range(11, 20)
+
+    for number in complete:
+        plan.tile(number % 10, number=number)
+        plan.send(board_leads(plan, number % 10, number, count=1))
+    plan.quiet()
+    plan.read_counters()
+
+
 def tiles(library, seed, segments=3):
     plan = Plan("tiles", library, seed, segments)
     plan.gaps(tile=10, lead=20, register=3)
@@ -668,10 +701,11 @@ def tiles(library, seed, segments=3):
     plan.quiet()
     plan.read_counters()
 
-    # runs of dropped tiles, at full rate on both streams
+    # runs of dropped and lost tiles, at full rate on both streams
     plan.gaps()
     plan.ready(READY_HIGH)
     drop_runs(plan)
+    lost_run(plan)
     plan.ready(READY_RANDOM, 80)
 
     # one-beat tiles take the dropped count to its top bit and across its saturation
@@ -918,6 +952,10 @@ def reset_sensor(library, seed, segments=3):
         plan.send(board_leads(plan, 0, cut, count=3))
         plan.quiet()
         plan.read_counters()
+
+    # a sensor reset as the last of nine lost tiles, at full rate
+    plan.ready(READY_HIGH)
+    lost_run(plan, reset_at=480 + plan.rng.randrange(64))
     plan.finish()
     return plan
 

@@ -453,10 +453,10 @@ def strobe_mask(strobe):
 # top level
 
 class Tile:
-    def __init__(self, number, heights, drops=0):
+    def __init__(self, number, heights, lost=0):
         self.number = number & 15
         self.heights = heights
-        self.drops = drops & 15
+        self.lost = lost & 15
 
 
 TILE_BEATS = TILE * TILE // 4
@@ -540,14 +540,20 @@ class Profiler:
         self.tile_input.reset()
         self.tiles = []
         self.current = None
-        self.drops = 0
+        self.lost = 0
+        self.previous = None
         self.status = 0
         self.dropped = 0
         self.mismatched = 0
         self.done = 0
 
     def reset_sensor(self):
-        """sensor_rst_n: the tile being written is aborted without counting; stored tiles stay."""
+        """sensor_rst_n: the tile being written is aborted without counting; stored tiles stay.
+
+        The aborted tile still counts as lost.  The model takes its first beat to have reached the writer,
+        so plans cut a tile well after its start."""
+        if self.tile_input.open:
+            self.lost += 1
         self.tile_input.reset()
 
     def tile_beats(self, beats):
@@ -593,11 +599,17 @@ class Profiler:
         return 0, RESP_SLVERR
 
     def tile_complete(self, number, heights):
-        self.tiles.append(Tile(number, heights, self.drops))
-        self.drops = 0
+        # the gap in the numbers also holds tiles whose start mark never arrived
+        if self.previous is None:
+            lost = self.lost
+        else:
+            lost = number - self.previous - 1
+        self.tiles.append(Tile(number, heights, lost))
+        self.previous = number & 15
+        self.lost = 0
 
     def tile_dropped(self):
-        self.drops = (self.drops + 1) & 15
+        self.lost += 1
         self.dropped = min(self.dropped + 1, 0xFFFF)
         self.status |= 2
 
@@ -612,8 +624,8 @@ class Profiler:
                                        % descriptor.tile)
                 self.current = self.tiles.pop(0)
             distance = (descriptor.tile - self.current.number) & 15
-            # the tiles dropped just ahead of this one are older, as are those 8 or more behind it
-            older = distance >= 8 or distance + self.current.drops >= 16
+            # the tiles lost just ahead of this one are older, as are those 8 or more behind it
+            older = distance >= 8 or distance + self.current.lost >= 16
             if distance == 0:
                 result = None
                 if descriptor.length:
@@ -746,6 +758,17 @@ def selftest():
     model.tile_complete(10, [[500] * TILE for _ in range(TILE)])
     check("sixteen drops read as none", model.descriptor(Descriptor(0x200, 0x200, 0, 20, 3, 10, True)).error, 0)
 
+    # tiles lost to a sensor reset or a missing start mark, counted by the gap after a complete tile
+    model = Profiler()
+    model.tile_complete(0, [[500] * TILE for _ in range(TILE)])
+    for _ in range(8):
+        model.tile_dropped()
+    model.tile_complete(10, [[500] * TILE for _ in range(TILE)])
+    check("gap after a complete tile", model.tiles[-1].lost, 9)
+    check("tile 0", model.descriptor(Descriptor(0x200, 0x200, 0, 20, 4, 0, True)).error, 0)
+    check("first lost tile", model.descriptor(Descriptor(0x200, 0x200, 0, 20, 5, 1, True)).error, 1)
+    check("tile after the lost ones", model.descriptor(Descriptor(0x200, 0x200, 0, 20, 6, 10, True)).error, 0)
+
     # start of tile
     heights = [[500] * TILE for _ in range(TILE)]
 
@@ -777,6 +800,16 @@ def selftest():
                                                    + stream(TILE_BEATS, last_at=TILE_BEATS, number=13)), [13])
     check("cut tile not counted", model.dropped, 7)
     check("stored tiles", [tile.number for tile in model.tiles], [3, 6, 8, 10, 13])
+
+    # before the first complete tile the writer's own count, after it the gap
+    model = Profiler()
+    model.tile_beats(stream(1, last_at=1, number=3) + stream(500, number=4))
+    model.reset_sensor()
+    model.tile_beats(stream(TILE_BEATS, last_at=TILE_BEATS, number=5))
+    check("dropped and cut before the first complete tile", model.tiles[-1].lost, 2)
+    model.tile_beats(stream(TILE_BEATS, False, TILE_BEATS, number=6)
+                     + stream(TILE_BEATS, last_at=TILE_BEATS, number=7))
+    check("unmarked tile in the gap", model.tiles[-1].lost, 1)
 
     for line in failures:
         print("FAIL " + line)

@@ -55,7 +55,7 @@ Outlines, fixed since RTL freeze:
 
 Closed:
 - specification, interface and design review, with the cases of the reading of the changed clocking section and of the mends after the plan (N7 to N10);
-- reference model and its cases, and the self-checking testbench with twelve runs, which covers the start-of-tile flag, runs of up to 16 dropped tiles, both counters to their top bits and saturation, every port's ready and valid low from the instant its reset is asserted, leads in a row across the tile at one pass and at four, and every lane with the extreme leads;
+- reference model and its cases, and the self-checking testbench with twelve runs, which covers the start-of-tile flag, runs of up to 16 dropped tiles and of nine lost tiles ending in a sensor reset or a tile without its start mark, both counters to their top bits and saturation, every port's ready and valid low from the instant its reset is asserted, leads in a row across the tile at one pass and at four, and every lane with the extreme leads;
 - RTL of every unit at full size, one module per file; **RTL freeze** was declared at commit 6a914fb, and each change since names the sign-off report or the interface fault that it answers;
 - the mends of commits 0cd4117 to 209135b: the dispatcher counts the tiles dropped just ahead of each complete tile, so that up to 15 dropped in a row return error results in order (nine or more had cut leads from the wrong tiles and released good tiles unread); each tile bank's arbiter grants the engines in the order in which their rows began there, so that leads in a row read 157 and 153 cycles a lead where they read 187 and 191; s_tile_tready falls at once with core_rst_n; and the channels between lanes are 19.68 um, the spine taking the 0.96 um;
 - the outlines as fixed figures in the floorplan scripts, held by the die-area goals of the sign-off limits;
