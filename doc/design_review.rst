@@ -92,7 +92,7 @@ A cover marked open has not run yet and is listed in the README's open items.
    * - N7
      - Nine tiles dropped in a row, then complete tiles 9 to 15, 0, 1 and 2: the first dropped tile's descriptor (tile 0) reads as newer than tile 9 modulo 16, so tiles 9 to 15 are released unread, three leads are cut from the wrong tiles without the error bit and the rest wait for good (found after the plan).
      - high
-     - The tile writer counts the tiles dropped since the last complete tile and keeps the count with each complete tile; a descriptor within that many tiles before the stored one is older. Up to 15 drops in a row are told apart.
+     - The tile writer keeps with each complete tile the number of tiles lost just ahead of it; a descriptor within that many tiles before the stored one is older. Up to 15 lost tiles in a row are told apart (N11).
      - bench tiles run: 9, 15 and 16 drops in a row at full rate
    * - N8
      - Eight leads a tile in one row: the windows share rows, the four engines reach each tile bank together and the round-robin arbiters move them round the banks as a convoy, so a tile's windows take longer to cut than the next tile takes to arrive; 187 cycles a lead at four passes and 191 at one (found after the plan).
@@ -109,6 +109,11 @@ A cover marked open has not run yet and is listed in the README's open items.
      - low
      - The channels are rounded down to 41 sites (19.68 um) and the spine takes the 0.96 um, so the outline is unchanged.
      - floorplan check on the placed top, with a case of a 20.16 um channel
+   * - N11
+     - Eight dropped tiles, then tile 9 cut by a sensor reset or sent without its start mark, then complete tiles 10 to 15 and 0 to 3: the writer counted only its own drops, so k was 8 and tile 1's descriptor read as newer than tile 10; tiles 10 to 15 and 0 were released unread, three leads were cut from the wrong tiles without the error bit and 16 of 20 results never came (found after the plan).
+     - high
+     - After an earlier complete tile, the number of lost tiles is the difference of the two sequence numbers less one, which counts a tile however it was lost. Before the first complete tile after a core reset only the tiles that reached the writer are counted, as the interface states.
+     - bench tiles run (tile without its start mark) and reset_sensor run (sensor reset), each failing on the earlier writer
 
 Clock distribution
 ------------------

@@ -90,6 +90,7 @@ The window cutter keeps a four-entry output FIFO per engine after its band regis
 
 These mutants survive the bench, each for a reason that no port shows in a legal run:
 - `read_issued` of tile bank 3's arbiter without its reset: it reloads a zero on the first clock edge of any reset of legal length;
+- `fifo_read` inverted in the tile writer's logic of `previous_valid`: at beat 1,024 of a tile an empty FIFO shows the tile's own beat 1,008 at its head, which never carries the last flag, so the inverted condition never sets the flag (reasoned, not proved);
 - the clock of a result-order entry's gate inverted, and the write clock of one window bank inverted: both load registered values half a cycle early, and nothing reads them before the next rising edge;
 - the skid register and open flag of a window link slice stuck: a lane lowers win_ready only after a window's last beat while its other slot is full, and with two credits a lane no third window is on offer then, so the skid is never loaded;
 - bit 31 of a segment's moment sum inverted at its adder: a walk is always 96 samples, so the inversions cancel before the solver reads the sum;
@@ -125,7 +126,8 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - The hold repair of a closing round puts delay cells wherever a net's hold miss is, also on paths that already miss setup: on R2 the fifth round put two (2.05 ns) on the tile FIFO's fill logic, on the path from the s_tile_tvalid port.
 - With the lane's trunks routed first, the signals' route checks signals against the fixed trunks as fixed shapes only, so its clean result is not a clean layout; the route of the whole lane after it (flow/trunk_release.tcl) is what shows it clean, and it can move trunks again.
 - The route stage does not stop on global-route overflow: R3's top went into detailed routing with 21, against the rule that detailed routing starts only with none.
-- The dispatcher tells up to 15 dropped tiles in a row from the tile after them, counting drops, not skipped numbers, so it assumes that the sensor numbers its tiles consecutively. After 16 or more, descriptors and tiles stay 16 tiles out of step until a core reset (Interface, Lead descriptors); the bench brings them back in step with 16 tiles that have no descriptors, and the core reset that the interface names is not run there.
+- The dispatcher takes the number of lost tiles from the gap in the sequence numbers, so it assumes that the sensor numbers its tiles consecutively. After 16 or more lost tiles, descriptors and tiles stay 16 tiles out of step until a core reset (Interface, Lead descriptors); the bench brings them back in step with 16 tiles that have no descriptors, and the core reset that the interface names is not run there.
+- Before the first complete tile after a core reset, a lost tile counts only if it reached the tile writer. The bench runs no such case with a tile that did not reach it, so the bound that the interface states there is not exercised.
 - The rows run's figure before the arbiters' order depended on the layout of its leads (164 to 253 cycles a lead over the layouts tried while it was written); the committed layout, with the four-pass stream first, is one on which the earlier cutter fails both streams.
 - The placer can leave a window-cutter flight's launch register at the far end of the band from the logic that drives it (R3: engine 0's launch registers for bank 3 by arbiter 3, -2.934 ns); only the engines' grant chains are moved after global placement. Moving the launch registers to the cells that drive them (LAUNCH_ANCHOR, off) cleared the placement repair (+0.051 ns) but left the tree's repair at -1.80 ns at clock-gate enables when it was stopped (runs profiler_tb3 and tb4).
 - CI failed once at commit 7c43037 in sign-off's mutants check of the top: "the bench did not start: prlimit: failed to execute .../mutants/bench0/test=windows.sh: Text file busy". A second run from a fresh clone passed; the cause inside the sign-off command was not read, and it has not been seen before in this project's CI runs.
