@@ -12,10 +12,11 @@ set keep_one_in 4
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_y [[$block getCoreArea] yMin]
 
-set macro_boxes {}
+# the flow sources this inside a procedure, so the list that in_macro reads is global
+set ::macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
+        lappend ::macro_boxes [$inst getBBox]
     }
 }
 proc in_macro {x y} {
