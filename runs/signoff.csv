@@ -18,16 +18,16 @@ lane,wire_length_um,1.57923e+06
 profiler,bench_cycles,27490
 profiler,bench_cycles_per_lead,156
 profiler,bench_first_result_cycles,2477
-profiler,cell_area_um2,1.07628e+06
+profiler,cell_area_um2,1.08586e+06
 profiler,core_area_um2,9.21839e+06
 profiler,die_area_um2,9.28274e+06
-profiler,excepted_endpoints,2230
+profiler,excepted_endpoints,2358
 profiler,exceptions,11
-profiler,hold_slack_ns,0.043544
+profiler,hold_slack_ns,0.054879
 profiler,max_delays_ns,8.4
 profiler,period_ns,8.474
-profiler,power_mw,154.713
-profiler,setup_slack_ns,-0.181958
-profiler,synth_cells,24637
+profiler,power_mw,158.098
+profiler,setup_slack_ns,-0.068549
+profiler,synth_cells,24660
 profiler,timed_endpoints,44501
-profiler,wire_length_um,5.18966e+06
+profiler,wire_length_um,5.41445e+06

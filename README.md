@@ -6,43 +6,42 @@ The top level `profiler` holds four 512x64 tile banks, and each lane holds four 
 
 The design is **not signed off**. Release 1.0 (commit 6480b15, runs/release_1_0.rst) stands, and no later release has been declared.
 
-The current design, commit 209135b, was laid out in run R4 (`make signoff` of that commit, runs/release_1_1_r4.rst). The lane says **SIGNOFF PASS** (30 checks, run lane_r4c on R4's lane database at commit 986731d, whose records hold the new bench figures). The top's routed base of R4 says **SIGNOFF FAIL** with 26 checks passing (drc 3 of 3, lvs, routing, antenna, clocks, bench, coverage, mutants, gatesim, rtl, equiv, ir and power among them): slack is open at setup -1.767 ns and hold -0.502 ns, electrical fails on 72 slew pins, crossings on one pointer bit left unlisted (listed since, commit e9b9d39, and passing on R4's database), and levels and record on figures not yet recorded. The five closing rounds, which repair slew, hold and setup on sign-off's extraction, were not run on R4: make signoff was stopped as the first of them started, so that the mended design reached sign-off in this pass. Its second global route left 120 overflow, against the rule that detailed routing starts only with none.
+The current design was laid out in run R5 (`make signoff` of commit 453f758, runs/release_1_1_r5.rst); the commits after it change records and documents only. The lane says **SIGNOFF PASS** (30 checks, lock compared). The top's signed variant, eco5, says **SIGNOFF OPEN** with 29 checks passing (drc 3 of 3, lvs, routing, antenna, clocks, crossings, bench, coverage, mutants, gatesim, rtl, equiv, ir, power and record among them): setup misses by 0.069 ns on 5 of 21,756 endpoints, and 2 output ports' slews and one sensor clock leaf's fanout of 9 are over their limits. The project's scan shift, clock transition, trunk and flat-timing checks fail on it (see Open below).
 
-![The routed top of run R4 (base variant of commit 209135b, written by flow/layout_image.tcl), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_r4.png)
+![The routed top of run R5 (variant eco5 of commit 453f758, written by flow/layout_image.tcl), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_r5.png)
 
 ## Targets and measured results
 
-Figures name the run and commit that made them. R4 is `make signoff` of commit 209135b (runs/release_1_1_r4.rst); its lane was built in the same clone at commit 8d20326, whose lane inputs are the same, and the lane's full sign-off was run again on that database at commit 986731d, whose records hold the new bench figures and the lane's power (run lane_r4c).
+Figures name the run and commit that made them. R5 is `make signoff` of commit 453f758 in a fresh clone (runs/release_1_1_r5.rst), its lane built in the same clone at commit 3b66953, whose lane inputs are the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (cycles a lead, 17th to 145th result) | at most 175 | workload 156; leads in a row across the tile 157 at four passes and 153 at one (rows run) | sign-off's bench at commit 209135b (run bench_209135b) |
+| Throughput (cycles a lead, 17th to 145th result) | at most 175 | workload 156; leads in a row across the tile 157 at four passes and 153 at one (rows run) | sign-off's bench in R5 |
 | Start-up to first result (cycles) | recorded | 2,477 | as above |
 | Bench runs passing | all | 12 of 12 (17 of 17 items) | as above |
-| Line and branch coverage | 90% | top 97.5% of lines, 94.7% of branches; lane 96.5% and 92.9% | as above; lane in run lane_r4c |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; lane 28 of 30, 19 of 20 | as above; lane in run lane_r4c |
-| Lane cells, synthesis | 32,000 planned | 27,701 | lane synthesis in R4 |
-| Top cells, synthesis (lanes apart) | 24,000 planned | 22,842 without buffers, ties and macros (21,443 at freeze); not counted again since, the mends adding about 30 flops | profiler synthesis, commit 1253ff6 (30f6ef2) |
+| Line and branch coverage | 90% | top 97.5% of lines, 94.9% of branches; lane 96.5% and 92.9% | as above |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 17 of 20; lane 28 of 30, 19 of 20 | as above |
+| Lane cells, synthesis | 32,000 planned | 27,701 | lane synthesis in R5 |
+| Top cells, synthesis (lanes apart) | 24,000 planned | 24,660 with buffers and ties (sign-off's count); 22,842 without buffers, ties and macros at commit 1253ff6, not counted so since | R5; commit 1253ff6 |
 | Lane start utilization | 52% | 51.8% | lane floorplan, commit a3470b1 |
-| Plain channels between lanes | at most 20 um | 19.68 um (41 sites) between lane0 and lane1 and between lane2 and lane3 | floorplan check of the placed top in R4 |
-| Placed setup, top, slow corner | at least -0.42 ns at the trial | -0.07 ns after the placement repair (from -5.41 ns) | R4 |
-| Global-route overflow, top | 0 | **120** (Metal3 28, Metal5 92) at the second global route, in 7 um columns under TopMetal1 straps in the band just north of the lanes; **not met** (R3: 21 in one such column) | R4 |
-| Lane DRC, LVS, antennas, opens | clean | drc 3 of 3, lvs, antenna and routing pass | run lane_r4c |
-| Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns | run lane_r4c |
-| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (lock, drc 3 of 3, lvs, bench, record and the rest); in R4 itself SIGNOFF FAIL on record alone, before the new bench figures and the lane's power were recorded | run lane_r4c at commit 986731d; R4 at commit 209135b |
-| Top setup and hold at sign-off, both modes | 0 ns | R4 (routed base, no closing round): setup -1.767 ns (func, slow; 295 of 21,729 ends), hold -0.502 ns at typical and -0.469 ns on 490 ends at fast, output hold -0.100 ns at fast; **not met**. Release 1.0 (eco3 of R1): setup -0.182 ns on 26 ends, hold +0.044 ns | R4 at commit 209135b; R1 at commit 6480b15 |
-| Top electrical, antennas and port skew | none over | R4: **72 slew pins over** (3.841 ns at output17202/A) and 2 fanout pins of 9, not met; antenna passes; port skew 0.468 ns against 0.5 ns. Release 1.0: none over | R4 at commit 209135b; R1 at commit 6480b15 |
-| Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns late derated; skew 0.185 ns derated; clock transition 0.174 ns | scripts/clock_tree.tcl on R4's lane |
-| Core insertion delay across the hierarchy | under 5.1 ns | R4: 3.338 ns late derated (3.066 ns underated), met | scripts/clock_tree.tcl on R4's routed base |
-| Skew across the hierarchy | within 0.7 ns | R4: **1.138 ns late derated** (1.071 ns underated), not met; release 1.0 0.551 ns | scripts/clock_tree.tcl on R4's routed base |
-| Clock-net transition | 0.4 ns | lane 0.174 ns; top R4 **1.074 ns** at core_clock_q1_level3_1/A, 5 of 19,166 pins over, not met; release 1.0 0.264 ns | scripts/clock_tree.tcl on R4's routed base |
-| Hold buffers | under 10% of cell area | lane 0.51%; top 1.79% | scripts/hold_buffers.tcl in R4 |
-| Static IR drop, lane | 1.5% | VDD 0.064%, VSS 0.063% with the workload's activity (21.97 mW) | run lane_r4c |
-| Static IR drop, top | 1.5% | R4: 0.127% (VDD), 0.102% (VSS) with the workload's activity (157.98 mW) | R4 at commit 209135b |
-| Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,357 pieces on 224 of 227 trunk nets; top 10,351 pieces on 713 of 714; **not met** | scripts/trunk_layers.tcl in R4 |
-| Scan shift through every chain | every chain | lane 2 of 2 chains (2,976 flops); top 12 of 12 chains (20,268 flops) | scripts/scan_shift.sh in R4 |
-| Flat timing, both modes, slow and fast | no violation | R4's routed base: func slow setup **-1.775 ns** (295 ends), hold -0.498 ns slow and -0.469 ns fast; not met | scripts/flat_timing.tcl in R4 |
-| Top sign-off run | SIGNOFF PASS | R4 (routed base): **SIGNOFF FAIL**, 26 checks passing; release 1.0: SIGNOFF FAIL, 29 checks passing; **not signed off** | R4 at commit 209135b; R1 at commit 6480b15 |
+| Plain channels between lanes | at most 20 um | 19.68 um (41 sites) between lane0 and lane1 and between lane2 and lane3 | floorplan check of the placed top in R5 |
+| Global-route overflow, top | 0 | 0 at both global routes, with one supply stack in four along the straps over the band's long rails (R4: 120) | R5 |
+| Lane DRC, LVS, antennas, opens | clean | drc 3 of 3, lvs, antenna and routing pass | R5 |
+| Lane setup and hold at sign-off, both modes, slow and fast | 0 ns | setup 0.299 ns, hold 0.028 ns | R5 |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | R5 |
+| Top setup and hold at sign-off, both modes | 0 ns | eco5: setup **-0.069 ns** on 5 of 21,756 ends (func, slow; TNS -0.104 ns), not met; hold +0.055 ns. Routed base: setup -0.399 ns, hold -0.074 ns | R5 |
+| Top electrical, antennas and port skew | none over | eco5: **2 slew pins over** (output ports m_result_tdata[24] 1.236 ns and [27] 1.055 ns at slow) and sensor_clock_leaf_1 with a fanout of 9, not met; antenna passes; port skew 0.206 ns against 0.5 ns | R5 |
+| Core insertion delay, lane alone | under 5.1 ns | 1.081 ns, 1.190 ns late derated; skew 0.185 ns derated; clock transition 0.174 ns | scripts/clock_tree.tcl in R5 |
+| Core insertion delay across the hierarchy | under 5.1 ns | 3.086 ns late derated, 2.809 ns underated | scripts/clock_tree.tcl on R5's eco5 |
+| Skew across the hierarchy | within 0.7 ns | 0.656 ns late derated, 0.594 ns underated; met (R4 1.138 ns) | as above |
+| Clock-net transition | 0.4 ns | lane 0.174 ns; top **0.422 ns** at core_clock_q2_level3_1/A, 1 of 19,456 pins over, not met | as above |
+| Hold buffers | under 10% of cell area | lane 0.51%; top 0.54% | scripts/hold_buffers.tcl in R5 |
+| Static IR drop, lane | 1.5% | VDD 0.064%, VSS 0.063% with the workload's activity (21.97 mW) | R5 |
+| Static IR drop, top | 1.5% | 0.484% (VDD), 0.576% (VSS) with the workload's activity (158.1 mW); R4, with every supply stack, 0.127% and 0.102% | R5 |
+| Clock trunks on Metal5 or TopMetal1 at double width | every segment | lane 2,357 pieces on 224 of 227 trunk nets; top 10,034 pieces on 812 of 815; **not met** | scripts/trunk_layers.tcl in R5 |
+| Scan shift through every chain | every chain | lane 2 of 2 chains (2,976 flops); top **11 of 12**: the sensor_clk chain forks at a register copy that the first closing round made (19,033 of 20,274 flops on chains); not met | scripts/scan_shift.sh in R5 |
+| Flat timing, both modes, slow and fast | no violation | eco5: func slow setup **-0.343 ns** (19 ends), not met; hold passes at both corners | scripts/flat_timing.tcl in R5 |
+| Top sign-off run | SIGNOFF PASS | eco5: **SIGNOFF OPEN**, 29 checks passing; **not signed off** | R5 |
 
 Outlines, fixed since RTL freeze:
 
@@ -54,25 +53,26 @@ Outlines, fixed since RTL freeze:
 ## Status
 
 Closed:
-- specification, interface and design review, with the cases of the reading of the changed clocking section and of the mends after the plan (N7 to N10);
+- specification, interface and design review, with the cases of the reading of the changed clocking section and of the mends after the plan (N7 to N11);
 - reference model and its cases, and the self-checking testbench with twelve runs, which covers the start-of-tile flag, runs of up to 16 dropped tiles and of nine lost tiles ending in a sensor reset or a tile without its start mark, both counters to their top bits and saturation, every port's ready and valid low from the instant its reset is asserted, leads in a row across the tile at one pass and at four, and every lane with the extreme leads;
 - RTL of every unit at full size, one module per file; **RTL freeze** was declared at commit 6a914fb, and each change since names the sign-off report or the interface fault that it answers;
-- the mends of commits 0cd4117 to 209135b: the dispatcher counts the tiles dropped just ahead of each complete tile, so that up to 15 dropped in a row return error results in order (nine or more had cut leads from the wrong tiles and released good tiles unread); each tile bank's arbiter grants the engines in the order in which their rows began there, so that leads in a row read 157 and 153 cycles a lead where they read 187 and 191; s_tile_tready falls at once with core_rst_n; and the channels between lanes are 19.68 um, the spine taking the 0.96 um;
+- the mends of commits 0cd4117 to 209135b and e58cded: the tile writer keeps the number of tiles lost just ahead of each complete tile, taken from the gap in the sequence numbers after an earlier complete tile, so that up to 15 lost in a row, dropped, cut by a sensor reset or sent without a start mark, return error results in order (nine or more had cut leads from the wrong tiles and released good tiles unread); each tile bank's arbiter grants the engines in the order in which their rows began there, so that leads in a row read 157 and 153 cycles a lead where they read 187 and 191; s_tile_tready falls at once with core_rst_n; and the channels between lanes are 19.68 um, the spine taking the 0.96 um;
 - the outlines as fixed figures in the floorplan scripts, held by the die-area goals of the sign-off limits;
 - constraints for both modes at both levels, the end-of-life settings script and the flow from synthesis to GDS, with designed clock trees at both levels and closing ECO rounds (flow/eco.tcl);
 - the lane at the current RTL, signed off, with its hand-off views (`make handoff-lane`);
 - the project's own checks: scan shift, clock insertion and skew with clock transition, hold-buffer area, trunk layers (widths from the technology, with two bad inputs that it catches), open nets after routing, flat timing (failing on any load without parasitics, with a bad input), the floorplan check (with a channel one site too wide as its bad input) and the four-state reset check;
 - `make handoff`, which writes the hand-off views of the signed variants with a listing of their sources, and doc/integration.rst;
-- a clean `make signoff` within 7 hours (R1, 3 h 43 min, runs/release_1_0.rst), and **release 1.0**, commit 6480b15, whose verdicts runs/release_1_0.rst gives.
+- the top's global route without overflow: one supply stack in four along the straps over the band's long rails, and the band's last route stops the stage on any overflow (R5: 0 at both routes, against 120 in R4);
+- a `make signoff` that runs through within 7 hours (R1, 3 h 43 min, runs/release_1_0.rst; R5, 4 h 8 min from its restart), and **release 1.0**, commit 6480b15, whose verdicts runs/release_1_0.rst gives.
 
 Open (each sign-off and own-check miss with its figure in signoff/pending):
-- the top's global route: R4's second global route left 120 overflow (Metal3 28, Metal5 92) in 7 um columns under TopMetal1 straps in the band just north of the lanes, where the straps' stacks down to the Metal1 rails take Metal3 and Metal5 tracks from the window cutter's and the result collector's east-west nets (R3: 21 in one such column); the route stage has no stop on overflow, and detailed routing began with it;
-- the top's setup and hold: R4's routed base, before any closing round, reads setup -1.767 ns on 295 ends (the worst from m_result_tready into the result collector's head), hold -0.502 ns on the window cutter engines' header registers on their scan path and output hold -0.100 ns at fast; R3 read -2.934 ns at the same point, and release 1.0's eco3 -0.182 ns (runs/release_1_1_r4.rst, runs/release_1_1_r3.rst, runs/release_1_0.rst);
-- the top's closing rounds (eco to eco5) were not run on R4: make signoff was stopped after the routed base's GDS so that the mended design reached sign-off in this pass, and the base was signed off instead (`-D variant=base`);
-- the top's electrical checks (72 slew pins on long nets across the band) and its own clock check (skew 1.138 ns across both levels, clock transition 1.074 ns), and flat timing (func slow -1.775 ns, hold -0.498 ns), all on R4's routed base before its closing rounds; the hand-off views of R4 were not written;
-- the trunk rule at both levels: R4's lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins), and the top's on 713 of 714 (10,351 pieces); the trunk-first route of the lane (off in the flow, runs/lane_trunk_first.rst) reads 10 of 227 off the rule but fails sign-off's routing on 338 Metal5 spacing violations between trunks and other nets;
-- the record and levels checks of the top's sign-off: R4's layout figures are not yet recorded in runs/signoff.csv, and the lane's report in R4 predates the recorded bench figures;
-- the kit's antenna deck made stricter has not been run on R4's GDS;
+- the top's setup: R5's eco5 misses by 0.069 ns on 5 ends, the worst from the window cutter engine 0's busy flag into the enable of core_clock_gate_907, which the closing rounds' useful skew does not move; flat timing reads -0.343 ns on 19 ends of the same netlist (runs/release_1_1_r5.rst);
+- the top's electrical checks: the slews of m_result_tdata[24] and [27] (1.236 and 1.055 ns at slow) and the fanout of sensor_clock_leaf_1 (9);
+- the scan shift check: the first closing round's fanout step copied the register u_tile_input/beat_data[29] with its scan input, so the sensor_clk chain forks there and the copy is on no chain;
+- the clock transition of core_clock_q2_level3_1/A, 0.422 ns against 0.4 ns;
+- the trunk rule at both levels: R5's lane misses it on 224 of 227 trunk nets (2,357 pieces, short hops on Metal2 to Metal4 near pins), and the top's on 812 of 815 (10,034 pieces); the trunk-first route of the lane (off in the flow, runs/lane_trunk_first.rst) reads 10 of 227 off the rule but fails sign-off's routing on 338 Metal5 spacing violations between trunks and other nets;
+- the detailed route's antenna rounds: the route after the second one spent 66 minutes in one worker of its third round, as R4's did (25 minutes);
+- the kit's antenna deck made stricter was run on R5's routed base only (76 items of Ant.b, 28 over 220), not on the signed variant;
 - doc/integration.rst still carries figures of release 1.0 and earlier runs, as marked there, beside the floorplan figures of the current design.
 
 ## Choices
@@ -116,7 +116,7 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - scripts/check_floorplan.tcl runs on placed databases (the lane's, and the top's for its channels and chains), so the scan shift simulation covers the final netlists.
 - flat_timing counts unannotated drivers only, so a load on a net without a driver would not be counted.
 - The spine's clock branch is one buffer level shorter than a quarter's and runs over short wires; the closing round pads it with buffers of the tree's own type, measured on sign-off's extraction, rather than matching its depth and wire in the tree itself.
-- The closing round's fanout step gives a twin the farthest loads of its driver and places it on the driver, so a twin on a long net drives as much wire as the driver did.
+- The closing round's fanout step gives a twin the farthest loads of its driver and places it on the driver, so a twin on a long net drives as much wire as the driver did. It also copies a register with its scan input, which left a copy off the sensor chain in R5.
 - The top's drc leaves out the kit's extra rules, as sign-off's release bar does over 10,000 cells; they passed on the previous eco2 and on run n in runs of their own, and `make drc-extra` runs them on the signed top. They have not been run on run v or its rounds.
 - The closing round's clock balance edits clock nets whose parasitics OpenSTA then drops, and its route replaces the nets that it touched, so its own figures are estimates: on run ve ctrl_clk ended 0.79 ns after core_clk in u_csr and the spine 0.23 ns after the band, against the round's aim of zero; the second round (ve2), timed on ve's extraction, took 7 of ctrl_clk's buffers and one of the spine's out again. The hold repair of a round reads those nets the same way.
 - The placer is not timing-driven at the top (GPL_TIMING_DRIVEN = 0), so registers meant to cut a long path (the engines' beat registers) can land at either end of it.
