@@ -28,7 +28,7 @@ every lane stage up to date. The commit carries:
      - 0 overflow on the same database; 0 in R5's own global route
    * - the band's second global route without -allow_congestion
      - R4 went into detailed routing with 120 overflow
-     - the stage stops on any overflow (GRT-0118)
+     - the stage stops on any overflow (GRT-0116); routed so, R4's repaired database as built stopped with it
 
 Top, placement, tree and global route
 -------------------------------------

@@ -26,7 +26,7 @@ set_global_routing_layer_adjustment Metal3 0.05
 set ::critical_nets [expr {[info exists ::env(GRT_CRITICAL_NETS)] ? $::env(GRT_CRITICAL_NETS) : 0}]
 
 # The route that detailed routing takes over must end without overflow: without
-# -allow_congestion the router stops the stage on any that is left (GRT-0118).
+# -allow_congestion the router stops the stage on any that is left (GRT-0116).
 proc route_band {report {congestion -allow_congestion}} {
     global_route -congestion_iterations 50 {*}$congestion -verbose \
         -critical_nets_percentage $::critical_nets \

@@ -6,7 +6,7 @@ The top level `profiler` holds four 512x64 tile banks, and each lane holds four 
 
 The design is **not signed off**. Release 1.0 (commit 6480b15, runs/release_1_0.rst) stands, and no later release has been declared.
 
-The current design was laid out in run R5 (`make signoff` of commit 453f758, runs/release_1_1_r5.rst); the commits after it change records and documents only. The lane says **SIGNOFF PASS** (30 checks, lock compared). The top's signed variant, eco5, says **SIGNOFF OPEN** with 29 checks passing (drc 3 of 3, lvs, routing, antenna, clocks, crossings, bench, coverage, mutants, gatesim, rtl, equiv, ir, power and record among them): setup misses by 0.069 ns on 5 of 21,756 endpoints, and 2 output ports' slews and one sensor clock leaf's fanout of 9 are over their limits. The project's scan shift, clock transition, trunk and flat-timing checks fail on it (see Open below).
+The current design was laid out in run R5 (`make signoff` of commit 453f758, runs/release_1_1_r5.rst); the commits after it change records and documents only, and one comment of flow/profiler/global_route.tcl (the router's stop message), which makes the route stage's inputs differ from R5's. The lane says **SIGNOFF PASS** (30 checks, lock compared). The top's signed variant, eco5, says **SIGNOFF OPEN** with 29 checks passing (drc 3 of 3, lvs, routing, antenna, clocks, crossings, bench, coverage, mutants, gatesim, rtl, equiv, ir, power and record among them): setup misses by 0.069 ns on 5 of 21,756 endpoints, and 2 output ports' slews and one sensor clock leaf's fanout of 9 are over their limits. The project's scan shift, clock transition, trunk and flat-timing checks fail on it (see Open below).
 
 ![The routed top of run R5 (variant eco5 of commit 453f758, written by flow/layout_image.tcl), drawn by placement density at this scale: the four lanes along the south edge, the tile banks along the north edge with the tile FIFO's storage between the inner two, and the band between them](runs/profiler_routed_r5.png)
 
@@ -125,7 +125,7 @@ These mutants survive the bench, each for a reason that no port shows in a legal
 - The useful-skew rounds of release 1.1's candidate (run R2) shifted a sensor_clk port register by 1.30 ns, past sign-off's port skew; from commit 67440fd they shift core_clk captures only and none whose worst path starts at a port, but a core_clk register whose worst path is internal and that also takes a port's path can still be shifted, within the round's core_clk bound, not within the port skew limit.
 - The hold repair of a closing round puts delay cells wherever a net's hold miss is, also on paths that already miss setup: on R2 the fifth round put two (2.05 ns) on the tile FIFO's fill logic, on the path from the s_tile_tvalid port.
 - With the lane's trunks routed first, the signals' route checks signals against the fixed trunks as fixed shapes only, so its clean result is not a clean layout; the route of the whole lane after it (flow/trunk_release.tcl) is what shows it clean, and it can move trunks again.
-- The route stage does not stop on global-route overflow: R3's top went into detailed routing with 21, against the rule that detailed routing starts only with none.
+- The top's route stage stops on overflow at the band's last global route, but the antenna repair's reroute after it allows congestion, so overflow that its diodes bring would reach detailed routing unchecked.
 - The dispatcher takes the number of lost tiles from the gap in the sequence numbers, so it assumes that the sensor numbers its tiles consecutively. After 16 or more lost tiles, descriptors and tiles stay 16 tiles out of step until a core reset (Interface, Lead descriptors); the bench brings them back in step with 16 tiles that have no descriptors, and the core reset that the interface names is not run there.
 - Before the first complete tile after a core reset, a lost tile counts only if it reached the tile writer. The bench runs no such case with a tile that did not reach it, so the bound that the interface states there is not exercised.
 - The rows run's figure before the arbiters' order depended on the layout of its leads (164 to 253 cycles a lead over the layouts tried while it was written); the committed layout, with the four-pass stream first, is one on which the earlier cutter fails both streams.
