@@ -154,7 +154,7 @@ Tools: `signoff` (the machine's sign-off command), Verilator, Icarus Verilog, Yo
 | `make TRUNK_FIRST_LEVELS=lane ...` | routes the lane's clock trunks ahead of its signals (flow/trunk_route.tcl, flow/post_detail_route.tcl, flow/trunk_release.tcl); off by default, runs/lane_trunk_first.rst |
 | `flow/check_opens.tcl` | run by the route stage of each level: extracts the routed database and stops on any net that a pin is not reached on |
 
-`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 10 min 14 s at commit e155a46 (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed. At commit 7c43037 it failed once in sign-off's mutants check (Text file busy when its bench was started), which is listed under Known weaknesses, and passed when run again.
+`scripts/ci_check.sh` passed from a fresh clone with an empty HOME in 9 min 25 s at commit b8fa83d (`.ci/run`, NUM_CORES=4 on 4 cores): 5 passed, 0 failed. At commit 7c43037 it failed once in sign-off's mutants check (Text file busy when its bench was started), which is listed under Known weaknesses, and passed when run again.
 Build results go to `build/`, which is never committed.
 The own checks are not in CI, since they need routed databases. Their bad inputs (tests/cases/trunk_span_on_metal3.tcl, trunk_span_single_width.tcl, scan_shift_lost_enable.tcl, opens_unrouted_net.tcl, flat_timing_lane_spef_left_out.tcl and floorplan_wide_channel.tcl) were each seen to fail their check once (runs/clock_tree_designed.rst for the first, second and fourth), and make signoff requires the floorplan check to reject the last.
 
